@@ -1,0 +1,468 @@
+Interface
+=========
+
+This page gives everything that can be seen at the ports of ``osu_switch``: the ports, the block format, the
+traffic rules, the registers, and what happens when requests meet on one resource or a domain is reset. A
+testbench can be written from this page alone.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``
+     - in
+     - 900 MHz (1.111 ns). Clocks the datapath, the queue manager and the registers.
+   * - ``tod_clk``
+     - in
+     - 156.25 MHz (6.4 ns), asynchronous. Clocks the time-of-day capture register.
+   * - ``pclk``
+     - in
+     - 100 MHz (10 ns), asynchronous. Clocks the APB front end.
+   * - ``core_rst_n``
+     - in
+     - Active-low reset of the core_clk domain. May be asserted asynchronously.
+   * - ``tod_rst_n``
+     - in
+     - Active-low reset of the tod_clk domain.
+   * - ``presetn``
+     - in
+     - Active-low reset of the pclk domain.
+
+Every reset is taken through a two-stage synchronizer of its own domain, so the domain leaves reset two of its
+clock edges after the reset port rises. A reset must be held low for at least two cycles of its own clock.
+
+Ingress
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``in_valid``
+     - in
+     - The beat on ``in_data`` carries payload. Beats with ``in_valid`` low carry nothing.
+   * - ``in_sof``
+     - in
+     - The beat holds the first byte of an OPUC4 frame. Read only when ``in_valid`` is high.
+   * - ``in_data[511:0]``
+     - in
+     - 64 payload bytes. Byte 0, the first on the line, is bits [511:504].
+
+The ingress has no back-pressure. Every beat with ``in_valid`` high is taken.
+
+Block format
+~~~~~~~~~~~~
+
+The payload is a continuous sequence of 192-byte blocks with no gap or stuffing, so a block boundary can fall
+at any byte of a beat. The first four bytes of a block are its header. We write the header as the word
+``H[31:0] = {byte0, byte1, byte2, byte3}``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``H[31:21]``
+     - service identifier (0 to 2047)
+   * - ``H[20:8]``
+     - overhead; its top two bits ``H[20:19]`` are the block type
+   * - ``H[7:0]``
+     - CRC-8 over bytes 0 to 2
+
+The CRC uses the polynomial x^8 + x^2 + x + 1, an initial value of zero and no final inversion, with the most
+significant bit of byte 0 first. The block type is ``01`` for a data block and ``10`` for an idle block. The
+codes ``00`` and ``11`` are not used, and a header that carries one of them is a bad header even if its CRC is
+right. Because of this an all-zero word never passes as a header, so long runs of zero payload cannot hold the
+locator on a false boundary.
+
+Block locator
+~~~~~~~~~~~~~
+
+The locator checks the header at one candidate boundary in each block time. It has three states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Good header
+     - Bad header
+   * - HUNT
+     - go to PRESYNC, one good header counted
+     - move the candidate boundary one byte later
+   * - PRESYNC
+     - count it; at ``presync_good`` good headers in a row go to SYNC
+     - go to HUNT and move the candidate one byte later
+   * - SYNC
+     - clear the count of bad headers
+     - count it; at ``sync_bad`` bad headers in a row go to HUNT
+
+Blocks are passed on only when their header is checked in SYNC. The header that completes PRESYNC counts as
+checked in SYNC, so its block is passed on. The thresholds are in the LOCATOR register (6 and 7 at reset). In
+SYNC, a block with a bad header is dropped and counted in DROP_HEADER, and an idle block is dropped and counted
+in DROP_IDLE. Blocks seen in HUNT or PRESYNC are not counted. After a reset of core_clk, and during context
+initialization, the locator stays in HUNT and ingress beats are ignored.
+
+Queueing
+~~~~~~~~
+
+Each data block from the locator is checked in this order, and the first rule that applies decides it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - no buffer slot is free (all 256 hold blocks)
+     - dropped, DROP_NO_SLOT counts it
+   * - the service's enable bit is 0
+     - dropped, DROP_DISABLED counts it
+   * - the service's queue port already holds PORT_CAP slots
+     - dropped, DROP_CAP counts it
+   * - otherwise
+     - queued on its service, BLOCKS_IN counts it
+
+A service's queue port is the port field of its enqueue context at the time the queue's first block is
+accepted (the queue was empty before it). The queue keeps that port until it empties, so a port change made
+over APB while the service has blocks queued takes effect with the service's next first block. The cap and the
+PORT_SLOTS count use the queue port, so every slot is counted and released on the port that sends it. A slot
+counts against its port from the block's acceptance until its last beat has been read from the buffer.
+
+Egress ports
+------------
+
+There are four egress ports, p = 0 to 3. Each has these ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``out<p>_valid``
+     - out
+     - A word is offered.
+   * - ``out<p>_ready``
+     - in
+     - The mapper takes the word. A word is transferred in a cycle with valid and ready both high.
+   * - ``out<p>_data[255:0]``
+     - out
+     - 32 bytes of the block, the first byte in bits [255:248].
+   * - ``out<p>_first``
+     - out
+     - The word is the first of a block.
+   * - ``out<p>_last``
+     - out
+     - The word is the last of a block.
+   * - ``out<p>_service[10:0]``
+     - out
+     - The block's service identifier, the same on all six words.
+   * - ``out<p>_rate[38:0]``
+     - out
+     - The block's rate word, the same on all six words.
+
+A block leaves unchanged, header included, as six words: word 0 holds bytes 0 to 31, word 5 bytes 160 to 191.
+The words of one block are sent in order on one port with no other block's words between them, although valid
+may be low between words. Once valid is high it stays high, with every output held, until the word is
+transferred. Valid is low while core_clk is in reset or initializing.
+
+Order. The blocks of one service leave in the order in which they were accepted, all on the service's queue
+port. Each port serves the services queued on it in round robin, one block per turn, and a service that is
+queued after the port's current turn order is served at the end of the round. The order between blocks of
+different services on one port is otherwise free, and so is the order across ports.
+
+Rate word. ``out<p>_rate[38:24]`` is the low 15 bits of the service's accepted-block count, and
+``out<p>_rate[23:0]`` the time of day, both as recorded by the most recent accepted block of the service before
+the word was read at dequeue. This block's own values are the earliest possible ones: the count is at least the
+count after this block's acceptance, and at most the count after the last accepted block of the service before
+the block's first word leaves. The time of day is one that ``tod_gray`` carried no later than the block's
+acceptance, at most about 30 core_clk cycles before it, unless the time of day was held (see the reset of
+tod_clk below).
+
+A port that holds ``ready`` low stops only its own traffic. Its blocks wait in the buffer up to its cap, and
+blocks beyond the cap are dropped. The other ports keep their throughput.
+
+Throughput. With every port ready, the switch sends one block every three core_clk cycles in all, 512 bits a
+cycle, which is 460.8 Gb/s at 900 MHz. One port on its own reaches its line rate of 256 bits a cycle.
+
+APB
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - APB3 transfer control.
+   * - ``apb_paddr[11:0]``
+     - in
+     - Byte address. Bits [1:0] are ignored.
+   * - ``apb_pwdata[31:0]``
+     - in
+     - Write data.
+   * - ``apb_prdata[31:0]``
+     - out
+     - Read data, valid in the cycle with ``apb_pready`` high.
+   * - ``apb_pready``
+     - out
+     - The access ends in this cycle. Low for wait states.
+   * - ``apb_pslverr``
+     - out
+     - The access failed. Valid in the cycle with ``apb_pready`` high.
+
+Every access, read or write, crosses to core_clk and back, so it takes several pclk cycles of wait states. An
+access ends with PSLVERR set, and has no effect, when its address is not in the register map, or when core_clk
+is in reset or initializing its context memories at the time of the access. Writes to read-only registers are
+ignored without an error. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low while ``presetn`` is
+asserted.
+
+Registers
+~~~~~~~~~
+
+All registers are 32 bits wide and lie in core_clk. Unlisted bits read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4F535531
+     - constant
+   * - 0x004
+     - STATUS
+     - RO
+     - 
+     - [0] init done, [2:1] locator state (0 HUNT, 1 PRESYNC, 2 SYNC), [3] time of day valid, [16:8] free
+       buffer slots (0 to 256)
+   * - 0x008
+     - LOCATOR
+     - RW
+     - 0x0706
+     - [3:0] presync_good, [11:8] sync_bad. A value of 0 acts as 1.
+   * - 0x00C
+     - FRAME_COUNT
+     - RO
+     - 0
+     - beats with ``in_sof`` high, wrapping
+   * - 0x010
+     - DROP_HEADER
+     - RO
+     - 0
+     - blocks dropped for a bad header, in SYNC
+   * - 0x014
+     - DROP_IDLE
+     - RO
+     - 0
+     - idle blocks dropped, in SYNC
+   * - 0x018
+     - DROP_NO_SLOT
+     - RO
+     - 0
+     - blocks dropped because no slot was free
+   * - 0x01C
+     - DROP_DISABLED
+     - RO
+     - 0
+     - blocks dropped because their service was disabled
+   * - 0x020
+     - DROP_CAP
+     - RO
+     - 0
+     - blocks dropped because their queue port was at its cap
+   * - 0x024
+     - BLOCKS_IN
+     - RO
+     - 0
+     - blocks accepted
+   * - 0x028
+     - TIME_OF_DAY
+     - RO
+     - 0
+     - [23:0] time of day in core_clk, binary
+   * - 0x040 + 4p
+     - PORT_CAP[p]
+     - RW
+     - 128
+     - [8:0] most slots that port p may hold (0 to 256)
+   * - 0x050 + 4p
+     - PORT_SLOTS[p]
+     - RO
+     - 0
+     - [8:0] slots that port p holds now
+   * - 0x060 + 4p
+     - PORT_BLOCKS[p]
+     - RO
+     - 0
+     - blocks sent on port p (counted at the last word)
+   * - 0x100
+     - CTX_INDEX
+     - RW
+     - 0
+     - [10:0] service index for a context command
+   * - 0x104
+     - CTX_DATA_LO
+     - RW
+     - 0
+     - context word bits [31:0]: write data for a command, read data after a read command
+   * - 0x108
+     - CTX_DATA_HI
+     - RW
+     - 0
+     - [6:0] context word bits [38:32]
+   * - 0x10C
+     - CTX_COMMAND
+     - RW
+     - 0
+     - [1:0] table (0 enqueue, 1 dequeue, 2 rate), [4] write. A write starts the command. Reads return the last
+       command with [31] busy.
+
+All counters are 32 bits and wrap. A write to CTX_INDEX, CTX_DATA_LO, CTX_DATA_HI or CTX_COMMAND while a command
+is busy ends with PSLVERR and is ignored. A command with table 3 ends with PSLVERR and is not started.
+
+Context tables
+~~~~~~~~~~~~~~
+
+Each table has 2,048 entries of 39 bits, one for each service, cleared to zero by the initialization that
+follows every core_clk reset (about 2,100 core_clk cycles; STATUS bit 0 is set when it is done). All services
+are therefore disabled after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Bits
+     - Field
+     - Written by a command
+   * - enqueue (0)
+     - [38]
+     - enable
+     - yes
+   * - 
+     - [37:36]
+     - port
+     - yes
+   * - 
+     - [35:34]
+     - queue port (valid while the queue is non-empty)
+     - no
+   * - 
+     - [33:26]
+     - tail slot (valid while the queue is non-empty)
+     - no
+   * - 
+     - [25:0]
+     - accepted-block count, wrapping
+     - no
+   * - dequeue (1)
+     - [25:0]
+     - dequeued-block count, wrapping
+     - yes
+   * - rate (2)
+     - [38:24]
+     - low 15 bits of the accepted-block count at the last acceptance
+     - yes
+   * - 
+     - [23:0]
+     - time of day at the last acceptance
+     - yes
+
+A read command returns the whole entry in CTX_DATA_LO and CTX_DATA_HI. A write command to the enqueue table
+changes only enable and port, and leaves the other fields as the queue manager keeps them. A write to the
+dequeue table sets the dequeued-block count. A write to the rate table sets the whole entry.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - An enqueue-table write and blocks of the same service
+     - The blocks' tail, queue port and count are never lost. A block accepted while the write is in progress
+       sees either the old or the new enable and port (order free). Every block accepted after the command
+       has finished sees the new values.
+   * - A rate-table write and an acceptance of the same service
+     - Order free. If the acceptance is recorded after the write, its values replace the written ones.
+   * - A dequeue-table write and a dequeue of the same service
+     - Order free: the count is either the written value plus the dequeues after it, or the written value.
+   * - A read command and traffic on the same entry
+     - The read returns an entry that the table held at some cycle during the command.
+   * - Enqueue and dequeue of one service in the same block time
+     - Both take effect. A block accepted while the service's last queued block is being dequeued starts a new
+       queue and is sent.
+   * - Two ports reading one buffer bank
+     - One read a cycle, granted in round robin. Order free.
+   * - A block arriving during a reset or initialization
+     - Ignored, not counted.
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n`` alone
+     - All core_clk state returns to its reset value: queues emptied, all slots free, registers and counters
+       at their reset values, the locator in HUNT. The context tables are then cleared again. Egress valid is
+       low until initialization ends. An APB access in progress, or started before initialization ends, ends
+       with PSLVERR. The APB handshake returns to its idle state on both sides, so the next access after
+       initialization is carried out exactly once.
+   * - ``presetn`` alone
+     - The APB front end returns to idle. An access that the core side was carrying out is finished there, but
+       no answer is given for it. Traffic and all core_clk registers are unaffected. The handshake returns to
+       its idle state on both sides, so no access is replayed and none is answered twice.
+   * - ``tod_rst_n`` alone
+     - Traffic is unaffected. The time of day in core_clk holds its last good value while the tod_clk domain is
+       in reset and for three core_clk cycles after its reset is seen to end, then follows ``tod_gray`` again.
+       STATUS bit 3 is 0 meanwhile.
+
+Time of day
+-----------
+
+``tod_gray[23:0]`` is a Gray-coded count that changes by at most one bit for each tod_clk cycle. It is captured
+in tod_clk, each bit is synchronized into core_clk, and the count is converted to binary there, so the core
+sees it two to four core_clk cycles after a tod_clk edge.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``scan_en``
+     - in
+     - Scan shift enable. Hold at 0 in functional mode.
+   * - ``test_mode``
+     - in
+     - Test mode. Hold at 0 in functional mode. In test mode the reset synchronizers pass the reset ports
+       straight through.
+   * - ``scan_in[15:0]``
+     - in
+     - Scan chain inputs.
+   * - ``scan_out[15:0]``
+     - out
+     - Scan chain outputs. 0 in functional mode before the chains are stitched.
+
+In shift mode all three clocks run at 100 MHz from the tester with ``scan_en`` and ``test_mode`` at 1, and the
+16 chains shift.
