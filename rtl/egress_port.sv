@@ -234,23 +234,8 @@ module egress_port #(
     end
 
     // output register
-    logic out_data_clock;
-    logic out_info_clock;
-
-    clock_gate u_out_data_gate (
-        .clk          (clk),
-        .enable       (store_read),
-        .test_enable  (scan_en),
-        .gated_clk    (out_data_clock)
-    );
-
-    clock_gate u_out_info_gate (
-        .clk          (clk),
-        .enable       (store_read && word_first),
-        .test_enable  (scan_en),
-        .gated_clk    (out_info_clock)
-    );
-
+    // out_ready arrives late in the cycle (550 ps of the 1,111 outside), so it only
+    // selects flop enables here and never reaches a clock-gate enable.
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             out_valid <= 1'b0;
@@ -269,8 +254,10 @@ module egress_port #(
         end
     end
 
-    always_ff @(posedge out_data_clock) begin
-        out_data <= fifo_ready ? fifo_word[257:2] : head_data[511:256];
+    always_ff @(posedge clk) begin
+        if (store_read) begin
+            out_data <= fifo_ready ? fifo_word[257:2] : head_data[511:256];
+        end
     end
 
     // service and rate of each block
@@ -302,9 +289,11 @@ module egress_port #(
         end
     end
 
-    always_ff @(posedge out_info_clock) begin
-        out_service <= info_service[info_read];
-        out_rate    <= info_rate[info_read];
+    always_ff @(posedge clk) begin
+        if (store_read && word_first) begin
+            out_service <= info_service[info_read];
+            out_rate    <= info_rate[info_read];
+        end
     end
 
     // Words in flight, landing and in the FIFO, and the room check for the next cycle with and

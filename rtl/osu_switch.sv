@@ -2,7 +2,7 @@
 
 // The second bench configuration builds the block at another egress FIFO depth.
 `ifndef OSU_EGRESS_FIFO_DEPTH
-`define OSU_EGRESS_FIFO_DEPTH 4
+`define OSU_EGRESS_FIFO_DEPTH 2
 `endif
 
 module osu_switch #(

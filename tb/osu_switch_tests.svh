@@ -1,0 +1,977 @@
+// Test sequences of osu_switch_tb, one task for each +test name
+
+task automatic add_services(input int count, input bit [PORTS-1:0] ports, input int first, input int stride);
+  int service;
+  service = first;
+  for (int p = 0; p < PORTS; p++) begin
+    if (!ports[p]) continue;
+    for (int k = 0; k < count; k++) begin
+      apb.set_service(service, 1, p);
+      stream.service_lists[p].push_back(service);
+      service = (service + stride) % SERVICES;
+    end
+  end
+endtask
+
+task automatic wait_quiet();
+  longint limit;
+  stream.traffic_mode = TRAFFIC_OFF;
+  stream.push_block(stream.idle_block());
+  stream.wait_sent();
+  limit = cycle + 40000;
+  while (model.open_blocks() > 0 || cycle < last_valid_cycle + 100) begin
+    wait_cycles(20);
+    if (cycle > limit) begin
+      fail($sformatf("%0d blocks never left", model.open_blocks()));
+      break;
+    end
+  end
+endtask
+
+// Drain, settle the counters, and start counting again.
+task automatic close_segment();
+  drain();
+  apb.check_settled_counters();
+  apb.take_baseline();
+endtask
+
+task automatic measure_throughput(input int warmup, input int window, input string figure);
+  longint words_before;
+  longint cycle_before;
+  real per_cycle;
+  real gbps;
+  wait_cycles(warmup);
+  words_before = total_words();
+  cycle_before = cycle;
+  wait_cycles(window);
+  per_cycle = real'(total_words() - words_before) / real'(cycle - cycle_before);
+  gbps = per_cycle * 256.0 / core_period_ns;
+  $display("FIGURE %s %0.1f", figure, gbps);
+  $display("%s: %0.4f words a cycle over %0d cycles", figure, per_cycle, cycle - cycle_before);
+  // 460 Gb/s at the 900 MHz core clock
+  if (per_cycle < 2.0 * 460.0 / 460.8) fail($sformatf("%s %0.1f is below 460", figure, gbps));
+endtask
+
+task automatic reenable_services();
+  for (int p = 0; p < PORTS; p++)
+    foreach (stream.service_lists[p][k])
+      if (!model.enable[stream.service_lists[p][k]]) apb.set_service(stream.service_lists[p][k], 1, p);
+endtask
+
+function automatic void sample_of_lists(ref int samples[$]);
+  for (int p = 0; p < PORTS; p++)
+    if (stream.service_lists[p].size() > 0) samples.push_back(stream.service_lists[p][0]);
+endfunction
+
+// sustained traffic on all ports
+task automatic test_workload();
+  int samples[$];
+  run_start(random.below(BLOCK_BYTES), 0);
+  add_services(8, 4'b1111, 37, 61);
+  tod_hold_max = 1;
+  acquire_sync();
+  stream.rotate_ports = {0, 1, 2, 3};
+  stream.sof_interval = 96;
+  stream.traffic_mode = TRAFFIC_ROTATE;
+  fork
+    measure_throughput(600, 9000, "throughput_gbps");
+    begin
+      wait_cycles(1500);
+      apb.traffic_register_checks();
+      apb.check_enqueue_in_flight(stream.service_lists[1][3]);
+      apb.check_rate_in_flight(stream.service_lists[2][5]);
+    end
+  join
+  sample_of_lists(samples);
+  finish_run(samples);
+endtask
+
+// all traffic on two ports
+task automatic test_two_ports();
+  int samples[$];
+  run_start(random.below(BLOCK_BYTES), 0);
+  add_services(8, 4'b0011, 1500, 7);
+  acquire_sync();
+  stream.rotate_ports = {0, 1};
+  stream.traffic_mode = TRAFFIC_ROTATE;
+  measure_throughput(600, 9000, "two_port_throughput_gbps");
+  sample_of_lists(samples);
+  finish_run(samples);
+endtask
+
+// A second block of a service arrives while its only block is dequeued, swept
+// over a range of arrival offsets so that some land in the same slot.
+task automatic sweep_same_slot();
+  for (int variant = 0; variant < 3; variant++) begin
+    for (int gap = 0; gap <= 36; gap++) begin
+      int p;
+      int service;
+      p = (gap + variant) % PORTS;
+      service = stream.service_lists[p][gap % 2];
+      for (int b = 0; b < variant; b++) stream.push_block(stream.data_block(stream.service_lists[p][2 + b % 2]));
+      stream.push_block(stream.data_block(service));
+      stream.gap_after_beat = stream.last_beat_of_newest();
+      stream.gap_length = gap;
+      stream.push_block(stream.data_block(service));
+      if (gap % 3 == 0) stream.push_block(stream.data_block(service));
+      stream.push_block(stream.idle_block());
+      stream.wait_sent();
+      wait_cycles(30 + 10 * variant);
+    end
+  end
+endtask
+
+// A dequeue re-appends its service to a port's ring while another service's
+// first block appends to the same ring, swept over the moment the port resumes.
+task automatic sweep_ring_append();
+  for (int variant = 0; variant < 2; variant++) begin
+    for (int delay = 0; delay < 30; delay++) begin
+      int p;
+      int filler;
+      int first;
+      int second;
+      p = (delay + variant) % PORTS;
+      filler = stream.service_lists[p][delay % 4];
+      first = stream.service_lists[p][(delay + 1) % 4];
+      second = stream.service_lists[p][(delay + 2) % 4];
+      ready_mode[p] = READY_LOW;
+      repeat (3) stream.push_block(stream.data_block(filler));
+      stream.push_block(stream.data_block(first));
+      if (variant == 0) stream.push_block(stream.data_block(first));
+      stream.push_block(stream.idle_block());
+      stream.wait_sent();
+      wait_cycles(30);
+      ready_mode[p] = READY_ALWAYS;
+      wait_cycles(delay);
+      stream.push_block(stream.data_block(second));
+      stream.push_block(stream.idle_block());
+      stream.wait_sent();
+      wait_cycles(70);
+    end
+  end
+endtask
+
+// Round robin among the services queued on a stalled port. Blocks dequeued
+// before the stall ends may go first, so the first service is left out.
+task automatic check_round_robin();
+  int round_services[4];
+  int counts[4];
+  int expected[$];
+  int seen[$];
+  int start;
+  counts = '{3, 3, 2, 4};
+  for (int k = 0; k < 4; k++) round_services[k] = stream.service_lists[2][k];
+  ready_mode[2] = READY_LOW;
+  wait_cycles(250);
+  start = model.port_services[2].size();
+  for (int k = 0; k < 4; k++) repeat (counts[k]) stream.push_block(stream.data_block(round_services[k]));
+  stream.push_block(stream.idle_block());
+  stream.wait_sent();
+  wait_cycles(60);
+  ready_mode[2] = READY_ALWAYS;
+  wait_quiet();
+  for (int round = 0; round < 4; round++)
+    for (int k = 1; k < 4; k++) if (counts[k] > round) expected.push_back(round_services[k]);
+  for (int i = start; i < model.port_services[2].size(); i++)
+    if (model.port_services[2][i] != round_services[0]) seen.push_back(model.port_services[2][i]);
+  if (seen != expected) begin
+    string text;
+    text = "";
+    foreach (seen[i]) text = {text, $sformatf(" %0d", seen[i])};
+    fail($sformatf("port 2 served its services in the order%s, not in round robin", text));
+  end
+endtask
+
+task automatic test_same_slot();
+  int samples[$];
+  run_start(random.below(BLOCK_BYTES), 1);
+  add_services(4, 4'b1111, 101, 211);
+  acquire_sync();
+  sweep_same_slot();
+  wait_quiet();
+  apb.check_status(LOCATOR_SYNC, SLOTS, SLOTS);
+  sweep_ring_append();
+  wait_quiet();
+  apb.check_status(LOCATOR_SYNC, SLOTS, SLOTS);
+  for (int p = 0; p < PORTS; p++) apb.expect_value(REG_PORT_SLOTS + 12'(4 * p), 0, $sformatf("PORT_SLOTS[%0d]", p));
+  check_round_robin();
+
+  // both hazards at random, some blocks with zero payload
+  stream.traffic_mode = TRAFFIC_MIX;
+  stream.gap_percent = 25;
+  stream.zero_percent = 10;
+  for (int p = 0; p < PORTS; p++) begin
+    ready_mode[p] = READY_RANDOM;
+    ready_percent[p] = 60 + 10 * p;
+  end
+  wait_cycles(4000);
+  sample_of_lists(samples);
+  finish_run(samples);
+endtask
+
+// Enqueue-context writes to a service under back-to-back traffic of that service.
+task automatic context_writes_in_traffic(input int service);
+  stream.burst_service = service;
+  stream.burst_length = 12;
+  stream.burst_other = 20;
+  stream.burst_other_ports = 4'b1101;
+  stream.traffic_mode = TRAFFIC_BURST;
+  wait_cycles(200);
+
+  // enable and port kept
+  for (int i = 0; i < 16; i++) begin
+    apb.set_service(service, 1, 1);
+    if (i % 4 == 3) apb.check_enqueue_in_flight(service);
+  end
+
+  // port moved back and forth
+  for (int i = 0; i < 8; i++) apb.set_service(service, 1, (i % 2 == 0) ? 2 : 1);
+  apb.check_enqueue_in_flight(service);
+
+  // enable toggled
+  for (int i = 0; i < 6; i++) begin
+    apb.set_service(service, i % 2, 1);
+    wait_cycles(100);
+  end
+  apb.set_service(service, 1, 1);
+  apb.check_enqueue_in_flight(service);
+  apb.check_dequeue_in_flight(service);
+  wait_cycles(300);
+endtask
+
+// presetn alone and core_rst_n alone in mid-traffic
+task automatic apb_reset_idle(input bit odd);
+  logic [31:0] value;
+  bit error;
+  longint started;
+  longint ended;
+  if ((apb.transfers % 2 == 1) != odd) apb.expect_value(REG_ID, ID_VALUE, "ID");
+  @(negedge pclk);
+  presetn <= 0;
+  bench.apb_psel <= 0;
+  bench.apb_penable <= 0;
+  repeat (4) @(negedge pclk);
+  presetn <= 1;
+  apb.access(0, REG_LOCATOR, 0, value, error, started, ended, 1);
+  if (error || value !== model.locator_register)
+    fail($sformatf("first read after presetn returns %h (error %b), LOCATOR holds %h", value, error,
+                   model.locator_register));
+  apb.expect_value(REG_CTX_INDEX, 32'(model.ctx_index), "CTX_INDEX");
+  apb.expect_value(REG_CTX_DATA_LO, model.ctx_data_lo, "CTX_DATA_LO");
+  apb.expect_value(REG_ID, ID_VALUE, "ID");
+endtask
+
+// presetn during the access phase of a transfer
+task automatic apb_reset_in_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                   input int cycles_in);
+  logic [31:0] value;
+  logic [31:0] old_value;
+  bit error;
+  bit answered;
+  longint started;
+  longint ended;
+  old_value = model.ctx_data_lo;
+  @(negedge pclk);
+  bench.apb_psel <= 1;
+  bench.apb_penable <= 0;
+  bench.apb_pwrite <= write;
+  bench.apb_paddr <= address;
+  bench.apb_pwdata <= data;
+  @(negedge pclk);
+  bench.apb_penable <= 1;
+  answered = 0;
+  repeat (cycles_in) begin
+    @(posedge pclk);
+    if (reply.apb_pready === 1'b1) answered = 1;
+    @(negedge pclk);
+    if (answered) break;
+  end
+  presetn <= 0;
+  bench.apb_psel <= 0;
+  bench.apb_penable <= 0;
+  if (answered) $display("note: access to %h ended before presetn", address);
+  repeat (3) @(negedge pclk);
+  presetn <= 1;
+  apb.access(0, REG_CTX_DATA_LO, 0, value, error, started, ended, 1);
+  if (error) fail("first read after presetn ended with PSLVERR");
+  if (write && address == REG_CTX_DATA_LO) begin
+    if (value !== old_value && value !== data)
+      fail($sformatf("CTX_DATA_LO reads %h after an interrupted write of %h over %h", value, data, old_value));
+    model.ctx_data_lo = value;
+  end else if (value !== old_value)
+    fail($sformatf("first read after presetn returns %h, CTX_DATA_LO holds %h", value, old_value));
+  apb.expect_value(REG_CTX_DATA_LO, model.ctx_data_lo, "CTX_DATA_LO");
+  apb.expect_value(REG_LOCATOR, model.locator_register, "LOCATOR");
+  apb.expect_value(REG_CTX_INDEX, 32'(model.ctx_index), "CTX_INDEX");
+endtask
+
+task automatic core_reset_in_traffic(input bit odd);
+  logic [31:0] value;
+  bit error;
+  longint started;
+  longint ended;
+  longint reset_cycle;
+  int gone;
+  gone = 1999 - 2 * (odd ? 1 : 0);
+  // the last transfer before the reset enables a service that must not reappear
+  if ((apb.transfers % 2 == 1) != odd) apb.expect_value(REG_ID, ID_VALUE, "ID");
+  apb.write_register(REG_CTX_INDEX, gone, "CTX_INDEX");
+  apb.write_register(REG_CTX_DATA_HI, 32'h0000_0060, "CTX_DATA_HI");
+  if ((apb.transfers % 2 == 0) != odd) apb.write_register(REG_CTX_DATA_LO, 32'h0, "CTX_DATA_LO");
+  apb.write_register(REG_CTX_COMMAND, 32'h0000_0010, "CTX_COMMAND");
+  model.enable[gone] = 1;
+  model.port[gone] = 2;
+  wait_cycles(50);
+  fork
+    begin
+      apb.read_register(REG_STATUS, value, error, started, ended);
+      if (!error && ended > reset_cycle + 2) fail("access in progress at core reset ended without PSLVERR");
+    end
+    begin
+      reset_cycle = 1 << 40;
+      repeat (2) @(posedge pclk);
+      core_reset_assert();
+      reset_cycle = cycle;
+      stream.traffic_mode = TRAFFIC_IDLE;
+    end
+  join
+  wait_cycles(25);
+  core_reset_release();
+  @(negedge pclk);
+  apb.access(0, REG_ID, 0, value, error, started, ended, 1);
+  if (!error) fail("access in the first pclk cycle after core reset ended without PSLVERR");
+  model.presync_position = 0;
+  wait_init();
+  model.presync_position = 0;
+  apb.check_reset_values(1, 1);
+  apb.check_frame_count();
+  begin
+    logic [38:0] entry;
+    longint done;
+    apb.context_read(TABLE_ENQUEUE, gone, entry, started, done);
+    if (entry !== 0) fail($sformatf("enqueue entry of service %0d reads %h after core reset", gone, entry));
+    apb.context_read(TABLE_ENQUEUE, stream.service_lists[1][0], entry, started, done);
+    if (entry !== 0)
+      fail($sformatf("enqueue entry of service %0d reads %h after core reset", stream.service_lists[1][0], entry));
+    apb.context_read(TABLE_DEQUEUE, stream.service_lists[2][0], entry, started, done);
+    if (entry !== 0)
+      fail($sformatf("dequeue entry of service %0d reads %h after core reset", stream.service_lists[2][0], entry));
+  end
+  stream.disabled_services.push_back(gone);
+  reenable_services();
+  acquire_sync();
+endtask
+
+task automatic test_resets();
+  int samples[$];
+  run_start(random.below(BLOCK_BYTES), 1);
+  add_services(4, 4'b1111, 640, 19);
+  acquire_sync();
+  apb.write_register(REG_LOCATOR, 32'h0000_0507, "LOCATOR");
+  apb.write_register(REG_CTX_INDEX, 32'h0000_02A5, "CTX_INDEX");
+  apb.write_register(REG_CTX_DATA_LO, 32'h1234_5678, "CTX_DATA_LO");
+  stream.sof_interval = 64;
+  stream.sof_noise = 1;
+  stream.traffic_mode = TRAFFIC_MIX;
+  stream.gap_percent = 10;
+  for (int p = 0; p < PORTS; p++) begin
+    ready_mode[p] = READY_RANDOM;
+    ready_percent[p] = 70;
+  end
+  wait_cycles(300);
+
+  // presetn alone
+  apb_reset_idle(1);
+  wait_cycles(100);
+  apb_reset_idle(0);
+  apb_reset_in_access(1, REG_CTX_DATA_LO, 32'hCAFE_F00D, 2);
+  apb_reset_in_access(0, REG_ID, 0, 1);
+  if (apb.transfers % 2 == 0) apb.expect_value(REG_ID, ID_VALUE, "ID");
+  apb_reset_in_access(1, REG_CTX_DATA_LO, 32'h0BAD_BEEF, 3);
+  apb.traffic_register_checks();
+
+  // core_rst_n alone, after an odd and after an even number of transfers
+  core_reset_in_traffic(1);
+  stream.traffic_mode = TRAFFIC_MIX;
+  stream.disabled_percent = 5;
+  wait_cycles(800);
+  apb.traffic_register_checks();
+  core_reset_in_traffic(0);
+  stream.traffic_mode = TRAFFIC_MIX;
+  wait_cycles(800);
+  apb_reset_idle(1);
+  wait_cycles(400);
+  sample_of_lists(samples);
+  finish_run(samples);
+endtask
+
+// One port stalled while the other three keep their share.
+task automatic test_stall();
+  int samples[$];
+  longint stall_start;
+  longint words_before;
+  longint words_after;
+  longint cycle_before;
+  longint cycle_after;
+  logic [31:0] value;
+  bit error;
+  longint started;
+  longint ended;
+  run_start(random.below(BLOCK_BYTES), 0);
+  add_services(8, 4'b1111, 555, 37);
+  acquire_sync();
+  stream.rotate_ports = {0, 1, 2, 3};
+  stream.traffic_mode = TRAFFIC_ROTATE;
+  wait_cycles(1000);
+  ready_mode[3] = READY_LOW;
+  stall_start = cycle;
+  wait_cycles(3000);
+  words_before = words_out[0] + words_out[1] + words_out[2];
+  cycle_before = cycle;
+  apb.expect_value(REG_PORT_SLOTS + 12'd12, PORT_CAP_RESET, "PORT_SLOTS[3] at its cap");
+  model.known_at_cap[3] = 1;
+  apb.check_status(LOCATOR_SYNC, SLOTS - 128 - 24, SLOTS - 128);
+  for (int p = 0; p < 3; p++) begin
+    apb.read_register(REG_PORT_SLOTS + 12'(4 * p), value, error, started, ended);
+    if (error || value > 24) fail($sformatf("PORT_SLOTS[%0d] reads %0d while port 3 stalls", p, value));
+  end
+  apb.check_counter_in_flight(DROP_CAP);
+  apb.check_counter_in_flight(DROP_KINDS);
+  begin
+    logic [38:0] entry;
+    longint done;
+    apb.context_read(TABLE_ENQUEUE, stream.service_lists[3][2], entry, started, done);
+    if (entry[38:34] !== 5'b1_11_11) fail($sformatf("enqueue entry of a stalled service reads %h", entry));
+  end
+  while (cycle < stall_start + 19000) begin
+    wait_cycles(2000);
+    apb.expect_value(REG_PORT_SLOTS + 12'd12, PORT_CAP_RESET, "PORT_SLOTS[3] at its cap");
+  end
+  words_after = words_out[0] + words_out[1] + words_out[2];
+  cycle_after = cycle;
+  if (real'(words_after - words_before) < 1.5 * real'(cycle_after - cycle_before) - 60.0)
+    fail($sformatf("ports 0 to 2 sent %0d words in %0d cycles while port 3 stalled", words_after - words_before,
+                   cycle_after - cycle_before));
+  $display("ports 0 to 2: %0.3f words a cycle while port 3 stalled",
+           real'(words_after - words_before) / real'(cycle_after - cycle_before));
+  wait_cycles(stall_start + 20000 - cycle);
+  model.known_at_cap[3] = 0;
+  ready_mode[3] = READY_ALWAYS;
+  wait_cycles(2500);
+  samples.push_back(stream.service_lists[3][0]);
+  sample_of_lists(samples);
+  finish_run(samples);
+endtask
+
+// The context window: enqueue-context writes under back-to-back traffic of their
+// service, and reads of every table under full traffic
+task automatic test_apb_context();
+  int samples[$];
+  int probes[$];
+  int burst_service;
+  int rate_service;
+  int dequeue_service;
+  logic [38:0] entry;
+  logic [38:0] written;
+  longint started;
+  longint done;
+  burst_service = 1234;
+  rate_service = 2000;
+  dequeue_service = 2001;
+  run_start(random.below(BLOCK_BYTES), 0);
+  apb.set_service(burst_service, 1, 1);
+  add_services(5, 4'b1111, 77, 129);
+  for (int p = 0; p < PORTS; p++) begin
+    probes.push_back(stream.service_lists[p][1]);
+    repeat (5) stream.service_lists[p].push_back(stream.service_lists[p][1]);
+  end
+  apb.set_service(rate_service, 1, 0);
+  apb.set_service(dequeue_service, 1, 1);
+  acquire_sync();
+  context_writes_in_traffic(burst_service);
+
+  // writes to idle services
+  written = {15'h5A5A, 24'hC3_3C_81};
+  apb.context_write(TABLE_RATE, rate_service, written, started, done);
+  model.rate_written[rate_service] = 1;
+  model.rate_written_value[rate_service] = written;
+  model.rate_written_cycle[rate_service] = done;
+  apb.context_read(TABLE_RATE, rate_service, entry, started, done);
+  if (entry !== written) fail($sformatf("rate entry reads %h after a write of %h", entry, written));
+  apb.context_write(TABLE_DEQUEUE, dequeue_service, 39'd1000, started, done);
+  model.dequeue_base[dequeue_service] = 1000;
+  model.dequeued[dequeue_service] = 0;
+  apb.context_read(TABLE_DEQUEUE, dequeue_service, entry, started, done);
+  if (entry !== 39'd1000) fail($sformatf("dequeue entry reads %h after a write of 1000", entry));
+  apb.context_write(TABLE_ENQUEUE, rate_service, {1'b1, 2'd0, 36'hF_FFFF_FFFF}, started, done);
+  apb.context_read(TABLE_ENQUEUE, rate_service, entry, started, done);
+  if ({entry[38:36], entry[25:0]} !== {3'b100, 26'd0})
+    fail($sformatf("enqueue write changed fields other than enable and port: %h", entry));
+
+  stream.traffic_mode = TRAFFIC_MIX;
+  apb.wait_cycles(300);
+  begin
+    longint write_started;
+    longint write_done;
+    int service;
+    longint lower;
+    longint upper;
+    service = probes[1];
+    apb.context_write(TABLE_DEQUEUE, service, 39'd5000, write_started, write_done);
+    apb.wait_cycles(400);
+    apb.context_read(TABLE_DEQUEUE, service, entry, started, done);
+    // a dequeue-table write and dequeues of the same service meet in either order
+    lower = 5000;
+    upper = 5000;
+    foreach (model.blocks[service][i]) begin
+      block b;
+      b = model.blocks[service][i];
+      if (b.arrival > write_done && b.received && b.first_time < started) lower++;
+      if (b.received && b.first_time + DECISION_CYCLES >= write_started && b.first_time <= done) upper++;
+      if (b.open() && b.accept_possible && b.arrival <= done) upper++;
+    end
+    if (longint'(entry) < lower || longint'(entry) > upper)
+      fail($sformatf("dequeue entry reads %0d after a write of 5000 under traffic, expected %0d to %0d", entry, lower,
+                     upper));
+  end
+  for (int round = 0; round < 12; round++) begin
+    int service;
+    service = probes[round % probes.size()];
+    apb.check_rate_in_flight(service);
+    if (round % 3 == 0) apb.check_enqueue_in_flight(service);
+    if (round % 3 == 1 && service != probes[1]) apb.check_dequeue_in_flight(service);
+    if (round % 4 == 2) apb.traffic_register_checks();
+  end
+  wait_quiet();
+  apb.context_write(TABLE_DEQUEUE, probes[1], 39'd7000, started, done);
+  model.dequeue_base[probes[1]] = 7000;
+  model.dequeued[probes[1]] = 0;
+  repeat (2) stream.push_block(stream.data_block(rate_service));
+  repeat (3) stream.push_block(stream.data_block(dequeue_service));
+  wait_quiet();
+  samples = probes;
+  samples.push_back(burst_service);
+  samples.push_back(rate_service);
+  samples.push_back(dequeue_service);
+  finish_run(samples);
+endtask
+// tod_rst_n alone in mid-traffic
+task automatic test_tod_reset();
+  int samples[$];
+  logic [31:0] value;
+  bit error;
+  longint started;
+  longint ended;
+  run_start(random.below(BLOCK_BYTES), 0);
+  add_services(6, 4'b1111, 1200, 29);
+  tod_hold_max = 4;
+  acquire_sync();
+  stream.traffic_mode = TRAFFIC_MIX;
+  for (int p = 0; p < PORTS; p++) begin
+    ready_mode[p] = READY_RANDOM;
+    ready_percent[p] = 90;
+  end
+  for (int round = 0; round < 3; round++) begin
+    wait_cycles(400 + 150 * round);
+    @(negedge tod_clk);
+    tod_rst_n <= 0;
+    model.tod_falls.push_back(cycle);
+    model.tod_rises.push_back(-1);
+    wait_cycles(20);
+    apb.check_status(LOCATOR_SYNC, 0, SLOTS);
+    apb.check_tod_register();
+    repeat (6 + 4 * round) @(negedge tod_clk);
+    tod_rst_n <= 1;
+    model.tod_rises[model.tod_rises.size() - 1] = cycle;
+    tod_hold_left = 1;
+    @(negedge pclk);
+    apb.access(0, REG_TIME_OF_DAY, 0, value, error, started, ended, 1);
+    if (error || !model.tod_allowed(value[23:0], started, ended))
+      fail($sformatf("TIME_OF_DAY reads %h right after the time-of-day reset", value));
+    apb.check_status(LOCATOR_SYNC, 0, SLOTS);
+    wait_cycles(150);
+    apb.check_status(LOCATOR_SYNC, 0, SLOTS);
+    apb.check_tod_register();
+  end
+  wait_cycles(500);
+  sample_of_lists(samples);
+  finish_run(samples);
+endtask
+
+// Headers that pass at no offset but the real one, in a stream of zero payload.
+function automatic block zero_block(input int service);
+  block made;
+  logic [31:0] header;
+  bit clean;
+  do begin
+    made = model.make_block(KIND_DATA, 11'(service), 1);
+    header = made.header();
+    clean = 1;
+    for (int shift = 1; shift < 4; shift++) begin
+      if (header_good(header >> (8 * shift))) clean = 0;
+      if (header_good(header << (8 * shift))) clean = 0;
+    end
+  end while (!clean);
+  return made;
+endfunction
+
+function automatic block bad_block(input int number);
+  return model.make_block((number % 3 == 0) ? KIND_BAD_CRC : KIND_BAD_TYPE, 11'(random.next()));
+endfunction
+
+task automatic test_locator();
+  int samples[$];
+  int zero_service;
+  int disabled;
+  int limit;
+  logic [31:0] value;
+  bit error;
+  longint started;
+  longint ended;
+  run_start(-1, 1);
+  zero_service = 3;
+  disabled = 2047;
+  apb.set_service(zero_service, 1, 0);
+  add_services(3, 4'b1111, 400, 301);
+  stream.disabled_services.push_back(disabled);
+
+  // register map
+  apb.expect_error(0, 12'h02C, 0, "unmapped 0x02C");
+  apb.expect_error(1, 12'h030, 32'hFFFF_FFFF, "unmapped 0x030");
+  apb.expect_error(0, 12'h03C, 0, "unmapped 0x03C");
+  apb.expect_error(0, 12'h070, 0, "unmapped 0x070");
+  apb.expect_error(1, 12'h0FC, 32'h1, "unmapped 0x0FC");
+  apb.expect_error(0, 12'h110, 0, "unmapped 0x110");
+  apb.expect_error(1, 12'h800, 32'h5, "unmapped 0x800");
+  apb.expect_error(0, 12'hFFC, 0, "unmapped 0xFFC");
+  apb.expect_error(0, 12'h080, 0, "unmapped 0x080");
+  apb.expect_error(0, 12'h204, 0, "unmapped 0x204");
+  apb.expect_error(1, 12'h408, 32'h0000_0102, "unmapped 0x408");
+  apb.expect_error(0, 12'h124, 0, "unmapped 0x124");
+  apb.write_register(REG_ID, 32'h0, "ID");
+  apb.write_register(REG_STATUS, 32'hFFFF_FFFF, "STATUS");
+  apb.write_register(REG_FRAME_COUNT, 32'h55, "FRAME_COUNT");
+  apb.write_register(REG_DROP_HEADER, 32'h77, "DROP_HEADER");
+  apb.write_register(REG_BLOCKS_IN, 32'h77, "BLOCKS_IN");
+  apb.write_register(REG_TIME_OF_DAY, 32'h77, "TIME_OF_DAY");
+  apb.write_register(REG_PORT_SLOTS + 12'd4, 32'h77, "PORT_SLOTS[1]");
+  apb.write_register(REG_PORT_BLOCKS + 12'd8, 32'h77, "PORT_BLOCKS[2]");
+  apb.expect_value(REG_ID, ID_VALUE, "ID");
+  apb.expect_value(REG_FRAME_COUNT, 0, "FRAME_COUNT");
+  apb.expect_value(REG_DROP_HEADER, 0, "DROP_HEADER");
+  apb.expect_value(REG_BLOCKS_IN, 0, "BLOCKS_IN");
+  apb.expect_value(REG_PORT_SLOTS + 12'd4, 0, "PORT_SLOTS[1]");
+  apb.expect_value(REG_PORT_BLOCKS + 12'd8, 0, "PORT_BLOCKS[2]");
+  apb.expect_value(12'h001, ID_VALUE, "ID at byte address 1");
+  apb.write_register(12'h00B, 32'hFFFF_FFFF, "LOCATOR at byte address 0x00B");
+  apb.expect_value(REG_LOCATOR, 32'h0000_0F0F, "LOCATOR");
+  apb.write_register(REG_LOCATOR, LOCATOR_RESET, "LOCATOR");
+  for (int p = 0; p < PORTS; p++) begin
+    apb.write_register(REG_PORT_CAP + 12'(4 * p), 32'hFFFF_FE00 | 32'(p * 40 + 17), $sformatf("PORT_CAP[%0d]", p));
+    apb.expect_value(REG_PORT_CAP + 12'(4 * p), 32'(p * 40 + 17), $sformatf("PORT_CAP[%0d]", p));
+    apb.write_register(REG_PORT_CAP + 12'(4 * p), PORT_CAP_RESET, $sformatf("PORT_CAP[%0d]", p));
+  end
+  apb.write_register(REG_CTX_INDEX, 32'hFFFF_F9A5, "CTX_INDEX");
+  apb.expect_value(REG_CTX_INDEX, 32'h0000_01A5, "CTX_INDEX");
+  apb.write_register(REG_CTX_DATA_HI, 32'hFFFF_FFD5, "CTX_DATA_HI");
+  apb.expect_value(REG_CTX_DATA_HI, 32'h0000_0055, "CTX_DATA_HI");
+  apb.write_register(REG_CTX_DATA_LO, 32'h89AB_CDEF, "CTX_DATA_LO");
+  apb.expect_value(REG_CTX_DATA_LO, 32'h89AB_CDEF, "CTX_DATA_LO");
+  apb.expect_error(1, REG_CTX_COMMAND, 32'h0000_0003, "CTX_COMMAND with table 3");
+  apb.expect_error(1, REG_CTX_COMMAND, 32'h0000_0013, "CTX_COMMAND write with table 3");
+  apb.expect_value(REG_CTX_DATA_LO, 32'h89AB_CDEF, "CTX_DATA_LO after a refused command");
+  apb.expect_value(REG_CTX_DATA_HI, 32'h0000_0055, "CTX_DATA_HI after a refused command");
+  begin
+    logic [38:0] entry;
+    longint done;
+    apb.context_write(TABLE_RATE, 1111, 39'h55_1234_5678, started, done);
+    apb.context_write(TABLE_DEQUEUE, 1112, 39'h00_0345_6789, started, done);
+    apb.expect_value(REG_CTX_DATA_LO, 32'h0345_6789, "CTX_DATA_LO after a write command");
+    apb.context_read(TABLE_RATE, 1111, entry, started, done);
+    if (entry !== 39'h55_1234_5678) fail($sformatf("rate entry reads %h", entry));
+    apb.context_read(TABLE_DEQUEUE, 1112, entry, started, done);
+    if (entry !== 39'h00_0345_6789) fail($sformatf("dequeue entry reads %h", entry));
+    apb.context_read(TABLE_ENQUEUE, 1112, entry, started, done);
+    if (entry !== 0) fail($sformatf("enqueue entry of an unused service reads %h", entry));
+    apb.context_write(TABLE_RATE, 1111, 0, started, done);
+    apb.context_write(TABLE_DEQUEUE, 1112, 0, started, done);
+
+    // every index bit of the cleared tables
+    for (int bit_number = 0; bit_number <= 11; bit_number++) begin
+      int index;
+      index = (bit_number == 11) ? 2046 : (1 << bit_number);
+      apb.context_read(TABLE_ENQUEUE, index, entry, started, done);
+      if (entry !== 0) fail($sformatf("enqueue entry %0d reads %h after initialization", index, entry));
+      if (bit_number % 3 == 0) begin
+        apb.context_read(TABLE_DEQUEUE, index, entry, started, done);
+        if (entry !== 0) fail($sformatf("dequeue entry %0d reads %h after initialization", index, entry));
+        apb.context_read(TABLE_RATE, index, entry, started, done);
+        if (entry !== 0) fail($sformatf("rate entry %0d reads %h after initialization", index, entry));
+      end
+    end
+  end
+  apb.expect_locator(LOCATOR_HUNT, LOCATOR_HUNT);
+
+  // a write right behind a command either waits for it or is refused and ignored
+  for (int i = 0; i < 4; i++) begin
+    logic [31:0] unused;
+    apb.access(1, REG_CTX_COMMAND, {30'b0, 2'(i % 3)}, unused, error, started, ended);
+    if (error) fail("CTX_COMMAND ended with PSLVERR");
+    apb.register_written(REG_CTX_COMMAND, {30'b0, 2'(i % 3)});
+    apb.access(1, REG_CTX_INDEX, 32'(100 + i), unused, error, started, ended);
+    if (!error) apb.register_written(REG_CTX_INDEX, 32'(100 + i));
+    else $display("note: CTX_INDEX write refused while the command was busy");
+    begin
+      longint done;
+      apb.wait_command(i % 3, 0, done);
+    end
+    apb.expect_value(REG_CTX_INDEX, 32'(model.ctx_index), "CTX_INDEX");
+    model.ctx_data_lo = 0;
+    model.ctx_data_hi = 0;
+    apb.expect_value(REG_CTX_DATA_LO, 0, "CTX_DATA_LO after a read of a cleared entry");
+  end
+
+  // zero payload from a zero prefix: the locator must find the real boundary
+  stream.push_bytes(97, 1);
+  stream.sof_interval = 40;
+  stream.sof_noise = 1;
+  limit = 0;
+  forever begin
+    repeat (24) stream.push_block(zero_block(zero_service));
+    apb.read_register(REG_STATUS, value, error, started, ended);
+    if (!error && value[2:1] == LOCATOR_SYNC) break;
+    limit++;
+    if (limit > 40) begin
+      fail("locator never found the boundary in zero payload");
+      break;
+    end
+  end
+  repeat (4) stream.push_block(zero_block(zero_service));
+  stream.wait_sent();
+  model.locator_synchronized();
+  stream.push_block(zero_block(zero_service));
+  stream.push_block(stream.idle_block());
+  wait_quiet();
+  apb.take_baseline();
+  for (int kind = 0; kind < DROP_KINDS; kind++)
+    if (apb.baseline[kind] != 0 && kind != DROP_IDLE)
+      fail($sformatf("%s counted %0d before SYNC", apb.counter_name(kind), apb.baseline[kind]));
+  if (apb.baseline[DROP_KINDS] != 32'(model.port_blocks[0]))
+    fail($sformatf("BLOCKS_IN counted %0d while %0d blocks left", apb.baseline[DROP_KINDS], model.port_blocks[0]));
+  if (model.port_blocks[0] == 0) fail("no zero-payload block came out");
+
+  // bad headers below the loss threshold, then loss of sync
+  for (int round = 0; round < 2; round++) begin
+    for (int i = 0; i < 6; i++) stream.push_block(bad_block(i + round));
+    stream.push_block(stream.data_block(stream.service_lists[round][0]));
+  end
+  stream.push_block(stream.idle_block());
+  for (int i = 0; i < 7; i++) stream.push_block(bad_block(i));
+  stream.push_block(stream.idle_block());
+  stream.push_block(stream.data_block(stream.service_lists[1][1]));
+  stream.wait_sent();
+  wait_cycles(30);
+  apb.expect_locator(LOCATOR_HUNT, LOCATOR_PRESYNC);
+  stream.push_block(stream.data_block(stream.service_lists[2][1]));
+  stream.push_block(stream.idle_block());
+  stream.push_block(stream.data_block(stream.service_lists[3][1]));
+  stream.push_block(stream.idle_block());
+  stream.push_block(stream.data_block(stream.service_lists[0][1]));
+  stream.push_block(stream.data_block(stream.service_lists[1][2]));
+  stream.push_block(stream.data_block(stream.service_lists[2][2]));
+  stream.push_block(stream.idle_block());
+  wait_quiet();
+  apb.expect_locator(LOCATOR_SYNC, LOCATOR_SYNC);
+  for (int i = 0; i < 7; i++) stream.push_block(bad_block(i + 1));
+  for (int i = 0; i < 6; i++) stream.push_block(stream.data_block(stream.service_lists[i % 4][0]));
+  stream.push_block(stream.idle_block());
+  stream.push_block(stream.data_block(stream.service_lists[3][2]));
+  wait_quiet();
+  close_segment();
+
+  // thresholds from the LOCATOR register
+  apb.write_register(REG_LOCATOR, 32'h0000_0302, "LOCATOR");
+  for (int i = 0; i < 2; i++) stream.push_block(bad_block(i));
+  stream.push_block(stream.data_block(stream.service_lists[0][0]));
+  for (int i = 0; i < 3; i++) stream.push_block(bad_block(i));
+  stream.push_block(stream.data_block(stream.service_lists[1][0]));
+  stream.push_block(stream.data_block(stream.service_lists[2][0]));
+  stream.push_block(stream.data_block(stream.service_lists[3][0]));
+  wait_quiet();
+  apb.write_register(REG_LOCATOR, 32'h0000_0000, "LOCATOR");
+  stream.push_block(bad_block(1));
+  stream.push_block(stream.data_block(stream.service_lists[0][1]));
+  stream.push_block(stream.data_block(stream.service_lists[1][1]));
+  stream.push_block(bad_block(2));
+  stream.push_block(stream.data_block(stream.service_lists[2][1]));
+  stream.push_block(stream.data_block(stream.service_lists[3][1]));
+  wait_quiet();
+  apb.write_register(REG_LOCATOR, 32'hFFFF_FFFF, "LOCATOR");
+  for (int i = 0; i < 14; i++) stream.push_block(bad_block(i));
+  stream.push_block(stream.data_block(stream.service_lists[0][2]));
+  for (int i = 0; i < 15; i++) stream.push_block(bad_block(i));
+  for (int i = 0; i < 14; i++)
+    stream.push_block((i % 2 == 0) ? stream.idle_block() : stream.data_block(stream.service_lists[i % 4][2]));
+  stream.push_block(stream.data_block(stream.service_lists[1][2]));
+  stream.push_block(stream.idle_block());
+  wait_quiet();
+  apb.write_register(REG_LOCATOR, LOCATOR_RESET, "LOCATOR");
+  close_segment();
+
+  // a bad header in PRESYNC slips the boundary, so the locator hunts again
+  for (int i = 0; i < 7; i++) stream.push_block(bad_block(i));
+  stream.push_block(stream.idle_block());
+  stream.push_block(stream.idle_block());
+  stream.push_block(bad_block(4));
+  stream.push_block(stream.data_block(stream.service_lists[0][0]));
+  wait_quiet();
+  acquire_sync();
+
+  // drops in SYNC
+  stream.traffic_mode = TRAFFIC_MIX;
+  stream.idle_percent = 15;
+  stream.bad_percent = 15;
+  stream.disabled_percent = 10;
+  stream.gap_percent = 15;
+  wait_cycles(1500);
+  stream.traffic_mode = TRAFFIC_OFF;
+  stream.idle_percent = 0;
+  stream.bad_percent = 0;
+  stream.disabled_percent = 0;
+  wait_quiet();
+
+  // no free slot: port 0 may hold every slot and stalls
+  apb.write_register(REG_PORT_CAP, 32'd256, "PORT_CAP[0]");
+  ready_mode[0] = READY_LOW;
+  wait_cycles(250);
+  for (int i = 0; i < 264; i++) stream.push_block(stream.data_block(stream.service_lists[0][i % 3]));
+  stream.push_block(stream.idle_block());
+  stream.wait_sent();
+  wait_cycles(60);
+  apb.check_status(LOCATOR_SYNC, 0, 0);
+  apb.expect_value(REG_PORT_SLOTS, 32'd256, "PORT_SLOTS[0] with every slot taken");
+  model.known_full = 1;
+  stream.push_block(stream.data_block(disabled));
+  stream.push_block(stream.data_block(stream.service_lists[1][0]));
+  stream.push_block(stream.data_block(stream.service_lists[0][1]));
+  stream.push_block(stream.data_block(disabled));
+  stream.push_block(stream.idle_block());
+  stream.wait_sent();
+  wait_cycles(60);
+  model.known_full = 0;
+  ready_mode[0] = READY_ALWAYS;
+  wait_quiet();
+  apb.write_register(REG_PORT_CAP, PORT_CAP_RESET, "PORT_CAP[0]");
+
+  // caps of 5 and 0
+  apb.write_register(REG_PORT_CAP + 12'd4, 32'd5, "PORT_CAP[1]");
+  apb.write_register(REG_PORT_CAP + 12'd8, 32'd0, "PORT_CAP[2]");
+  ready_mode[1] = READY_LOW;
+  wait_cycles(250);
+  for (int i = 0; i < 12; i++) stream.push_block(stream.data_block(stream.service_lists[1][i % 3]));
+  stream.push_block(stream.idle_block());
+  stream.wait_sent();
+  wait_cycles(60);
+  apb.expect_value(REG_PORT_SLOTS + 12'd4, 32'd5, "PORT_SLOTS[1] at its cap");
+  model.known_at_cap[1] = 1;
+  stream.push_block(stream.data_block(stream.service_lists[1][0]));
+  stream.push_block(stream.data_block(disabled));
+  for (int i = 0; i < 3; i++) stream.push_block(stream.data_block(stream.service_lists[2][i]));
+  stream.push_block(stream.data_block(stream.service_lists[3][0]));
+  stream.push_block(stream.idle_block());
+  stream.wait_sent();
+  wait_cycles(60);
+  apb.expect_value(REG_PORT_SLOTS + 12'd8, 32'd0, "PORT_SLOTS[2] with a cap of 0");
+  model.known_at_cap[1] = 0;
+  ready_mode[1] = READY_ALWAYS;
+  wait_quiet();
+  apb.write_register(REG_PORT_CAP + 12'd4, PORT_CAP_RESET, "PORT_CAP[1]");
+  apb.write_register(REG_PORT_CAP + 12'd8, PORT_CAP_RESET, "PORT_CAP[2]");
+  samples.push_back(zero_service);
+  samples.push_back(disabled);
+  sample_of_lists(samples);
+  finish_run(samples);
+endtask
+
+// A port change while the service has blocks queued takes effect with its next first block.
+task automatic test_port_change();
+  int samples[$];
+  int service;
+  logic [38:0] entry;
+  logic [31:0] value;
+  bit error;
+  longint started;
+  longint done;
+  service = 777;
+  run_start(random.below(BLOCK_BYTES), 0);
+  apb.set_service(service, 1, 0);
+  add_services(3, 4'b1110, 820, 41);
+  acquire_sync();
+
+  ready_mode[0] = READY_LOW;
+  wait_cycles(250);
+  repeat (20) stream.push_block(stream.data_block(service));
+  stream.push_block(stream.idle_block());
+  stream.wait_sent();
+  wait_cycles(60);
+  apb.set_service(service, 1, 2);
+  apb.context_read(TABLE_ENQUEUE, service, entry, started, done);
+  if (entry[38:34] !== 5'b1_10_00 || entry[25:0] !== 26'd20)
+    fail($sformatf("enqueue entry after a port change on a full queue reads %h", entry));
+
+  // the cap applies on the queue port, not on the new port
+  apb.write_register(REG_PORT_CAP, 32'd15, "PORT_CAP[0]");
+  repeat (3) stream.push_block(stream.data_block(service));
+  stream.push_block(stream.idle_block());
+  stream.wait_sent();
+  wait_cycles(60);
+  apb.write_register(REG_PORT_CAP, PORT_CAP_RESET, "PORT_CAP[0]");
+  repeat (5) stream.push_block(stream.data_block(service));
+  stream.push_block(stream.idle_block());
+  stream.wait_sent();
+  wait_cycles(60);
+  apb.read_register(REG_PORT_SLOTS, value, error, started, done);
+  if (error || value < 25 - PREFETCH_BLOCKS || value > 25)
+    fail($sformatf("PORT_SLOTS[0] reads %0d, expected 25", value));
+  apb.expect_value(REG_PORT_SLOTS + 12'd8, 0, "PORT_SLOTS[2]");
+  ready_mode[0] = READY_ALWAYS;
+  wait_quiet();
+  for (int p = 0; p < PORTS; p++) apb.expect_value(REG_PORT_SLOTS + 12'(4 * p), 0, $sformatf("PORT_SLOTS[%0d]", p));
+  repeat (3) stream.push_block(stream.data_block(service));
+  wait_quiet();
+  if (model.port_blocks[2] != 3) fail($sformatf("%0d blocks left on the new port, expected 3", model.port_blocks[2]));
+
+  // port changes racing the queue's emptying
+  stream.service_lists[2].push_back(service);
+  stream.service_lists[2].push_back(service);
+  stream.traffic_mode = TRAFFIC_MIX;
+  stream.gap_percent = 20;
+  for (int p = 0; p < PORTS; p++) begin
+    ready_mode[p] = READY_RANDOM;
+    ready_percent[p] = 75;
+  end
+  for (int i = 0; i < 10; i++) begin
+    apb.set_service(service, 1, (i % 2 == 0) ? 3 : 2);
+    wait_cycles(150);
+  end
+  apb.set_service(service, 1, 2);
+  wait_cycles(300);
+  samples.push_back(service);
+  sample_of_lists(samples);
+  finish_run(samples);
+endtask
+
+task automatic run_test(input string name);
+  case (name)
+    "workload": test_workload();
+    "two_ports": test_two_ports();
+    "same_slot": test_same_slot();
+    "apb_context": test_apb_context();
+    "resets": test_resets();
+    "stall": test_stall();
+    "tod_reset": test_tod_reset();
+    "locator": test_locator();
+    "port_change": test_port_change();
+    default: fail($sformatf("unknown test %s", name));
+  endcase
+endtask
