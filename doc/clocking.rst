@@ -1,0 +1,71 @@
+Clock tree and scheduled skew
+=============================
+
+The core_clk tree starts at the ``core_clk`` pin on the south edge, near x = 225 um, close to the middle of the
+east part where the macros and most sinks lie. It is built from LVT clock buffers with its wires estimated on
+M5, whose resistance is about 19 ohm/um against the 51 ohm/um that the platform assumes by default. tod_clk and
+pclk drive a few hundred flops each near the south edge and get plain trees.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Reason
+   * - insertion delay, every core_clk sink
+     - 350 ps or less
+     - balances with the neighbouring blocks
+   * - skew among flops outside scheduled groups
+     - 80 ps or less
+     - 
+   * - each scheduled offset
+     - 150 ps or less
+     - 
+   * - hold buffers at the fast corner
+     - under 8% of standard-cell area
+     - 
+   * - clock pin slew at typical
+     - 60 ps or less
+     - the sign-off limit for ASAP7
+
+Scheduled groups
+----------------
+
+An offset helps only the paths between its group and the rest, so a macro never shares its offset with the
+registers on its own pins. We plan two kinds of groups.
+
+The SRAM clock pins are clocked early, by about 60 to 100 ps. The fakeram models ask for 50 ps of hold on every
+input at every corner, and an early macro clock covers it, so the 1,794 macro inputs (six buffers of 266 inputs,
+three contexts of 52, the link macro's 42) need no hold buffers. The read data gets the same time in hand on its
+way to the capture flops, which matters most in the context loop. The cost is setup time on the paths into the
+macros, which start at flops placed close to the pins.
+
+Loop flops that static timing shows need a late clock get an entry of their own. None is planned before the
+first tree, since the context loop is cut into a read cycle, an update cycle and a write cycle.
+
+Hold-buffer estimate
+--------------------
+
+Without offsets, each macro input would need about 50 ps of added delay at the fast corner, three to five delay
+cells each, or some 5,400 to 9,000 cells. With the macro clocks early by at least 60 ps, the estimate is the
+paths that cross a group edge the other way: the read data of each macro into flops clocked on time gains hold
+margin, and only paths from flops with a late offset into plain flops lose it. With no late group planned, the
+estimate is a few hundred delay cells, well under 8% of the standard-cell area. It is checked at the first tree.
+
+Building the offsets
+--------------------
+
+The tree builder ignores ``set_clock_latency`` on pins, and it puts the SRAMs on a macro tree of its own that
+can land 150 ps away from the flops. We therefore disconnect the SRAM clock pins before the tree is built, hang
+them back on the register tree afterwards, and set each group's offset with ``insert_buffer -load_pins`` on its
+leaf net before timing repair. The offsets are then in the routed tree and not only in the SDC. The skew table
+below is filled from the routed tree.
+
+Skew table
+----------
+
+Not built yet. Each row will give the group, its offset, the path it serves and that path's slack at SS and FF
+from the routed database.

@@ -1,0 +1,29 @@
+# Final database, netlist and timing on extracted parasitics
+set corners {slow fast}
+source $::env(FLOW_DIR)/setup.tcl
+read_db $::env(BUILD_DIR)/5_3_fill.odb
+set ::clock_tree_built 1
+read_constraints $::env(PROJECT_ROOT)/constraints/osu_switch_flow.sdc
+
+write_db $::env(BUILD_DIR)/6_final.odb
+write_def $::env(BUILD_DIR)/6_final.def
+write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $::env(BUILD_DIR)/6_final.v
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis,
+# so they take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/6_final.spef
+read_constraints $::env(PROJECT_ROOT)/constraints/osu_switch_flow.sdc
+report_design_area
+report_clock_skew -setup
+foreach corner $corners {
+  puts "final: corner $corner"
+  report_worst_slack -max -corner $corner
+  report_worst_slack -min -corner $corner
+  report_tns -corner $corner
+}
+report_checks -path_delay max -group_path_count 5 -digits 1 -corner slow > $::env(BUILD_DIR)/6_final_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > $::env(BUILD_DIR)/6_final_hold_paths.rpt

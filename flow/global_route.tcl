@@ -1,0 +1,42 @@
+# Global route and the repair that follows it
+set corners {slow fast}
+source $::env(FLOW_DIR)/setup.tcl
+read_db $::env(BUILD_DIR)/4_cts.odb
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_constraints $::env(PROJECT_ROOT)/constraints/osu_switch_flow.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Signals and clocks route on M2 to M7. M8 and M9 carry power only.
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 50 -congestion_report_file $::env(BUILD_DIR)/5_1_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+foreach corner $corners {
+  puts "global_route: corner $corner"
+  report_worst_slack -max -corner $corner
+  report_worst_slack -min -corner $corner
+  report_tns -corner $corner
+}
+
+# repair on the routed estimate
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
+repair_timing -hold -hold_margin 10 -max_buffer_percent 8 -max_utilization 75
+fence_new_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_design_area
+foreach corner $corners {
+  puts "global_route: corner $corner after repair"
+  report_worst_slack -max -corner $corner
+  report_worst_slack -min -corner $corner
+  report_tns -corner $corner
+}
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout input_pins} -digits 1 -corner slow > $::env(BUILD_DIR)/5_1_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > $::env(BUILD_DIR)/5_1_hold_paths.rpt
+write_db $::env(BUILD_DIR)/5_1_grt.odb
