@@ -35,3 +35,47 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 defines = ["OSU_EGRESS_FIFO_DEPTH=6"]
 plusargs = ["+test=two_ports"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after global placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request_toggle"]
+reason = "APB request toggle, flips once per access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_write", "u_apb_bridge.request_word", "u_apb_bridge.request_write_data"]
+reason = "loaded at the edge that flips the request toggle and held until the next access"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.done_toggle"]
+reason = "APB completion toggle, flips once per answered access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.response_data", "u_apb_bridge.response_error"]
+reason = "loaded at the edge that flips the completion toggle and held until the next answered access"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_queue_manager.init_busy"]
+reason = "a level that changes once for each core reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tod_sync.gray_captured"]
+reason = "Gray count, one bit changes per tod_clk cycle; the core side holds its value around ToD resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "presetn", "tod_rst_n"]
+modes = ["func"]
+reason = "each raw reset feeds only two-stage reset synchronizers, in its own domain and in the other side of the APB handshake"
