@@ -195,3 +195,4 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 include ci.mk
+include tests/tests.mk

@@ -79,3 +79,9 @@ scheme = "reset"
 from = ["core_rst_n", "presetn", "tod_rst_n"]
 modes = ["func"]
 reason = "each raw reset feeds only two-stage reset synchronizers, in its own domain and in the other side of the APB handshake"
+
+# netlist structure
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are word-aligned, so the byte-offset bits are ignored; the bridge captures a transfer on apb_psel in its setup phase and holds it until it answers, so apb_penable adds nothing it needs"

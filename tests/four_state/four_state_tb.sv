@@ -164,7 +164,6 @@ module four_state_tb;
         apb_pwrite  <= 1'b0;
     endtask
 
-    // Enable and port live in context bits 38 to 36, which are bits 6 to 4 of CTX_DATA_HI.
     task automatic apb_write(input logic [11:0] address, input logic [31:0] write_data);
         logic [31:0] value;
         logic        error;
@@ -175,6 +174,7 @@ module four_state_tb;
         end
     endtask
 
+    // Enable and port are context bits 38 to 36, which are bits 6 to 4 of CTX_DATA_HI.
     task automatic enable_service(input int service, input int port);
         logic [31:0] value;
         logic        error;

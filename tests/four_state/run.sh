@@ -45,6 +45,11 @@ simulate() {
         echo "FAIL four_state: simulation exit status $status (log $work/simulation.log)"
         return 1
     fi
+    if grep -q "^ERROR" "$work/simulation.log"; then
+        grep -m 5 "^ERROR" "$work/simulation.log"
+        echo "FAIL four_state: $(grep -c "^ERROR" "$work/simulation.log") RTL assertion failures (log $work/simulation.log)"
+        return 1
+    fi
 }
 
 case $mode in

@@ -74,10 +74,6 @@ class Parser:
         self.index += 1
         return token[1]
 
-    def skip_to(self, symbol):
-        while self.take() != symbol:
-            pass
-
     def parse_range(self):
         self.take("[")
         msb = int(self.take())
@@ -299,7 +295,7 @@ def cell_kind(master):
         return "latch"
     if re.match(r"(BUF|HB\d)x", master):
         return "buffer"
-    if re.match(r"INVx", master):
+    if re.match(r"(INV|CKINVDC)x", master):
         return "inverter"
     return "other"
 
@@ -464,7 +460,7 @@ def simulation_models(design, cells, modelled):
 
 
 def command_trace(arguments):
-    cells = read_cells(arguments.ports)
+    cells = read_cells(arguments.pins)
     modules = Parser(tokenize(Path(arguments.netlist).read_text())).parse_modules()
     if arguments.top not in modules:
         raise NetlistError(f"no module {arguments.top} in {arguments.netlist}")
@@ -507,6 +503,12 @@ def command_trace(arguments):
     if unchained:
         problems.append(f"{len(unchained)} scan flops on no chain, for example {unchained[0]}")
 
+    missing = [port for port in (arguments.scan_en, arguments.test_mode) if port not in module.directions]
+    if missing or not any(clock in module.directions for clock in arguments.clocks):
+        problems.append("netlist lacks the ports " + " ".join(missing or arguments.clocks))
+    if any(edge == "SDFL" for result in chains for edge in result["edges"]):
+        problems.append("falling-edge scan flops (SDFL), which the shift bench does not clock")
+
     output = Path(arguments.output)
     output.mkdir(parents=True, exist_ok=True)
     lines = [f"netlist {arguments.netlist}",
@@ -519,53 +521,47 @@ def command_trace(arguments):
     (output / "chains.rpt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     (output / "chains.json").write_text(json.dumps(chains, indent=1))
-    if problems:
-        return 1
-    (output / "scan_shift_models.v").write_text(simulation_models(design, cells, modelled_cells(arguments.models)))
-    if any("SDFL" in result["edges"] for result in chains):
-        print("FAIL falling-edge scan flops are not handled by the shift bench")
+    if not chains or missing:
         return 1
 
-    # stimulus, one line of scan_in bits (chain 0 at the right) per cycle
-    repeats = arguments.repeats
-    patterns = [chain_pattern(result["chain"], repeats) for result in chains]
+    # stimulus, one line of scan_in bits per cycle with chain 0 at the right
+    ports = min(width.values())
+    patterns = [chain_pattern(result["chain"], arguments.repeats) for result in chains]
     cycles = max(result["length"] for result in chains) + len(patterns[0]) + 2
     rows = []
     for cycle in range(cycles):
-        row = ["0"] * arguments.chains
+        row = ["0"] * ports
         for result, pattern in zip(chains, patterns):
             if cycle < len(pattern):
-                row[arguments.chains - 1 - result["chain"]] = str(pattern[cycle])
+                row[ports - 1 - result["chain"]] = str(pattern[cycle])
         rows.append("".join(row))
     (output / "scan_in.mem").write_text("\n".join(rows) + "\n")
 
-    # DUT instance with every other input held at 0
-    shift_values = {arguments.scan_en: "1'b1", arguments.test_mode: "1'b1"}
-    for reset in arguments.resets:
-        shift_values[reset] = "1'b1"
+    # shift mode: scan_en, test_mode and the resets high, other inputs low
+    held_high = {arguments.scan_en, arguments.test_mode, *arguments.resets}
     connections = []
     for port in module.ports:
-        direction = module.directions[port]
         if port in arguments.clocks:
-            connections.append(f".{port}(shift_clock)")
-        elif port == arguments.scan_in:
-            connections.append(f".{port}(scan_in)")
-        elif port == arguments.scan_out:
-            connections.append(f".{port}(scan_out)")
-        elif direction == "input":
-            connections.append(f".{port}({shift_values.get(port, chr(39) + '0')})")
+            value = "shift_clock"
+        elif port in (arguments.scan_in, arguments.scan_out):
+            value = f"{port}[{ports - 1}:0]"
+        elif module.directions[port] != "input":
+            value = ""
+        elif port in held_high:
+            value = "1'b1"
         else:
-            connections.append(f".{port}()")
-    missing = [port for port in [arguments.scan_en, arguments.test_mode] + arguments.clocks
-               if port not in module.directions]
-    if missing:
-        print("FAIL netlist lacks the ports " + " ".join(missing))
-        return 1
+            value = "'0"
+        connections.append(f".{port}({value})")
     (output / "scan_shift_sizes.svh").write_text(
-        f"localparam int CHAINS = {arguments.chains};\nlocalparam int CYCLES = {cycles};\n")
+        f"localparam int CHAINS = {ports};\nlocalparam int CYCLES = {cycles};\n")
     (output / "scan_shift_dut.svh").write_text(
         f"{arguments.top} dut (\n    " + ",\n    ".join(connections) + "\n);\n")
-    return 0
+    (output / "scan_shift_models.v").write_text(simulation_models(design, cells, modelled_cells(arguments.models)))
+    return 1 if problems else 0
+
+
+def plural(count, noun):
+    return f"{count} {noun}" if count == 1 else f"{count} {noun}s"
 
 
 def command_check(arguments):
@@ -590,8 +586,8 @@ def command_check(arguments):
         expected = [str(bit ^ result["inverted"]) for bit in pattern]
         seen = stream[length:length + len(pattern)]
         if seen == expected:
-            print(f"chain {chain:2d}: {length} flops, {'inverted' if result['inverted'] else 'not inverted'}, "
-                  f"pattern seen after {length} cycles")
+            print(f"chain {chain:2d}: {plural(length, 'flop')}, {'inverted' if result['inverted'] else 'not inverted'}, "
+                  f"pattern seen after {plural(length, 'cycle')}")
             continue
         failures += 1
         found = "no shift of the pattern"
@@ -599,9 +595,9 @@ def command_check(arguments):
             window = stream[delay:delay + len(pattern)]
             for inverted in (0, 1):
                 if window == [str(bit ^ inverted) for bit in pattern]:
-                    found = f"the pattern after {delay} cycles, {'inverted' if inverted else 'not inverted'}"
+                    found = f"the pattern after {plural(delay, 'cycle')}, {'inverted' if inverted else 'not inverted'}"
         unknown = sum(1 for bit in seen if bit not in "01")
-        print(f"FAIL chain {chain:2d}: traced {length} flops, {'inverted' if result['inverted'] else 'not inverted'}; "
+        print(f"FAIL chain {chain:2d}: traced {plural(length, 'flop')}, {'inverted' if result['inverted'] else 'not inverted'}; "
               f"scan_out shows {found}" + (f", {unknown} unknown bits" if unknown else ""))
     if failures:
         print(f"FAIL {failures} of {len(chains)} chains")
@@ -616,7 +612,7 @@ def main():
 
     trace = commands.add_parser("trace")
     trace.add_argument("netlist")
-    trace.add_argument("--ports", nargs="+", required=True)
+    trace.add_argument("--pins", nargs="+", required=True)
     trace.add_argument("--models", nargs="+", required=True)
     trace.add_argument("--output", required=True)
     trace.add_argument("--top", default="osu_switch")
