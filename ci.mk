@@ -12,3 +12,8 @@ ci-function:
 
 ci-early: $(BUILD_DIR)/3_1_global_place.odb
 	$(SIGNOFF) --early $(BUILD_DIR)/3_1_global_place.odb --out build/signoff/ci-early
+
+# Feed points for the IR-drop check at the block's bump plan (generated, committed)
+.PHONY: bumps
+bumps: $(BUILD_DIR)/2_floorplan.odb
+	openroad -python -no_init scripts/bump_sources.py $(BUILD_DIR)/2_floorplan.odb signoff/bumps.toml

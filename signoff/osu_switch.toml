@@ -1,5 +1,5 @@
 # osu_switch sign-off configuration
-include = "signoff/osu_switch.limits.toml"
+include = ["signoff/osu_switch.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 4
 
