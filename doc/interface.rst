@@ -174,7 +174,8 @@ transferred. Valid is low while core_clk is in reset or initializing.
 
 Order. The blocks of one service leave in the order in which they were accepted, all on the service's queue
 port. Each port serves the services queued on it in round robin, one block per turn, and a service that is
-queued after the port's current turn order is served at the end of the round. The order between blocks of
+queued after the port's current turn order is served at the end of the round. When several ports have blocks
+queued and room for a block, they are served in turn, one block each, in port order. The order between blocks of
 different services on one port is otherwise free, and so is the order across ports.
 
 Rate word. ``out<p>_rate[38:24]`` is the low 15 bits of the service's accepted-block count, and

@@ -32,12 +32,42 @@ Testbench
        cycle after a read, so the output is scrambled in every other cycle.
 
 The three clocks run at their own periods (core_clk from ``+period_ns``, tod_clk 6.4 ns, pclk 10 ns) with
-unrelated phases. The ingress stream is made of whole 192-byte blocks laid back to back from a random byte
-offset, so block boundaries fall anywhere in a beat, and beats with ``in_valid`` low carry random bytes. Every
-data block carries a unique number in bytes 4 to 7 and pseudo-random payload after it. ``tod_gray`` counts up
-by one, held for a random 1 to 16 tod_clk cycles per step (every cycle in ``workload``), so a wrong bit in the
-time of day shows up as a value that was never on the bus. ``scan_en`` and ``test_mode`` are pulsed once while
-all three domains are in reset and are held at 0 otherwise.
+unrelated phases. The ingress stream is made of whole 192-byte blocks laid back to back, and beats with
+``in_valid`` low carry random bytes. Every data block carries a unique number in bytes 4 to 7 and pseudo-random
+payload after it. ``tod_gray`` counts up by one, held for a random 1 to 16 tod_clk cycles per step (every cycle
+in ``workload``), so a wrong bit in the time of day shows up as a value that was never on the bus. ``scan_en``
+and ``test_mode`` are pulsed once while all three domains are in reset. ``scan_en`` is held at 0 otherwise, and
+``test_mode`` is raised only in the test-mode part of ``resets``.
+
+A block is exactly three beats long, so the byte offset within a beat at which blocks begin stays the same
+for a whole run. The rotator takes bytes from the previous beat as well as the current one, and which bytes it
+uses depends on that offset. Each run therefore starts its stream at its own offset, and ``locator`` slips the
+stream by a few bytes several times, so that the runs together cover the edges of a beat as well as its middle.
+The seed only picks which of the three beats of a block the stream starts in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Byte offset of block boundaries in a beat
+   * - ``workload``
+     - 1
+   * - ``two_ports``
+     - 63
+   * - ``same_slot``
+     - 32
+   * - ``apb_context``
+     - 2
+   * - ``resets``
+     - 0
+   * - ``stall``
+     - 62
+   * - ``tod_reset``
+     - 31
+   * - ``locator``
+     - 33, then 0, 1, 63, 2 and 48 after slips of 31, 1, 62, 3 and 46 bytes
+   * - ``port_change``
+     - 16
 
 Reference model
 ---------------
@@ -54,8 +84,11 @@ the model allows every outcome the specification permits and resolves it from wh
 * a block's rate word may come from its own acceptance or any later one before its first word leaves.
 
 A block that may be dropped and never comes out is counted as dropped, and the drop counters must then add
-up exactly. The model relies on a few bounds that the specification does not state outright. We chose them
-with margin, and a design outside them fails the bench:
+up exactly. The model also keeps every block since the last core_clk reset, so it can bound each counter's
+absolute value and not only its change. A block seen while the bench does not follow the locator (before the
+first lock and after a slip) may or may not have been counted, as a bad header or by its own kind, so it only
+widens the upper bound. The model relies on a few bounds that the specification does not state outright. We
+chose them with margin, and a design outside them fails the bench:
 
 .. list-table::
    :header-rows: 1
@@ -87,8 +120,9 @@ Every run ends the same way. Traffic stops, every port is made ready, and the be
 seen every block that must arrive and no port has been valid for 300 cycles. It then reads STATUS (free slots
 256, init done, locator state, time of day valid), PORT_SLOTS (all 0), PORT_BLOCKS (exact), every drop counter
 and BLOCKS_IN (exact differences from the baseline taken after the locator locked), FRAME_COUNT, TIME_OF_DAY and
-all three context entries of a sample of services. Registers read under traffic are checked against the range
-of values the model allows over the cycles of the access.
+all three context entries of a sample of services. Every baseline is itself checked against the absolute range
+since the last core_clk reset, so a counter that is off by a constant amount fails too. Registers read under
+traffic are checked against the range of values the model allows over the cycles of the access.
 
 Runs
 ----
@@ -108,14 +142,19 @@ Runs
    * - ``two_ports``
      - All traffic on ports 0 and 1, alternating, so each port must run at its line rate. Prints
        ``FIGURE two_port_throughput_gbps``, which must reach 460. The second bench configuration runs it at
-       ``EGRESS_FIFO_DEPTH`` 2.
+       ``EGRESS_FIFO_DEPTH`` 6.
      - DR-1, R2-5
    * - ``same_slot``
      - Two sweeps. A service's second (and third) block arrives 3 to 39 cycles after its first, with zero to
        two blocks of other services ahead of it on the port, so some land in the slot that dequeues the first.
        A stalled port holding one service is released while another service's first block arrives 0 to 29
        cycles later, with the first service left holding one or two blocks. Then round-robin order on a
-       stalled port, and 4,000 cycles of random traffic with gaps and random ready.
+       stalled port, and the turns among ports: all four ports get a backlog of 60 blocks while they stall
+       and are released together, and each must send 40 +-2 blocks in the 480 cycles after the first 60, one
+       every 12 cycles. With backlogs of 80, 80, 45 and 45 blocks, ports 0 and 1 always ready and ports 2 and
+       3 ready half of the time, ports 2 and 3 must still send 20 of their 30 blocks in 360 cycles, because a
+       port that drains a block in 12 cycles on average keeps up with its turns. Last, 4,000 cycles of random
+       traffic with gaps and random ready.
      - DR-2, DR-3
    * - ``apb_context``
      - Enqueue-context writes to one service that arrives in bursts of 12 back-to-back blocks: 16 writes that
@@ -124,10 +163,17 @@ Runs
        check that an enqueue write changes only enable and port.
      - DR-4, DR-10, DR-12
    * - ``resets``
-     - ``presetn`` alone six times in mid-traffic, idle and in the access phase of a read and of a write,
-       after odd and even numbers of transfers, with an access in the first pclk cycle after each release.
-       ``core_rst_n`` alone twice (odd and even) during an access, with an access in the first pclk cycle after
-       it, full reset values, cleared contexts and no replay of the last command.
+     - Test mode first, with ``scan_en`` at 0 and the clocks running: STATUS bit 3 follows ``tod_rst_n``
+       (0 while it is low, 1 again after the hold), an access in the first pclk cycle after ``presetn``
+       succeeds, and with ``core_rst_n`` low every access ends with PSLVERR, after which initialization runs
+       again and every register reads its reset value. Then, in functional mode, ``presetn`` alone six times
+       in mid-traffic, idle and in the access phase of a read and of a write, after odd and even numbers of
+       transfers, with an access in the first pclk cycle after each release. A sweep of 12 more, with
+       ``presetn`` falling 0 to 11 half pclk cycles into a write or a read of CTX_DATA_LO and held for the
+       shortest time allowed, each followed at once by a read or a write of the same register, which must
+       end without an error and see either outcome of the cut-off write but never a replay. ``core_rst_n``
+       alone twice (odd and even) during an access, with an access in the first pclk cycle after it, full
+       reset values, cleared contexts and no replay of the last command.
      - DR-5, R2-4
    * - ``stall``
      - Port 3 holds ready low for 20,000 cycles under full traffic. PORT_SLOTS[3] must read its cap, ports 0 to
@@ -143,7 +189,8 @@ Runs
        back), cleared contexts at every index bit, locking on zero-payload blocks behind a zero prefix, bad
        headers of both kinds below and at the loss threshold, PRESYNC completion by an idle and by a data
        block, LOCATOR thresholds (3/2, 0 acting as 1, 15/15), a slipped boundary, drops of every kind, a full
-       buffer (DROP_NO_SLOT ahead of DROP_DISABLED and DROP_CAP), caps of 5 and 0, FRAME_COUNT.
+       buffer (DROP_NO_SLOT ahead of DROP_DISABLED and DROP_CAP), caps of 5 and 0, FRAME_COUNT. Last, five
+       slips of the stream, each followed by loss of lock, a new lock and eight data blocks at the new offset.
      - R2-2
    * - ``port_change``
      - A port change on a stalled queue of 20 blocks: later blocks stay on the queue port, the cap applies to
@@ -151,20 +198,105 @@ Runs
        ten port changes that race the queue's emptying under random traffic.
      - R2-1
 
-The nine runs take about 6 s together in Verilator on the RTL, between 14,000 and 37,000 core cycles each,
-with ``stall`` the longest. The second configuration is the same bench with ``OSU_EGRESS_FIFO_DEPTH=2``
-defined, and every run passes there too.
+The nine runs take about 4 s together in Verilator on the RTL, between 15,000 and 41,000 core cycles each,
+with ``locator`` the longest. They run at the design's default egress FIFO depth. The second configuration is
+the same bench with ``OSU_EGRESS_FIFO_DEPTH=6`` defined, and runs ``two_ports`` there, so line rate is shown at
+both ends of the depth range. Built by hand at depth 6, every run passes too (seeds 1 to 4).
 
 Each kind of check was seen to fail once. A wrapper around the design, kept outside the repository, corrupted
 one thing at a time: a data bit, ``last``, the rate word's time of day or count, the service, one register
 value, PSLVERR on unmapped addresses, valid withdrawn under back-pressure, one ingress beat, ``ready`` of one
 port, an early ``pready`` and the low bit of ``tod_gray``. The bench failed on every one, and passed with the
-wrapper passing everything through.
+wrapper passing everything through. The checks added later were seen to fail in the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault at the ports
+     - Where the bench fails
+   * - Bit 23 set in DROP_IDLE reads once the counter is not 0
+     - every run, at the first baseline (DROP_IDLE reads 8388645, expected 2 to 44)
+   * - ``tod_rst_n`` inverted toward the design while ``test_mode`` is 1
+     - ``resets``, all three STATUS reads in test mode
+   * - PSLVERR forced on accesses that end soon after ``presetn`` rises
+     - ``resets``, every presetn case of the sweep and the test-mode case
+   * - Port 3 released 120 cycles after the others, with the same backlog
+     - ``same_slot``, port 3 sends 35 blocks where 40 +-2 are due
+   * - Ports 2 and 3 ready 20% of the time beside two ready ports
+     - ``same_slot``, ports 2 and 3 send 11 and 15 blocks where 20 are due
+
+The mutation check of the sign-off configuration catches 28 of 30 drawn mutants. Among them are a counter bit
+stuck at 1 in its increment (caught by the absolute check in ``workload``), a bit of the previous
+ingress beat stuck at 0 (caught in ``workload`` with its boundaries at byte 1) and an inverted test-mode bypass
+of the time-of-day reset (caught in ``resets``).
 
 Not checked
 -----------
 
-``scan_out`` is not checked, because after stitching it carries the chains. A CTX write refused while a
-command is busy is checked only when it happens, since the APB round trip usually outlasts the command. The
-order between services on different ports and the order of bank reads are free, and the upper bits of the
-32-bit counters are never reached.
+``scan_out`` is not checked, because after stitching it carries the chains, and scan shift (``scan_en`` at 1)
+is left to the project's scan simulation. A CTX write refused while a command is busy is checked only when it
+happens, since the APB round trip usually outlasts the command. The order between services on different ports
+and the order of bank reads are free, and the upper bits of the 32-bit counters are never reached.
+
+The turn among ports is checked only through block counts over a window. When two ports want a start in the
+same slot, a wrong choice delays one block start by a slot and changes only the order of blocks across ports,
+which egress timing does not reveal. A stuck bit of the turn pointer therefore survives the mutation check.
+The bench also never reaches a new APB request while the core side is still finishing the one cut off by
+``presetn``. The sweep in ``resets`` covers every half pclk cycle of an access with the shortest legal reset,
+and the bridge mutant that only such a request would show still survives.
+
+Four-state simulation
+---------------------
+
+Verilator gives every variable a value, so the bench cannot show an output that nothing resets. A short run
+in Icarus Verilog covers that (``make four-state``). Its testbench, ``tests/four_state/four_state_tb.sv``,
+builds the RTL as ``design.json`` lists it, with four-state models of the SRAM macros and of the ICG cell. A
+macro model leaves a word unknown until it is written, and an access with an unknown enable, write or address
+makes the read unknown.
+
+The three clocks run at their own periods, and every input is held at a known value from time 0. The three
+resets are asserted together and released 20 ns apart (tod_rst_n, presetn, core_rst_n). From the third pclk
+edge of reset onward, the outputs below must be 0 or 1 at every falling edge of core_clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - When
+   * - ``out<p>_valid``, ``out<p>_first``, ``out<p>_last``, ``apb_pready``, ``apb_pslverr``, ``scan_out``
+     - always
+   * - ``out<p>_data``, ``out<p>_service``, ``out<p>_rate``
+     - while ``out<p>_valid`` is high
+   * - ``apb_prdata``
+     - while ``apb_pready`` is high
+
+Once initialization ends, we enable services 5 to 8 on ports 0 to 3 over the APB, send eight idle blocks to
+lock the locator, two data blocks for each service and four more idle blocks. A port that sends nothing fails
+the run, because its data outputs would then go unchecked, and so does a failing RTL assertion. The run covers
+about 4 us and takes 5 s. Icarus 13 has no concurrent assertions, so the ``assert property`` statements are
+left out with ``-gsupported-assertions``. The Verilator bench keeps them.
+
+``make four-state-selftest`` runs a copy of the RTL in which the landing-stage beat count of each egress port
+has no reset (``tests/cases/four_state_landing_count_no_reset.patch``). Every ``out<p>_valid`` is then unknown
+3 ns after core_rst_n rises, and the run fails.
+
+Scan shift simulation
+---------------------
+
+``make scan-shift`` flushes the 16 chains of a stitched netlist (``SCAN_NETLIST``, by default the final
+database). It first traces each chain back from ``scan_out[i]`` to ``scan_in[i]`` through buffers, inverters
+and DLLx1 lockup latches, counting scan flops and inversions. Every SDFH flop inverts, because it has only QN.
+The trace fails when a chain meets any other cell, a constant or another input, when a flop sits on two
+chains, when a scan flop is on no chain, or when there are not 16 chains.
+
+The netlist is then simulated in Icarus with cell models that Yosys writes from the typical Liberty of every
+threshold-voltage flavour, and the macros modelled by their ports alone. One 100 MHz tester clock drives all
+three clock ports. ``scan_en``, ``test_mode`` and the resets are held at 1, and every other input at 0. Each
+chain gets a 72-bit pattern: a marker (0111 and the chain number), then 0011 sixteen times. The marker tells an
+inverted chain from one that is two flops off. A chain passes when ``scan_out[i]`` shows the pattern exactly
+its length in cycles after it went in, inverted where the trace found an odd number of inversions, with no
+unknown bit. The run does not judge the lockup latches, because the clocks are in phase and have no delay.
+
+``make scan-shift-selftest`` runs ``tests/cases/scan_broken_chain.v``, a small netlist of 16 chains in which
+chain 6 takes an SI from a NAND2 and chain 11 has SE tied low on its first flop. The run must report both
+faults and pass the other 14 chains.

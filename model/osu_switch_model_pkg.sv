@@ -212,6 +212,7 @@ package osu_switch_model_pkg;
     // counting since the last baseline
     bit counting;
     block counted[$];
+    block since_reset[$];
     longint sof_times[$];
     longint init_done_early;
     longint init_done_late;
@@ -279,6 +280,7 @@ package osu_switch_model_pkg;
       presync_position = 0;
       counting = 0;
       counted.delete();
+      since_reset.delete();
       sof_times.delete();
       init_done_early = -1;
       init_done_late = -1;
@@ -524,6 +526,7 @@ package osu_switch_model_pkg;
         blocks[made.service].push_back(made);
       end
       if (counting && !made.presync) counted.push_back(made);
+      since_reset.push_back(made);
       if (!made.accept_possible && !made.drop_possible) made.dropped = 1;
       if (!made.accept_possible && made.drop_possible && made.drop_mask != 0 && $countones(made.drop_mask) == 1)
         made.dropped = 1;
@@ -696,23 +699,59 @@ package osu_switch_model_pkg;
       return {enable[s], port[s], 10'b0, 26'(lower)};
     endfunction
 
+    // What one block may have added to a counter read between two cycles
+    function void block_count_range(block b, input int kind, input longint from_cycle, input longint to_cycle,
+                                    output int lower, output int upper);
+      lower = 0;
+      upper = 0;
+      if (kind < DROP_KINDS) begin
+        if (b.drop_mask[kind] && b.arrival <= to_cycle
+            && !(b.received) && !(b.open() && !b.drop_possible)) upper = 1;
+        if (b.drop_mask == (5'b1 << kind) && !b.accept_possible && b.arrival + DECISION_CYCLES < from_cycle) lower = 1;
+      end else begin
+        if (b.accept_possible && !b.dropped && b.arrival <= to_cycle) upper = 1;
+        if ((b.received || (b.accept_possible && !b.drop_possible)) && b.arrival + DECISION_CYCLES < from_cycle)
+          lower = 1;
+      end
+    endfunction
+
     // Block counts a register may show when it is read between two cycles.
     function void counter_range(input int kind, input longint from_cycle, input longint to_cycle,
                                 output longint lower, output longint upper);
+      int block_lower;
+      int block_upper;
       lower = 0;
       upper = 0;
       foreach (counted[i]) begin
+        block_count_range(counted[i], kind, from_cycle, to_cycle, block_lower, block_upper);
+        lower += block_lower;
+        upper += block_upper;
+      end
+    endfunction
+
+    // Absolute counter value since the last core reset. Blocks that end before
+    // initialization are ignored. The model does not follow the locator while it
+    // hunts, so a block seen then may or may not be counted: as a bad header if the
+    // locator was still in SYNC, or by its own kind once it has locked again.
+    function void absolute_range(input int kind, input longint from_cycle, input longint to_cycle,
+                                 output longint lower, output longint upper);
+      int block_lower;
+      int block_upper;
+      lower = 0;
+      upper = 0;
+      foreach (since_reset[i]) begin
         block b;
-        b = counted[i];
-        if (kind < DROP_KINDS) begin
-          if (b.drop_mask[kind] && b.arrival <= to_cycle
-              && !(b.received) && !(b.open() && !b.drop_possible)) upper++;
-          if (b.drop_mask == (5'b1 << kind) && !b.accept_possible && b.arrival + DECISION_CYCLES < from_cycle) lower++;
-        end else begin
-          if (b.accept_possible && !b.dropped && b.arrival <= to_cycle) upper++;
-          if ((b.received || (b.accept_possible && !b.drop_possible)) && b.arrival + DECISION_CYCLES < from_cycle)
-            lower++;
-        end
+        b = since_reset[i];
+        if (b.arrival > to_cycle || (b.presync && b.arrival <= init_done_early)) continue;
+        if (!b.presync) begin
+          block_count_range(b, kind, from_cycle, to_cycle, block_lower, block_upper);
+          lower += block_lower;
+          upper += block_upper;
+        end else if (kind == DROP_KINDS) begin
+          if (b.received) lower++;
+          if (b.received || (b.open() && b.accept_possible)) upper++;
+        end else if (kind == DROP_HEADER || (kind == DROP_IDLE && b.kind == KIND_IDLE)
+                     || (kind > DROP_IDLE && b.kind == KIND_DATA && !b.received)) upper++;
       end
     endfunction
 

@@ -550,23 +550,13 @@ package osu_bench_pkg;
         fail($sformatf("STATUS reads locator state %0d, expected %0d to %0d", value[2:1], low_state, high_state));
     endtask
 
-    task check_reset_values(input bit full, input bit stream_running);
-      logic [31:0] value;
-      bit error;
-      longint started;
-      longint ended;
+    // every register at its reset value, with no valid ingress beat since initialization
+    task check_reset_values();
       expect_value(REG_ID, ID_VALUE, "ID");
-      read_register(REG_STATUS, value, error, started, ended);
-      if (error || value[0] !== 1 || value[16:8] != 256 || value[31:17] != 0 || value[7:4] != 0
-          || (!stream_running && value[2:1] != LOCATOR_HUNT) || value[2:1] == 3)
-        fail($sformatf("STATUS reads %h after reset", value));
+      expect_value(REG_STATUS, {15'b0, 9'(SLOTS), 4'b0, 1'b1, 2'(LOCATOR_HUNT), 1'b1}, "STATUS");
       expect_value(REG_LOCATOR, LOCATOR_RESET, "LOCATOR");
-      expect_value(REG_PORT_CAP, PORT_CAP_RESET, "PORT_CAP[0]");
-      if (!full) return;
-      for (int kind = 0; kind <= DROP_KINDS; kind++)
-        if (!stream_running || kind == DROP_NO_SLOT || kind == DROP_CAP || kind == DROP_KINDS)
-          expect_value(counter_address(kind), 0, counter_name(kind));
-      if (!stream_running) expect_value(REG_FRAME_COUNT, 0, "FRAME_COUNT");
+      expect_value(REG_FRAME_COUNT, 0, "FRAME_COUNT");
+      for (int kind = 0; kind <= DROP_KINDS; kind++) expect_value(counter_address(kind), 0, counter_name(kind));
       check_tod_register();
       for (int p = 0; p < PORTS; p++) begin
         expect_value(REG_PORT_CAP + 12'(4 * p), PORT_CAP_RESET, $sformatf("PORT_CAP[%0d]", p));
@@ -579,13 +569,28 @@ package osu_bench_pkg;
       expect_value(REG_CTX_COMMAND, 0, "CTX_COMMAND");
     endtask
 
+    // Every baseline is also held to the counts since the last core reset, so a
+    // counter that is off by a constant cannot hide behind the differences.
     task take_baseline();
       bit error;
       longint started;
       longint ended;
+      longint lower;
+      longint upper;
       for (int kind = 0; kind <= DROP_KINDS; kind++) begin
         read_register(counter_address(kind), baseline[kind], error, started, ended);
-        if (error) fail($sformatf("%s read ended with PSLVERR", counter_name(kind)));
+        if (error) begin
+          fail($sformatf("%s read ended with PSLVERR", counter_name(kind)));
+          continue;
+        end
+        model.absolute_range(kind, started, ended, lower, upper);
+        if (kind == DROP_IDLE) begin
+          lower -= 1;
+          upper += 2;
+        end
+        if (longint'(baseline[kind]) < lower || longint'(baseline[kind]) > upper)
+          fail($sformatf("%s reads %0d, expected %0d to %0d since the core reset", counter_name(kind),
+                         baseline[kind], lower, upper));
       end
       model.start_counting();
     endtask

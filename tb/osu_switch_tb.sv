@@ -381,7 +381,9 @@ module osu_switch_tb;
     checker_active <= 1;
   endtask
 
-  task automatic run_start(input int offset, input bit full_check);
+  // Blocks begin offset bytes into the stream, so every block boundary of the run
+  // falls at byte offset % 64 of a beat until a test slips the stream.
+  task automatic run_start(input int offset);
     presetn = 0;
     core_rst_n = 0;
     tod_rst_n = 0;
@@ -412,7 +414,7 @@ module osu_switch_tb;
     core_reset_release();
     if (offset >= 0) stream.push_bytes(offset, 0);
     wait_init();
-    apb.check_reset_values(full_check, 0);
+    apb.check_reset_values();
   endtask
 
   // Lock the locator on idle blocks, then take counter baselines at rest.

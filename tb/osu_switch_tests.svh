@@ -1,5 +1,10 @@
 // Test sequences of osu_switch_tb, one task for each +test name
 
+// stream start at a chosen byte of a beat, in one of the three beats of a block
+function automatic int start_offset(input int beat_offset);
+  return beat_offset + 64 * random.below(3);
+endfunction
+
 task automatic add_services(input int count, input bit [PORTS-1:0] ports, input int first, input int stride);
   int service;
   service = first;
@@ -66,7 +71,7 @@ endfunction
 // sustained traffic on all ports
 task automatic test_workload();
   int samples[$];
-  run_start(random.below(BLOCK_BYTES), 0);
+  run_start(start_offset(1));
   add_services(8, 4'b1111, 37, 61);
   tod_hold_max = 1;
   acquire_sync();
@@ -89,7 +94,7 @@ endtask
 // all traffic on two ports
 task automatic test_two_ports();
   int samples[$];
-  run_start(random.below(BLOCK_BYTES), 0);
+  run_start(start_offset(63));
   add_services(8, 4'b0011, 1500, 7);
   acquire_sync();
   stream.rotate_ports = {0, 1};
@@ -182,9 +187,63 @@ task automatic check_round_robin();
   end
 endtask
 
+// Blocks whose last word left port p in a window of cycles
+function automatic int blocks_sent(input int p, input longint from_cycle, input longint to_cycle);
+  int count;
+  count = 0;
+  foreach (model.last_word_times[p][i])
+    if (model.last_word_times[p][i] >= from_cycle && model.last_word_times[p][i] < to_cycle) count++;
+  return count;
+endfunction
+
+// Dequeue starts among ports with blocks queued and room for a block go to the
+// ports in turn. Every port gets a backlog while all four stall, then they are
+// released together and counted over a window.
+task automatic check_port_turns();
+  int backlog[2][PORTS];
+  int window[2];
+  longint window_start;
+  int sent[PORTS];
+  backlog = '{'{60, 60, 60, 60}, '{80, 80, 45, 45}};
+  window = '{480, 360};
+  for (int phase = 0; phase < 2; phase++) begin
+    for (int p = 0; p < PORTS; p++) ready_mode[p] = READY_LOW;
+    wait_cycles(250);
+    for (int i = 0; i < 80; i++)
+      for (int p = 0; p < PORTS; p++)
+        if (i < backlog[phase][p]) stream.push_block(stream.data_block(stream.service_lists[p][i % 4]));
+    stream.push_block(stream.idle_block());
+    stream.wait_sent();
+    wait_cycles(60);
+
+    // all four ready, then ports 0 and 1 ready while 2 and 3 stall half of the time
+    for (int p = 0; p < PORTS; p++) begin
+      ready_mode[p] = (phase == 1 && p >= 2) ? READY_RANDOM : READY_ALWAYS;
+      ready_percent[p] = 50;
+    end
+    window_start = cycle + 60;
+    wait_cycles(60 + window[phase]);
+    for (int p = 0; p < PORTS; p++) sent[p] = blocks_sent(p, window_start, window_start + window[phase]);
+    $display("blocks sent by port over %0d cycles after a common backlog: %0d %0d %0d %0d", window[phase], sent[0],
+             sent[1], sent[2], sent[3]);
+    for (int p = 0; p < PORTS; p++) begin
+      if (phase == 0 && (sent[p] < window[phase] / 12 - 2 || sent[p] > window[phase] / 12 + 2))
+        fail($sformatf("port %0d sent %0d blocks in %0d cycles with all ports backlogged, expected %0d +-2", p,
+                       sent[p], window[phase], window[phase] / 12));
+      // A port ready half of the time drains a block in 12 cycles on average, as
+      // fast as its turns come, so it must get at least two thirds of its share.
+      if (phase == 1 && p >= 2 && sent[p] < window[phase] / 18)
+        fail($sformatf("port %0d sent %0d blocks in %0d cycles beside two ports that are always served", p,
+                       sent[p], window[phase]));
+    end
+    for (int p = 0; p < PORTS; p++) ready_mode[p] = READY_ALWAYS;
+    wait_quiet();
+  end
+endtask
+
 task automatic test_same_slot();
   int samples[$];
-  run_start(random.below(BLOCK_BYTES), 1);
+  run_start(start_offset(32));
   add_services(4, 4'b1111, 101, 211);
   acquire_sync();
   sweep_same_slot();
@@ -195,6 +254,7 @@ task automatic test_same_slot();
   apb.check_status(LOCATOR_SYNC, SLOTS, SLOTS);
   for (int p = 0; p < PORTS; p++) apb.expect_value(REG_PORT_SLOTS + 12'(4 * p), 0, $sformatf("PORT_SLOTS[%0d]", p));
   check_round_robin();
+  check_port_turns();
 
   // both hazards at random, some blocks with zero payload
   stream.traffic_mode = TRAFFIC_MIX;
@@ -305,6 +365,108 @@ task automatic apb_reset_in_access(input bit write, input logic [11:0] address, 
   apb.expect_value(REG_CTX_INDEX, 32'(model.ctx_index), "CTX_INDEX");
 endtask
 
+// presetn falls a given number of half pclk cycles into an access, is held for the
+// shortest time allowed, and the next access starts in the first pclk cycle after
+// release. The core side may still be finishing the cut-off access then.
+task automatic apb_reset_at_phase(input int half_cycles, input bit cut_write, input bit next_write);
+  logic [31:0] value;
+  logic [31:0] old_value;
+  logic [31:0] cut_data;
+  logic [31:0] next_data;
+  logic [31:0] allowed;
+  bit error;
+  bit answered;
+  longint started;
+  longint ended;
+  old_value = model.ctx_data_lo;
+  cut_data = random.next();
+  next_data = random.next();
+  allowed = cut_write ? cut_data : old_value;
+  @(negedge pclk);
+  bench.apb_psel <= 1;
+  bench.apb_penable <= 0;
+  bench.apb_pwrite <= cut_write;
+  bench.apb_paddr <= REG_CTX_DATA_LO;
+  bench.apb_pwdata <= cut_data;
+  answered = 0;
+  for (int half = 0; half < half_cycles && !answered; half++) begin
+    if (half % 2 == 0) begin
+      @(posedge pclk);
+      if (bench.apb_penable === 1'b1 && reply.apb_pready === 1'b1) answered = 1;
+    end else begin
+      @(negedge pclk);
+      bench.apb_penable <= 1;
+    end
+  end
+  presetn <= 0;
+  bench.apb_psel <= 0;
+  bench.apb_penable <= 0;
+  repeat (2) @(posedge pclk);
+  @(negedge pclk);
+  presetn <= 1;
+  apb.access(next_write, REG_CTX_DATA_LO, next_data, value, error, started, ended, 1);
+  if (error) fail($sformatf("first access after presetn at half cycle %0d ended with PSLVERR", half_cycles));
+  if (next_write) value = next_data;
+  else if (value !== old_value && value !== allowed)
+    fail($sformatf("CTX_DATA_LO reads %h after presetn at half cycle %0d of a %s of %h over %h", value,
+                   half_cycles, cut_write ? "write" : "read", cut_data, old_value));
+  model.ctx_data_lo = value;
+  apb.expect_value(REG_CTX_DATA_LO, model.ctx_data_lo, "CTX_DATA_LO after presetn in an access");
+endtask
+
+// Test mode with functional clocks. The reset synchronizers pass every reset
+// port straight through, so each domain follows its port at once.
+task automatic resets_in_test_mode();
+  logic [31:0] value;
+  bit error;
+  longint started;
+  longint ended;
+  @(negedge pclk);
+  test_mode = 1;
+  wait_cycles(10);
+  apb.expect_value(REG_STATUS, 32'h0001_0009, "STATUS in test mode");
+
+  // time of day: valid drops while tod_rst_n is low
+  @(negedge tod_clk);
+  tod_rst_n <= 0;
+  model.tod_falls.push_back(cycle);
+  model.tod_rises.push_back(-1);
+  wait_cycles(10);
+  apb.expect_value(REG_STATUS, 32'h0001_0001, "STATUS with tod_rst_n low in test mode");
+  apb.check_tod_register();
+  @(negedge tod_clk);
+  tod_rst_n <= 1;
+  model.tod_rises[model.tod_rises.size() - 1] = cycle;
+  tod_hold_left = 1;
+  wait_cycles(20);
+  apb.expect_value(REG_STATUS, 32'h0001_0009, "STATUS after tod_rst_n in test mode");
+  apb.check_tod_register();
+
+  // APB front end
+  @(negedge pclk);
+  presetn <= 0;
+  bench.apb_psel <= 0;
+  bench.apb_penable <= 0;
+  repeat (3) @(negedge pclk);
+  presetn <= 1;
+  apb.access(0, REG_LOCATOR, 0, value, error, started, ended, 1);
+  if (error || value !== LOCATOR_RESET)
+    fail($sformatf("first read after presetn in test mode returns %h (error %b)", value, error));
+
+  // core: accesses fail while core_rst_n is low, then the contexts are cleared again
+  core_reset_assert();
+  wait_cycles(5);
+  apb.expect_error(0, REG_ID, 0, "ID with core_rst_n low in test mode");
+  core_reset_release();
+  wait_init();
+  apb.check_reset_values();
+
+  @(negedge pclk);
+  test_mode = 0;
+  wait_cycles(10);
+  apb.expect_value(REG_STATUS, 32'h0001_0009, "STATUS after test mode");
+endtask
+
 task automatic core_reset_in_traffic(input bit odd);
   logic [31:0] value;
   bit error;
@@ -337,14 +499,22 @@ task automatic core_reset_in_traffic(input bit odd);
   join
   wait_cycles(25);
   core_reset_release();
+
+  // Idle blocks keep arriving through the first half of initialization and are
+  // ignored there. The stream then stops, so every counter must still read 0.
+  fork
+    begin
+      wait_cycles(1000);
+      stream.traffic_mode = TRAFFIC_OFF;
+    end
+  join_none
   @(negedge pclk);
   apb.access(0, REG_ID, 0, value, error, started, ended, 1);
   if (!error) fail("access in the first pclk cycle after core reset ended without PSLVERR");
   model.presync_position = 0;
   wait_init();
   model.presync_position = 0;
-  apb.check_reset_values(1, 1);
-  apb.check_frame_count();
+  apb.check_reset_values();
   begin
     logic [38:0] entry;
     longint done;
@@ -364,7 +534,8 @@ endtask
 
 task automatic test_resets();
   int samples[$];
-  run_start(random.below(BLOCK_BYTES), 1);
+  run_start(start_offset(0));
+  resets_in_test_mode();
   add_services(4, 4'b1111, 640, 19);
   acquire_sync();
   apb.write_register(REG_LOCATOR, 32'h0000_0507, "LOCATOR");
@@ -388,6 +559,7 @@ task automatic test_resets();
   apb_reset_in_access(0, REG_ID, 0, 1);
   if (apb.transfers % 2 == 0) apb.expect_value(REG_ID, ID_VALUE, "ID");
   apb_reset_in_access(1, REG_CTX_DATA_LO, 32'h0BAD_BEEF, 3);
+  for (int half = 0; half < 12; half++) apb_reset_at_phase(half, half % 2 == 0, half % 4 < 2);
   apb.traffic_register_checks();
 
   // core_rst_n alone, after an odd and after an even number of transfers
@@ -417,7 +589,7 @@ task automatic test_stall();
   bit error;
   longint started;
   longint ended;
-  run_start(random.below(BLOCK_BYTES), 0);
+  run_start(start_offset(62));
   add_services(8, 4'b1111, 555, 37);
   acquire_sync();
   stream.rotate_ports = {0, 1, 2, 3};
@@ -454,8 +626,11 @@ task automatic test_stall();
                    cycle_after - cycle_before));
   $display("ports 0 to 2: %0.3f words a cycle while port 3 stalled",
            real'(words_after - words_before) / real'(cycle_after - cycle_before));
-  wait_cycles(stall_start + 20000 - cycle);
+  // A block is decided up to DECISION_CYCLES after its last byte, so the model
+  // stops treating the cap as reached that long before the port frees a slot.
+  wait_cycles(stall_start + 20000 - DECISION_CYCLES - cycle);
   model.known_at_cap[3] = 0;
+  wait_cycles(DECISION_CYCLES);
   ready_mode[3] = READY_ALWAYS;
   wait_cycles(2500);
   samples.push_back(stream.service_lists[3][0]);
@@ -478,7 +653,7 @@ task automatic test_apb_context();
   burst_service = 1234;
   rate_service = 2000;
   dequeue_service = 2001;
-  run_start(random.below(BLOCK_BYTES), 0);
+  run_start(start_offset(2));
   apb.set_service(burst_service, 1, 1);
   add_services(5, 4'b1111, 77, 129);
   for (int p = 0; p < PORTS; p++) begin
@@ -562,7 +737,7 @@ task automatic test_tod_reset();
   bit error;
   longint started;
   longint ended;
-  run_start(random.below(BLOCK_BYTES), 0);
+  run_start(start_offset(31));
   add_services(6, 4'b1111, 1200, 29);
   tod_hold_max = 4;
   acquire_sync();
@@ -621,6 +796,7 @@ endfunction
 
 task automatic test_locator();
   int samples[$];
+  int slips[$] = '{31, 1, 62, 3, 46};
   int zero_service;
   int disabled;
   int limit;
@@ -628,7 +804,7 @@ task automatic test_locator();
   bit error;
   longint started;
   longint ended;
-  run_start(-1, 1);
+  run_start(-1);
   zero_service = 3;
   disabled = 2047;
   apb.set_service(zero_service, 1, 0);
@@ -887,6 +1063,23 @@ task automatic test_locator();
   wait_quiet();
   apb.write_register(REG_PORT_CAP + 12'd4, PORT_CAP_RESET, "PORT_CAP[1]");
   apb.write_register(REG_PORT_CAP + 12'd8, PORT_CAP_RESET, "PORT_CAP[2]");
+
+  // slips of the stream, so the locator locks again with the boundary at beat
+  // offsets 0, 1, 63, 2 and 48 in turn (33 before the first slip)
+  foreach (slips[i]) begin
+    close_segment();
+    model.locator_known = 0;
+    model.presync_position = 0;
+    stream.push_bytes(slips[i], 0);
+    repeat (10) stream.push_block(stream.idle_block());
+    stream.wait_sent();
+    wait_cycles(40);
+    apb.expect_locator(LOCATOR_HUNT, LOCATOR_PRESYNC);
+    acquire_sync();
+    for (int k = 0; k < 8; k++) stream.push_block(stream.data_block(stream.service_lists[k % 4][k / 4]));
+    stream.push_block(stream.idle_block());
+    wait_quiet();
+  end
   samples.push_back(zero_service);
   samples.push_back(disabled);
   sample_of_lists(samples);
@@ -903,7 +1096,7 @@ task automatic test_port_change();
   longint started;
   longint done;
   service = 777;
-  run_start(random.below(BLOCK_BYTES), 0);
+  run_start(start_offset(16));
   apb.set_service(service, 1, 0);
   add_services(3, 4'b1110, 820, 41);
   acquire_sync();
