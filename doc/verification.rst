@@ -230,21 +230,6 @@ stuck at 1 in its increment (caught by the absolute check in ``workload``), a bi
 ingress beat stuck at 0 (caught in ``workload`` with its boundaries at byte 1) and an inverted test-mode bypass
 of the time-of-day reset (caught in ``resets``).
 
-Not checked
------------
-
-``scan_out`` is not checked, because after stitching it carries the chains, and scan shift (``scan_en`` at 1)
-is left to the project's scan simulation. A CTX write refused while a command is busy is checked only when it
-happens, since the APB round trip usually outlasts the command. The order between services on different ports
-and the order of bank reads are free, and the upper bits of the 32-bit counters are never reached.
-
-The turn among ports is checked only through block counts over a window. When two ports want a start in the
-same slot, a wrong choice delays one block start by a slot and changes only the order of blocks across ports,
-which egress timing does not reveal. A stuck bit of the turn pointer therefore survives the mutation check.
-The bench also never reaches a new APB request while the core side is still finishing the one cut off by
-``presetn``. The sweep in ``resets`` covers every half pclk cycle of an access with the shortest legal reset,
-and the bridge mutant that only such a request would show still survives.
-
 Four-state simulation
 ---------------------
 
@@ -300,3 +285,18 @@ unknown bit. The run does not judge the lockup latches, because the clocks are i
 ``make scan-shift-selftest`` runs ``tests/cases/scan_broken_chain.v``, a small netlist of 16 chains in which
 chain 6 takes an SI from a NAND2 and chain 11 has SE tied low on its first flop. The run must report both
 faults and pass the other 14 chains.
+
+Not checked
+-----------
+
+``scan_out`` is not checked, because after stitching it carries the chains, and scan shift (``scan_en`` at 1)
+is left to the project's scan simulation. A CTX write refused while a command is busy is checked only when it
+happens, since the APB round trip usually outlasts the command. The order between services on different ports
+and the order of bank reads are free, and the upper bits of the 32-bit counters are never reached.
+
+The turn among ports is checked only through block counts over a window. When two ports want a start in the
+same slot, a wrong choice delays one block start by a slot and changes only the order of blocks across ports,
+which egress timing does not reveal. A stuck bit of the turn pointer therefore survives the mutation check.
+The bench also never reaches a new APB request while the core side is still finishing the one cut off by
+``presetn``. The sweep in ``resets`` covers every half pclk cycle of an access with the shortest legal reset,
+and the bridge mutant that only such a request would show still survives.
