@@ -5,7 +5,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 BUILD_DIR ?= build/flow
 NUM_CORES ?= 8
 
-.PHONY: synth floorplan global-place place cts global-route route final gds ci-flow check-floorplan check-floorplan-selftest check-targets check-targets-selftest clean-flow FORCE
+.PHONY: synth floorplan global-place place cts global-route route final gds ci-flow check-floorplan check-floorplan-selftest check-targets check-targets-selftest signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # ---------------------------------------------------------------------------
@@ -190,6 +190,19 @@ check-targets-selftest: $(BUILD_DIR)/4_cts.odb
 	grep -q "SLVT cells are" $(BUILD_DIR)/targets_selftest.log
 	grep -q "skew table: .* early in the tree" $(BUILD_DIR)/targets_selftest.log
 	grep "FAIL" $(BUILD_DIR)/targets_selftest.log
+
+# Sign-off from a clean build folder: every stage to GDS, then sign-off's full
+# run and our own checks. Each runs even when an earlier one fails, and the
+# target fails if any did.
+signoff:
+	rm -rf $(BUILD_DIR)
+	$(MAKE) gds
+	status=0; \
+	signoff run signoff/osu_switch.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff > $(BUILD_DIR)/signoff.log 2>&1 || status=1; \
+	tail -n 3 $(BUILD_DIR)/signoff.log; \
+	$(MAKE) check-floorplan CHECK_DB=$(BUILD_DIR)/6_final.odb || status=1; \
+	$(MAKE) check-targets CHECK_SPEF_SLOW=$(BUILD_DIR)/6_final.spef CHECK_SPEF_FAST=$(BUILD_DIR)/6_final.spef || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

@@ -67,5 +67,69 @@ below is filled from the routed tree.
 Skew table
 ----------
 
-Not built yet. Each row will give the group, its offset, the path it serves and that path's slack at SS and FF
-from the routed database.
+Each SRAM clock pin is a scheduled group of its own. The offsets below come from the first tree on the placed
+design (``runs/cts_first.rst``), with parasitics estimated from placement, and they are replaced by the routed
+tree's figures once it exists. ``scripts/check_targets.tcl`` reads this table and fails when the tree and a row
+differ by more than 15 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Offset (ps)
+     - Path served
+     - Slack at SS (ps)
+     - Slack at FF (ps)
+   * - ``u_block_buffer/g_bank\[0\].u_lower.u_macro``
+     - 43.2
+     - bank 0 read data into the egress landing stages
+     - not measured
+     - not measured
+   * - ``u_block_buffer/g_bank\[0\].u_upper.u_macro``
+     - 118.8
+     - bank 0 read data into the egress landing stages
+     - not measured
+     - not measured
+   * - ``u_block_buffer/g_bank\[1\].u_lower.u_macro``
+     - 86.4
+     - bank 1 read data into the egress landing stages
+     - not measured
+     - not measured
+   * - ``u_block_buffer/g_bank\[1\].u_upper.u_macro``
+     - 87.3
+     - bank 1 read data into the egress landing stages
+     - not measured
+     - not measured
+   * - ``u_block_buffer/g_bank\[2\].u_lower.u_macro``
+     - 46.3
+     - bank 2 read data into the egress landing stages
+     - not measured
+     - not measured
+   * - ``u_block_buffer/g_bank\[2\].u_upper.u_macro``
+     - 72.3
+     - bank 2 read data into the egress landing stages
+     - not measured
+     - not measured
+   * - ``u_queue_manager/u_dequeue_context.u_macro``
+     - 79.6
+     - dequeue context read into the update cycle of its loop
+     - not measured
+     - not measured
+   * - ``u_queue_manager/u_enqueue_context.u_macro``
+     - 81.1
+     - enqueue context read into the update cycle of its loop
+     - not measured
+     - not measured
+   * - ``u_queue_manager/u_rate_context.u_macro``
+     - 74.9
+     - rate context read into the egress rate word
+     - not measured
+     - not measured
+   * - ``u_queue_manager/u_slot_links.u_macro``
+     - 55.3
+     - link read into the dequeue's ring update
+     - not measured
+     - not measured
+
+No loop flop has a late offset yet. The first tree misses its insertion and skew targets (517 ps and 164 ps),
+so the offsets above are taken against a register mean of 402.6 ps at SS that itself must come down.

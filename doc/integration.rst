@@ -31,6 +31,7 @@ since the IR-drop limit is shared between the levels.
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, LEF, Liberty for the slow and fast corners, the final netlist with scan, SPEF
-and the SDC for both modes into ``build/handoff``. Each Liberty view is written in a session with one corner
-loaded, from an SDC without a driving cell on the clock port.
+The hand-off is the GDS, a LEF abstract, Liberty views for the slow and fast corners, the final netlist with
+scan, SPEF and the SDC for both modes. None of them is built yet, because the block has not been routed. Each
+Liberty view will be written in a session with one corner loaded, from an SDC without a driving cell on the
+clock port, so that the fast view carries the fast clock-to-output.

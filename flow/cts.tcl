@@ -25,8 +25,9 @@ foreach inst [$block getInsts] {
 }
 
 # tree
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -apply_ndr none
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 60 -apply_ndr none
 repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -36,7 +37,10 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $sdc
 set flop_mean [mean_clock_arrival core_clk slow]
-puts [format "cts: core_clk mean register arrival %.1f ps at SS" $flop_mean]
+lassign [::clock_arrival::measure core_clk] name pins means
+set arrivals [lmap pin_corners [dict values $pins] {sta::time_sta_ui [dict get $pin_corners slow]}]
+puts [format "cts: core_clk register arrival at SS %.1f to %.1f ps, mean %.1f ps" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $flop_mean]
 
 # early SRAM branches
 # Each SRAM clock pin gets a BUFx4 of its own beside the pin, fed from the
@@ -80,6 +84,10 @@ foreach entry $srams {
   lappend branches [list $inst $buffer 25.0]
 }
 
+# A far tap brings a long wire whose delay the next round cannot predict, so
+# each micron of distance costs as much as a picosecond of arrival. The tap
+# that came nearest the offset in any round is kept.
+set kept [dict create]
 for {set round 0} {$round < 3} {incr round} {
   set next {}
   foreach branch $branches {
@@ -91,7 +99,7 @@ for {set round 0} {$round < 3} {incr round} {
     foreach tap $taps {
       lassign $tap arrival x y net
       set distance [expr {(abs($x - $bx) + abs($y - $by)) / double($dbu)}]
-      set cost [expr {abs($arrival - $want) + 0.1 * $distance}]
+      set cost [expr {abs($arrival - $want) + $distance}]
       if {$cost < $best_cost} {
         set best_cost $cost
         set best $tap
@@ -100,17 +108,31 @@ for {set round 0} {$round < 3} {incr round} {
     set input [$buffer findITerm A]
     if {[$input getNet] ne "NULL"} { $input disconnect }
     $input connect [lindex $best 3]
-    lappend next [list $inst $buffer $extra [lindex $best 0]]
+    lappend next [list $inst $buffer $extra $best]
   }
   estimate_parasitics -placement
+  sta::worst_slack_cmd max
   set branches {}
   foreach branch $next {
-    lassign $branch inst buffer extra tap_arrival
+    lassign $branch inst buffer extra tap
     set arrival [clock_arrival_ps [$inst getName]/clk]
-    puts [format "cts: round %d %s at %.1f ps, %.1f ps ahead of the registers" $round [$inst getName] $arrival [expr {$flop_mean - $arrival}]]
-    lappend branches [list $inst $buffer [expr {$arrival - $tap_arrival}]]
+    set early [expr {$flop_mean - $arrival}]
+    puts [format "cts: round %d %s at %.1f ps, %.1f ps ahead of the registers" $round [$inst getName] $arrival $early]
+    if {![dict exists $kept $inst] || abs($early - $offset) < abs([lindex [dict get $kept $inst] 0] - $offset)} {
+      dict set kept $inst [list $early $tap]
+    }
+    lappend branches [list $inst $buffer [expr {$arrival - [lindex $tap 0]}]]
   }
 }
+foreach branch $branches {
+  lassign $branch inst buffer
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [lindex [dict get $kept $inst] 1 3]
+  puts [format "cts: %s kept %.1f ps ahead of the registers" [$inst getName] [lindex [dict get $kept $inst] 0]]
+}
+estimate_parasitics -placement
+
 foreach entry $srams {
   lassign $entry inst original_net
   if {[llength [$original_net getITerms]] == 0 && [llength [$original_net getBTerms]] == 0} {
@@ -118,8 +140,8 @@ foreach entry $srams {
   }
 }
 
-# The registers' mean moved little, but the port delays are taken again.
-read_constraints $sdc
+# The SRAM pins are no sinks of the registers' mean, so the port delays read
+# after the tree still hold.
 report_clock_skew -setup
 report_clock_latency -clock core_clk > $::env(BUILD_DIR)/4_cts_latency.rpt
 report_worst_slack -max
@@ -128,27 +150,30 @@ report_tns
 
 # setup and hold repair
 # Hold is repaired with a margin at both corners, and the buffers it may add
-# are capped at 8% of the instances.
+# are capped at 8% of the instances. Reaching the cap stops the repair with
+# RSZ-0060, and the stage then goes on so that the misses left show in the
+# reports below.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin 15 -max_buffer_percent 8 -max_utilization 75
+if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 8 -max_utilization 75} message]} {
+  puts "cts: hold repair stopped: $message"
+}
 
 # legalization
-fence_new_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-estimate_parasitics -placement
+write_db $::env(BUILD_DIR)/4_cts.odb
 
 # reports
+estimate_parasitics -placement
 report_design_area
 report_clock_skew -setup
 foreach corner $corners {
   puts "cts: corner $corner"
-  report_worst_slack -max -corner $corner
-  report_worst_slack -min -corner $corner
-  report_tns -corner $corner
+  report_checks -path_delay max -corner $corner -format end
+  report_checks -path_delay min -corner $corner -format end
 }
 report_checks -path_delay max -group_path_count 20 -format end -corner slow > $::env(BUILD_DIR)/4_cts_endpoints.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout input_pins} -digits 1 -corner slow > $::env(BUILD_DIR)/4_cts_paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout input_pins} -digits 1 -corner fast > $::env(BUILD_DIR)/4_cts_hold_paths.rpt
-write_db $::env(BUILD_DIR)/4_cts.odb
+report_tns

@@ -21,9 +21,8 @@ report_design_area
 report_clock_skew -setup
 foreach corner $corners {
   puts "final: corner $corner"
-  report_worst_slack -max -corner $corner
-  report_worst_slack -min -corner $corner
-  report_tns -corner $corner
+  report_checks -path_delay max -corner $corner -format end
+  report_checks -path_delay min -corner $corner -format end
 }
 report_checks -path_delay max -group_path_count 5 -digits 1 -corner slow > $::env(BUILD_DIR)/6_final_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > $::env(BUILD_DIR)/6_final_hold_paths.rpt

@@ -153,31 +153,6 @@ foreach {role x orientation} [list rate $rate_x R0 dequeue $dequeue_x MY enqueue
 set link_x [expr {round(0.75 * $notch_x / $site_width) * $site_width}]
 place_macro -macro_name [$link_macro getName] -location [list $link_x $bottom] -orientation R0
 
-# queue manager fence
-# The queue manager, register file, APB bridge and ToD synchronizer are fenced
-# into the south-west arm and the macro columns up to the loop channel. The
-# context loops then sit between their macros, and no egress logic can take the
-# loop channel. The fence stops 15 um below the notch, where the ingress
-# capture registers meet their pins. Cells that the repair steps add inside the
-# fence join it by location (fence_new_cells in setup.tcl).
-set enqueue_box [[dict get $context_macros enqueue] getBBox]
-set ingress_strip 15.0
-set fence [list [expr {round($margin * $dbu)}] [expr {round($margin * $dbu)}] \
-  [expr {[$enqueue_box xMin] - round(2.0 * $dbu)}] [expr {round(($notch_y - $margin - $ingress_strip) * $dbu)}]]
-set region [odb::dbRegion_create $block queue_manager]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region {*}$fence
-set group [odb::dbGroup_create $region queue_manager]
-set fenced 0
-foreach inst [$block getInsts] {
-  if {[regexp {^(u_queue_manager|u_register_file|u_apb_bridge|u_tod_sync)/} [$inst getName]] && ![[$inst getMaster] isBlock]} {
-    $group addInst $inst
-    incr fenced
-  }
-}
-puts [format "floorplan: queue manager fence %.1f %.1f %.1f %.1f um, %d cells" \
-  {*}[lmap value $fence {expr {$value / double($dbu)}}] $fenced]
-
 # rows and taps
 # Rows are cut 2 um around every macro, which is the macros' keep-out.
 tapcell -distance 25 \
@@ -277,6 +252,36 @@ repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 
 # scan flops
 source $::env(FLOW_DIR)/scan_swap.tcl
+
+# In a run whose fence left the flops out, the global placer put them into
+# the notch, so a placement blockage covers it as well.
+odb::dbBlockage_create $block 0 [expr {round($notch_y * $dbu)}] [expr {round($notch_x * $dbu)}] [expr {round($height * $dbu)}]
+
+# queue manager fence
+# The queue manager, register file, APB bridge and ToD synchronizer are fenced
+# into the south-west arm and the macro columns up to the loop channel. The
+# context loops then sit between their macros, and no egress logic can take the
+# loop channel. The fence stops 5 um below the notch, where the ingress
+# capture registers meet their pins. It is made after the scan swap, which
+# creates the flops anew, and it shapes global placement only: the place stage
+# removes it before legalization.
+set enqueue_box [[dict get $context_macros enqueue] getBBox]
+set ingress_strip 5.0
+set fence [list [expr {round($margin * $dbu)}] [expr {round($margin * $dbu)}] \
+  [expr {[$enqueue_box xMin] - round(2.0 * $dbu)}] [expr {round(($notch_y - $margin - $ingress_strip) * $dbu)}]]
+set region [odb::dbRegion_create $block queue_manager]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region {*}$fence
+set group [odb::dbGroup_create $region queue_manager]
+set fenced 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_queue_manager|u_register_file|u_apb_bridge|u_tod_sync)/} [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    $group addInst $inst
+    incr fenced
+  }
+}
+puts [format "floorplan: queue manager fence %.1f %.1f %.1f %.1f um, %d cells" \
+  {*}[lmap value $fence {expr {$value / double($dbu)}}] $fenced]
 
 # power grid
 source $::env(FLOW_DIR)/pdn.tcl

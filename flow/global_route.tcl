@@ -15,9 +15,8 @@ global_route -congestion_iterations 50 -congestion_report_file $::env(BUILD_DIR)
 estimate_parasitics -global_routing
 foreach corner $corners {
   puts "global_route: corner $corner"
-  report_worst_slack -max -corner $corner
-  report_worst_slack -min -corner $corner
-  report_tns -corner $corner
+  report_checks -path_delay max -corner $corner -format end
+  report_checks -path_delay min -corner $corner -format end
 }
 
 # repair on the routed estimate
@@ -25,7 +24,6 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
 repair_timing -hold -hold_margin 10 -max_buffer_percent 8 -max_utilization 75
-fence_new_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_repair.rpt
 
@@ -33,9 +31,8 @@ estimate_parasitics -global_routing
 report_design_area
 foreach corner $corners {
   puts "global_route: corner $corner after repair"
-  report_worst_slack -max -corner $corner
-  report_worst_slack -min -corner $corner
-  report_tns -corner $corner
+  report_checks -path_delay max -corner $corner -format end
+  report_checks -path_delay min -corner $corner -format end
 }
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout input_pins} -digits 1 -corner slow > $::env(BUILD_DIR)/5_1_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > $::env(BUILD_DIR)/5_1_hold_paths.rpt

@@ -36,7 +36,7 @@ foreach column $buffer_columns {
   set gap [expr {floor(($column - 7.0 - $core_x - 7.4) / 10.8) * 10.8 + 7.4}]
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset $gap -number_of_straps 1
 }
-set first [expr {ceil(($buffer_x0 - $core_x - 10.0) / 20.0) * 20.0 + 10.0}]
+set first [expr {round(($buffer_x0 - $core_x - 10.0) / 20.0) * 20.0 + 10.0}]
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 \
   -offset $first -number_of_straps [expr {int(($buffer_x1 - $core_x - $first) / 20.0) + 1}]
 

@@ -42,26 +42,3 @@ proc read_constraints {file} {
   }
 }
 
-# Cells that a repair step placed inside the queue manager's fence join it, so
-# that legalization keeps them there instead of moving them outside.
-proc fence_new_cells {} {
-  set block [ord::get_db_block]
-  set region [$block findRegion queue_manager]
-  if {$region eq "NULL"} return
-  set group [lindex [$region getGroups] 0]
-  set boxes [$region getBoundaries]
-  set joined 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
-    lassign [$inst getLocation] x y
-    foreach box $boxes {
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-        incr joined
-        break
-      }
-    }
-  }
-  puts "fence_new_cells: $joined cells joined the queue manager fence"
-}

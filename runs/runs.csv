@@ -10,3 +10,14 @@ ci-flow-1,ci_flow_shift_check.rst,global placement,full RTL,,,,,,,,shift check f
 ci-flow-2,ci_flow_shift_check.rst,global placement,full RTL,,,,,,,,checks passed; 133 s for the checks
 gpl-pins,pins_on_die_edge.rst,global placement,full RTL,-0.711,-216.1,,0.099,,100893,14915,pins inside the die; 200 s
 place-3,pins_on_die_edge.rst,detailed placement,full RTL,-0.075,-0.145,,,,105746,15862,pins inside the die; 2 endpoints from out2_ready
+synth-depth2,synth_fifo_depth_2.rst,synthesis,depth 2,,,,,,91791,11929,egress output register ungated; EGRESS_FIFO_DEPTH 2
+gpl-scan-sdc1,scan_stitch.rst,global placement,depth 2,-3.907,,,,,,,chains stitched; scan_out timed at the functional period and test_mode freed; fixed in the SDCs
+place-fence-1,place_fence.rst,detailed placement (stopped),depth 2,-0.032,,,,,,,flops left out of the fence; legalizer gave no output in 10 min
+gpl-fence-15,place_fence.rst,global placement,depth 2,-0.559,,,,,,,fence 75% full against 46% outside; strip under the notch cut to 5 um
+place-fence-2,place_fence.rst,detailed placement,depth 2,-0.231,-129.842,,,,,,repair before legalization undone by 1.9 um average moves
+place-fence-3,place_fence.rst,detailed placement,depth 2,-0.007,-0.141,,,,99673,14743,legalize then repair then legalize; cells without taps and area with them; 845 s
+cts-trial-1,cts_first.rst,clock tree (stopped),depth 2,,,,,,,,build/flow-cts1; stock clustering and BUFx12 root gave a 435.8 ps mean; SRAM branch script read no arrival
+cts-trial-2,cts_first.rst,clock tree (stopped),depth 2,-0.022,,,,,,,build/flow-cts1; 24-register clusters and BUFx24 root; SRAM offsets swung between rounds; stopped in hold repair
+cts-trial-3,cts_first.rst,clock tree (crashed),depth 2,,,,,,,,build/flow-cts2; one clock gate per cluster; ORD-2008 in the tree builder
+cts-1,cts_first.rst,clock tree (stopped),depth 2,-0.017,,-0.085,,,,,insertion 517 ps and spread 164 ps; hold repair hit its 8811-buffer cap (RSZ-0060)
+cts-2,cts_first.rst,clock tree (failed in reports),depth 2,-0.017,,-0.085,,,,,same tree; report_worst_slack -corner refused; make deleted 4_cts.odb

@@ -67,8 +67,8 @@ netlist (cell area from the LEF, macros left out).
      - 99
      - 53.2
    * - reset synchronizers, slot timer, top
-     - 61
-     - 61
+     - 55
+     - 55
      - 12
      - 12
      - 7.5

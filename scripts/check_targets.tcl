@@ -16,8 +16,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(CHECK_SPEF_SLOW)] && $::env(CHECK_SPEF_SLOW) ne ""} {
   read_spef -corner slow $::env(CHECK_SPEF_SLOW)
   read_spef -corner fast $::env(CHECK_SPEF_FAST)
-} elseif {[llength [[ord::get_db_block] getNets]] && [grt::have_routes]} {
-  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
@@ -88,9 +86,8 @@ foreach inst [$block getInsts] {
 set flop_pins {}
 foreach pin [sta::all_registers -clock_pins] {
   set name [sta::get_full_name $pin]
-  set inst [file dirname $name]
-  if {[[$block findInst $inst] getMaster] ne "NULL" && [[[$block findInst $inst] getMaster] isBlock]} continue
-  if {[dict exists $scheduled $inst]} continue
+  if {[string match fakeram* [[[$pin instance] cell] name]]} continue
+  if {[dict exists $scheduled [sta::get_full_name [$pin instance]]]} continue
   lappend flop_pins $name
 }
 

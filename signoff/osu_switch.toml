@@ -85,3 +85,8 @@ reason = "each raw reset feeds only two-stage reset synchronizers, in its own do
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "registers are word-aligned, so the byte-offset bits are ignored; the bridge captures a transfer on apb_psel in its setup phase and holds it until it answers, so apb_penable adds nothing it needs"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from one clock domain to the next; transparent only in shift"
