@@ -138,3 +138,16 @@ so the macros may have no fast-corner view in these sessions.
 Open: the clock gates' branches must join the register tree at the same depth (or the gates be placed as
 registers for the builder), which is the next tree run. Not run yet: global routing, detailed routing and the
 skew table from a routed tree.
+
+Balancing levels
+----------------
+
+One more trial (``build/cts-try``) added ``-balance_levels`` to ``clock_tree_synthesis``, which should keep the
+number of levels alike on both sides of a clock gate. The register arrivals came out exactly as in ``cts-1``:
+
+::
+
+   cts: core_clk register arrival at SS 352.7 to 516.9 ps, mean 402.6 ps
+
+The option does not join the gated branches to the register tree, so the run was stopped after the tree and
+the flow keeps its settings. The fix must change the structure of the tree around the 16 gates.

@@ -21,3 +21,4 @@ cts-trial-2,cts_first.rst,clock tree (stopped),depth 2,-0.022,,,,,,,build/flow-c
 cts-trial-3,cts_first.rst,clock tree (crashed),depth 2,,,,,,,,build/flow-cts2; one clock gate per cluster; ORD-2008 in the tree builder
 cts-1,cts_first.rst,clock tree (stopped),depth 2,-0.017,,-0.085,,,,,insertion 517 ps and spread 164 ps; hold repair hit its 8811-buffer cap (RSZ-0060)
 cts-2,cts_first.rst,clock tree (failed in reports),depth 2,-0.017,,-0.085,,,,,same tree; report_worst_slack -corner refused; make deleted 4_cts.odb
+cts-trial-4,cts_first.rst,clock tree (stopped),depth 2,,,,,,,,-balance_levels; register arrival 352.7 to 516.9 ps as in cts-1; not kept
