@@ -70,3 +70,7 @@ Open:
   queue manager (36,595 cells) and the ingress pipeline (19,454) are the largest departures from the plan
   (`runs/synth_fifo_depth_2.rst`).
 - RTL freeze has not been declared, so the outline still follows the synthesized area.
+- A trial of signoff's crossings check on the stitched placement (`build/flow/3_place.odb`) fails one item:
+  the last scan chain ends on a time-of-day capture flop (`u_tod_sync.gray_captured[10]`), which then drives
+  `scan_out[15]` beside its synchronizer. The stitch order must end every chain on a flop that starts no
+  crossing. Structure and size pass on the same database.
