@@ -354,29 +354,33 @@ reached two thirds of its line rate.
 Clock gates
 ~~~~~~~~~~~
 
-The wide registers of each port load through a ``clock_gate`` with ``test_enable`` tied to ``scan_en``:
+The wide registers of each port load through ``clock_gate`` instances with ``test_enable`` tied to
+``scan_en``. Each register is gated in slices of 64 bits (``GATE_SLICE``), one gate to a slice, all with the
+same enable, so that one gate drives about as many registers as one leaf cluster of the clock tree:
 
 .. list-table::
    :header-rows: 1
 
    * - Register
      - Width
+     - Gates
      - Enable
    * - each landing beat
      - 514
+     - 8 (flags with slice 0)
      - beat in flight and the landing write pointer on this beat
    * - each FIFO entry
      - 258
+     - 4 (the last slice 66 bits)
      - whole-beat move and the write pointer on this entry or the one before
-   * - output data
-     - 256
-     - output register loads
-   * - output service and rate
-     - 50
-     - output register loads a block's first word
 
-There are ``LANDING_BEATS`` + ``FIFO_DEPTH`` + 2 gates per port. The ingress has no gates, because its
-registers load in every cycle that carries traffic.
+The output register is not gated: its enable depends on ``out<p>_ready``, which would then reach a clock
+gate's enable pin within the cycle. A port has 8 x ``LANDING_BEATS`` + 4 x ``FIFO_DEPTH`` gates, 24 at
+``FIFO_DEPTH`` = 2. The ingress has no gates, because its registers load in every cycle that carries traffic.
+
+The slices come from the first clock tree (run ``cts-1`` in the run records): with one gate for each whole
+register, 16 gates drove 6,176 registers, the tree builder balanced the gates on a tree of their own, and the
+registers' arrival spread over 164 ps.
 
 Reset
 -----
@@ -414,7 +418,7 @@ Flop counts are from Yosys on the RTL.
 
 One egress port at ``FIFO_DEPTH`` = 4 has 2,561 flops: 1,032 in the landing stage, 1,039 in the FIFO, 309 in
 the output register, 102 in the service and rate queue, 70 in the descriptors and 9 for fetch control. Each
-further word of depth adds a 258-bit entry and a clock gate.
+further word of depth adds a 258-bit entry with its four clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -424,16 +428,16 @@ further word of depth adds a 258-bit entry and a clock gate.
      - Clock gates
    * - 2
      - 8,179
-     - 24
+     - 96
    * - 3
      - 9,219
-     - 28
+     - 112
    * - 4
      - 10,259
-     - 32
+     - 128
    * - 5
      - 11,299
-     - 36
+     - 144
    * - 6
      - 12,331
-     - 40
+     - 160

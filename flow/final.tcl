@@ -26,3 +26,25 @@ foreach corner $corners {
 }
 report_checks -path_delay max -group_path_count 5 -digits 1 -corner slow > $::env(BUILD_DIR)/6_final_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > $::env(BUILD_DIR)/6_final_hold_paths.rpt
+
+# Slack of the paths that each scheduled SRAM clock serves: the worst setup at
+# SS and hold at FF, from the macro's read data and into its inputs, for the
+# skew table in the clocking document.
+set report [open $::env(BUILD_DIR)/6_final_sram_slack.rpt w]
+puts $report "macro read_setup_ss_ps read_hold_ff_ps write_setup_ss_ps write_hold_ff_ps"
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  set figures [list $name]
+  foreach {direction delay corner} {from max slow from min fast to max slow to min fast} {
+    set objects [expr {$direction eq "from" ? [get_cells $name] : [get_pins -of_objects [get_cells $name] -filter "direction == input"]}]
+    set paths [find_timing_paths -$direction $objects -path_delay $delay -corner $corner]
+    if {[llength $paths]} {
+      lappend figures [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]]
+    } else {
+      lappend figures none
+    }
+  }
+  puts $report [join $figures " "]
+}
+close $report

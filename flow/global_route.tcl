@@ -10,7 +10,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Signals and clocks route on M2 to M7. M8 and M9 carry power only.
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_iterations 50 -congestion_report_file $::env(BUILD_DIR)/5_1_congestion.rpt -verbose
+# Overflow left after the congestion passes is reported, not fatal, so that
+# the stage writes its database and the congestion report can be read.
+global_route -congestion_iterations 50 -congestion_report_file $::env(BUILD_DIR)/5_1_congestion.rpt \
+  -allow_congestion -verbose
 
 estimate_parasitics -global_routing
 foreach corner $corners {
@@ -25,7 +28,13 @@ repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
 repair_timing -hold -hold_margin 10 -max_buffer_percent 8 -max_utilization 75
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_repair.rpt
+
+# antennas
+# Diodes go in on the global routes, with a margin, since the detailed
+# routes can run longer than the guides.
+repair_antennas -ratio_margin 30 -iterations 5
+check_placement -verbose
 
 estimate_parasitics -global_routing
 report_design_area

@@ -68,11 +68,11 @@ dict for {domain insts} $domains {
 }
 puts "scan_stitch: [dict size $followers] synchronizer first stages"
 
-# Order: core_clk first, then pclk and tod_clk, each in vertical stripes of
+# Order: tod_clk and pclk first, then core_clk, each in vertical stripes of
 # 10 um walked up and down in turn. A second stage rides right behind its
 # first stage, so a first stage never feeds a flop outside its synchronizer.
 set order {}
-foreach domain {core_clk pclk tod_clk} {
+foreach domain {tod_clk pclk core_clk} {
   set keyed {}
   foreach inst [dict get $domains $domain] {
     if {[dict exists $seconds $inst]} continue
@@ -91,15 +91,71 @@ foreach domain {core_clk pclk tod_clk} {
 if {[llength $order] != [llength [concat {*}[dict values $domains]]]} {
   error "scan_stitch: [llength $order] flops ordered of [llength [concat {*}[dict values $domains]]]"
 }
+set flop_domain [dict create]
+foreach entry $order {
+  dict set flop_domain [lindex $entry 1] [lindex $entry 0]
+}
 
-# Chains of equal length. A chain never ends on a first stage, so its end
-# moves one flop on where it would.
+# A chain's last flop also drives its scan_out port, so it must start no
+# crossing: it is neither stage of a synchronizer, and no flop of another
+# domain lies in its output's fan-out cone up to the next registers. A cone
+# larger than 4,000 cells counts as crossing.
+proc starts_crossing {inst domain} {
+  global flop_domain followers seconds
+  if {[dict exists $followers $inst] || [dict exists $seconds $inst]} { return 1 }
+  set nets [list [[$inst findITerm QN] getNet]]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set other [$load getInst]
+      if {[dict exists $seen $other]} continue
+      dict set seen $other 1
+      if {[dict size $seen] > 4000} { return 1 }
+      if {[dict exists $flop_domain $other]} {
+        if {[dict get $flop_domain $other] ne $domain} { return 1 }
+        continue
+      }
+      set master [$other getMaster]
+      if {[$master isBlock] || [$master isSequential]} continue
+      foreach output [$other getITerms] {
+        if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return 0
+}
+
+# Chains of equal length. Where a chain would end on a flop that starts a
+# crossing, the nearest flop before it of the same domain that starts none is
+# moved to the end.
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set end [expr {round(double($chain + 1) * [llength $order] / $chain_count) - 1}]
   if {[dict exists $followers [lindex $order $end 1]]} { incr end }
-  lappend chains [lrange $order $start $end]
+  set members [lrange $order $start $end]
+  lassign [lindex $members end] end_domain end_inst
+  if {[starts_crossing $end_inst $end_domain]} {
+    set moved ""
+    for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
+      lassign [lindex $members $index] domain inst
+      if {$domain ne $end_domain} break
+      if {![starts_crossing $inst $domain]} {
+        set moved $index
+        break
+      }
+    }
+    if {$moved eq ""} {
+      error "scan_stitch: chain $chain ends on [$end_inst getName], which starts a crossing, and no flop of $end_domain before it starts none"
+    }
+    puts "scan_stitch: chain $chain would end on [$end_inst getName]; [[lindex $members $moved 1] getName] moved to its end"
+    set members [concat [lreplace $members $moved $moved] [list [lindex $members $moved]]]
+  }
+  lappend chains $members
   set start [expr {$end + 1}]
 }
 

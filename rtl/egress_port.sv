@@ -146,24 +146,43 @@ module egress_port #(
     logic                             landing_first [LANDING_BEATS];
     logic                             landing_last [LANDING_BEATS];
 
+    // Each landing beat loads through one clock gate for every GATE_SLICE bits, so that a gate
+    // drives about as many registers as one leaf of the clock tree and its branch can be
+    // balanced against the ungated registers. The beat's flags go with slice 0.
+    localparam int GATE_SLICE = 64;
+    localparam int LANDING_SLICES = 512 / GATE_SLICE;
+
     for (genvar i = 0; i < LANDING_BEATS; i++) begin : g_landing
-        logic landing_clock;
+        logic landing_enable;
+        wire  [511:0] stored_data;
+        logic stored_first;
+        logic stored_last;
 
-        clock_gate u_clock_gate (
-            .clk          (clk),
-            .enable       (in_flight && (landing_write == LANDING_POINTER_WIDTH'(i))),
-            .test_enable  (scan_en),
-            .gated_clk    (landing_clock)
-        );
+        assign landing_enable = in_flight && (landing_write == LANDING_POINTER_WIDTH'(i));
 
-        logic [511:0] stored_data;
-        logic         stored_first;
-        logic         stored_last;
+        for (genvar s = 0; s < LANDING_SLICES; s++) begin : g_slice
+            logic slice_clock;
+            logic [GATE_SLICE-1:0] stored_slice;
 
-        always_ff @(posedge landing_clock) begin
-            stored_data  <= read_data;
-            stored_first <= in_flight_first;
-            stored_last  <= in_flight_last;
+            clock_gate u_clock_gate (
+                .clk          (clk),
+                .enable       (landing_enable),
+                .test_enable  (scan_en),
+                .gated_clk    (slice_clock)
+            );
+
+            always_ff @(posedge slice_clock) begin
+                stored_slice <= read_data[s*GATE_SLICE +: GATE_SLICE];
+            end
+
+            assign stored_data[s*GATE_SLICE +: GATE_SLICE] = stored_slice;
+
+            if (s == 0) begin : g_flags
+                always_ff @(posedge slice_clock) begin
+                    stored_first <= in_flight_first;
+                    stored_last  <= in_flight_last;
+                end
+            end
         end
 
         assign landing_data[i] = stored_data;

@@ -1,4 +1,4 @@
-// Word FIFO filled a beat (two words) at a time, one clock gate per entry
+// Word FIFO filled a beat (two words) at a time, with clock gates for each entry
 module word_fifo #(
     parameter int WIDTH = 258,
     parameter int DEPTH = 4
@@ -30,23 +30,38 @@ module word_fifo #(
     assign write_second = advance(write_pointer);
 
     // entries
+    // Each entry loads through one clock gate for every GATE_SLICE bits, so that a gate drives
+    // about as many registers as one leaf of the clock tree. The last slice takes the rest.
+    localparam int GATE_SLICE = 64;
+    localparam int SLICES = (WIDTH > GATE_SLICE) ? WIDTH / GATE_SLICE : 1;
+
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
         logic entry_write;
-        logic entry_clock;
+        logic entry_upper;
+        wire  [WIDTH-1:0] stored;
 
         assign entry_write = write_pair && ((write_pointer == POINTER_WIDTH'(i)) || (write_second == POINTER_WIDTH'(i)));
+        assign entry_upper = write_pointer == POINTER_WIDTH'(i);
 
-        clock_gate u_clock_gate (
-            .clk          (clk),
-            .enable       (entry_write),
-            .test_enable  (scan_en),
-            .gated_clk    (entry_clock)
-        );
+        for (genvar s = 0; s < SLICES; s++) begin : g_slice
+            localparam int LOW = s * GATE_SLICE;
+            localparam int SIZE = (s == SLICES - 1) ? WIDTH - LOW : GATE_SLICE;
 
-        logic [WIDTH-1:0] stored;
+            logic slice_clock;
+            logic [SIZE-1:0] stored_slice;
 
-        always_ff @(posedge entry_clock) begin
-            stored <= (write_pointer == POINTER_WIDTH'(i)) ? write_upper : write_lower;
+            clock_gate u_clock_gate (
+                .clk          (clk),
+                .enable       (entry_write),
+                .test_enable  (scan_en),
+                .gated_clk    (slice_clock)
+            );
+
+            always_ff @(posedge slice_clock) begin
+                stored_slice <= entry_upper ? write_upper[LOW +: SIZE] : write_lower[LOW +: SIZE];
+            end
+
+            assign stored[LOW +: SIZE] = stored_slice;
         end
 
         assign entry[i] = stored;
