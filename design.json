@@ -86,7 +86,9 @@
       "+test=stall",
       "+test=tod_reset",
       "+test=locator",
-      "+test=port_change"
+      "+test=port_change",
+      "+test=port_turns",
+      "+test=apb_back_to_back"
     ],
     "timescale": "1ns/1ps"
   },

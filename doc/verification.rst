@@ -31,13 +31,14 @@ Testbench
      - Behavioural SRAM models for simulation. A write replaces the word, and read data is valid only in the
        cycle after a read, so the output is scrambled in every other cycle.
 
-The three clocks run at their own periods (core_clk from ``+period_ns``, tod_clk 6.4 ns, pclk 10 ns) with
-unrelated phases. The ingress stream is made of whole 192-byte blocks laid back to back, and beats with
-``in_valid`` low carry random bytes. Every data block carries a unique number in bytes 4 to 7 and pseudo-random
-payload after it. ``tod_gray`` counts up by one, held for a random 1 to 16 tod_clk cycles per step (every cycle
-in ``workload``), so a wrong bit in the time of day shows up as a value that was never on the bus. ``scan_en``
-and ``test_mode`` are pulsed once while all three domains are in reset. ``scan_en`` is held at 0 otherwise, and
-``test_mode`` is raised only in the test-mode part of ``resets``.
+The three clocks run at their own periods (core_clk from ``+period_ns``, tod_clk 6.4 ns, pclk 10 ns) with unrelated
+phases. Because 10 ns is almost exactly nine core_clk cycles, pclk keeps nearly the same phase against core_clk
+through a run, so ``apb_back_to_back`` moves it with pclk periods from 9.6 to 10.4 ns. The ingress stream is made
+of whole 192-byte blocks laid back to back, and beats with ``in_valid`` low carry random bytes. Every data block
+carries a unique number in bytes 4 to 7 and pseudo-random payload after it. ``tod_gray`` counts up by one, held for
+a random 1 to 16 tod_clk cycles per step (every cycle in ``workload``), so a wrong bit in the time of day shows up
+as a value that was never on the bus. ``scan_en`` and ``test_mode`` are pulsed once while all three domains are in
+reset. ``scan_en`` is held at 0 otherwise, and ``test_mode`` is raised only in the test-mode part of ``resets``.
 
 A block is exactly three beats long, so the byte offset within a beat at which blocks begin stays the same
 for a whole run. The rotator takes bytes from the previous beat as well as the current one, and which bytes it
@@ -68,6 +69,10 @@ The seed only picks which of the three beats of a block the stream starts in.
      - 33, then 0, 1, 63, 2 and 48 after slips of 31, 1, 62, 3 and 46 bytes
    * - ``port_change``
      - 16
+   * - ``port_turns``
+     - 47
+   * - ``apb_back_to_back``
+     - 15
 
 Reference model
 ---------------
@@ -197,9 +202,27 @@ Runs
        the queue port, PORT_SLOTS returns to 0 on both ports and the next first block uses the new port. Then
        ten port changes that race the queue's emptying under random traffic.
      - R2-1
+   * - ``port_turns``
+     - Turns among ports that want a block in the same slot. Every port is ready and idle, and blocks for a
+       list of ports arrive back to back, each of its own service, so the queue manager meets them in
+       consecutive slots. A small model of the rules in :doc:`queue_manager` (one choice a slot, a block
+       eligible from the slot after its enqueue, a port not eligible in the slot after its choice, round robin
+       after the port chosen last) gives the order of service, and no block may start on its port before the
+       block served ahead of it. The lists cover every pair of ports with either one chosen last (a port twice,
+       then another), every third port after such a pair, and 40 random lists of three to eight blocks.
+     - none
+   * - ``apb_back_to_back``
+     - APB accesses back to back, each setup phase in the cycle after the previous ``pready``, under traffic
+       and with pclk periods of 9.6 to 10.4 ns, so the phase against core_clk keeps moving. Each burst writes
+       one of CTX_DATA_LO, CTX_DATA_HI and CTX_INDEX twice and reads it, ID and another of them, so a lost,
+       repeated or misdirected access shows. ``presetn`` falls 35 times, at every half pclk cycle of a write
+       and a random part of one more, for two pclk cycles, and the accesses go on from the first cycle after
+       release. ``core_rst_n`` alone twice during a burst: later accesses end with PSLVERR and no wait state,
+       polls go on back to back through initialization, and the first accesses after it see reset values.
+     - DR-5, R2-4
 
-The nine runs take about 4 s together in Verilator on the RTL, between 15,000 and 41,000 core cycles each,
-with ``locator`` the longest. They run at the design's default egress FIFO depth. The second configuration is
+The eleven runs take about 9 s together in Verilator on the RTL, between 15,000 and 48,000 core cycles each, with
+``apb_back_to_back`` the longest. They run at the design's default egress FIFO depth. The second configuration is
 the same bench with ``OSU_EGRESS_FIFO_DEPTH=6`` defined, and runs ``two_ports`` there, so line rate is shown at
 both ends of the depth range. Built by hand at depth 6, every run passes too (seeds 1 to 4).
 
@@ -225,10 +248,11 @@ wrapper passing everything through. The checks added later were seen to fail in 
    * - Ports 2 and 3 ready 20% of the time beside two ready ports
      - ``same_slot``, ports 2 and 3 send 11 and 15 blocks where 20 are due
 
-The mutation check of the sign-off configuration catches 28 of 30 drawn mutants. Among them are a counter bit
-stuck at 1 in its increment (caught by the absolute check in ``workload``), a bit of the previous
-ingress beat stuck at 0 (caught in ``workload`` with its boundaries at byte 1) and an inverted test-mode bypass
-of the time-of-day reset (caught in ``resets``).
+The mutation check of the sign-off configuration catches 29 of 30 drawn mutants. Among them are a counter bit stuck
+at 1 in its increment (caught by the absolute check in ``workload``), a bit of the previous ingress beat stuck at 0
+(caught in ``workload`` with its boundaries at byte 1), an inverted test-mode bypass of the time-of-day reset
+(caught in ``resets``) and bit 1 of the port chosen last stuck at 0 (caught in ``port_turns``, where port 2 chosen
+twice meets port 0 or 3, or port 3 chosen twice meets port 0 or 1).
 
 Four-state simulation
 ---------------------
@@ -294,9 +318,16 @@ is left to the project's scan simulation. A CTX write refused while a command is
 happens, since the APB round trip usually outlasts the command. The order between services on different ports
 and the order of bank reads are free, and the upper bits of the 32-bit counters are never reached.
 
-The turn among ports is checked only through block counts over a window. When two ports want a start in the
-same slot, a wrong choice delays one block start by a slot and changes only the order of blocks across ports,
-which egress timing does not reveal. A stuck bit of the turn pointer therefore survives the mutation check.
-The bench also never reaches a new APB request while the core side is still finishing the one cut off by
-``presetn``. The sweep in ``resets`` covers every half pclk cycle of an access with the shortest legal reset,
-and the bridge mutant that only such a request would show still survives.
+The turn among ports is checked in ``port_turns`` only where blocks meet at idle, ready ports, and elsewhere
+through block counts over a window. Where ports drain a backlog, the buffer reads take turns of their own and the
+ports get room for a block in different slots, so a wrong turn there changed no block count or start time in our
+trials. The check also takes blocks chosen in different slots to leave idle ports in the order of choice, although
+:doc:`interface` calls the order across ports free.
+
+The bench never reaches a new APB request while the core side is still finishing an earlier one, and the bridge
+mutant that only such a request would show still survives ``apb_back_to_back``. The core side waits one core_clk
+cycle for the register file's answer, and a new request needs either that answer to reach the pclk side or a
+``presetn`` of two pclk cycles, during which the core side holds. At the specified clocks no request comes that
+early. In our trials the mutant changed the outputs only with core_clk slower than pclk. With ``+period_ns=17`` the
+unmutated bridge fails ``apb_back_to_back``, because after one of the ``presetn`` cuts every read returns the data
+of the access before it, while the mutant passes.

@@ -149,14 +149,19 @@ module osu_switch_tb;
     end
   end
 
+  real pclk_high_ns;
+  real pclk_low_ns;
+
   initial begin
+    pclk_high_ns = 5.0;
+    pclk_low_ns = 5.0;
     pclk = 0;
     #2.9;
     forever begin
       pclk = 1;
-      #5.0;
+      #(pclk_high_ns);
       pclk = 0;
-      #5.0;
+      #(pclk_low_ns);
     end
   end
 
@@ -357,14 +362,19 @@ module osu_switch_tb;
   endtask
 
   // Poll STATUS until initialization ends; every access before then fails.
-  task automatic wait_init();
+  // Back to back, each poll starts in the cycle after the previous pready, and a
+  // refused poll must end without wait states.
+  task automatic wait_init(input bit back_to_back = 0);
     logic [31:0] value;
     bit error;
     longint started;
     longint ended;
+    if (back_to_back) @(negedge pclk);
     forever begin
-      apb.read_register(REG_STATUS, value, error, started, ended);
+      apb.access(0, REG_STATUS, 0, value, error, started, ended, back_to_back);
       if (!error) break;
+      if (back_to_back && real'(ended - started - 1) * core_period_ns > 2.0 * (pclk_high_ns + pclk_low_ns))
+        fail($sformatf("refused access during initialization took %0d core cycles", ended - started));
       model.init_done_early = started;
       if (cycle > core_release_cycle + 4000) begin
         fail("initialization never ended");

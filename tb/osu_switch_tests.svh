@@ -1154,6 +1154,303 @@ task automatic test_port_change();
   finish_run(samples);
 endtask
 
+// Order in which the dequeue serves blocks that arrive for the given ports in
+// consecutive slots at idle, ready ports. One port is chosen a slot, a block is
+// eligible from the slot after its enqueue, a port is not eligible in the slot
+// after it was chosen, and the round robin starts after the port chosen last.
+function automatic void turn_order(input int ports[$], output int order[$]);
+  int waiting[PORTS][$];
+  int last;
+  int in_flight;
+  order.delete();
+  last = PORTS - 1;
+  in_flight = -1;
+  for (int slot = 1; order.size() < ports.size(); slot++) begin
+    int chosen;
+    if (slot <= ports.size()) waiting[ports[slot - 1]].push_back(slot - 1);
+    chosen = -1;
+    for (int step = 1; step <= PORTS && chosen < 0; step++)
+      if (waiting[(last + step) % PORTS].size() > 0 && (last + step) % PORTS != in_flight)
+        chosen = (last + step) % PORTS;
+    in_flight = chosen;
+    if (chosen >= 0) begin
+      order.push_back(waiting[chosen].pop_front());
+      last = chosen;
+    end
+  end
+endfunction
+
+// Blocks back to back at ingress, each of its own service, so every port's
+// blocks leave in arrival order. We take blocks chosen in different slots to
+// leave idle ports in the order of choice, since every port has the same path
+// from the buffer.
+task automatic check_turns(input int ports[$]);
+  block sent[$];
+  int order[$];
+  int on_port[PORTS];
+  on_port = '{default: 0};
+  foreach (ports[k]) begin
+    sent.push_back(stream.data_block(stream.service_lists[ports[k]][on_port[ports[k]]]));
+    on_port[ports[k]]++;
+    stream.push_block(sent[k]);
+  end
+  stream.push_block(stream.idle_block());
+  wait_quiet();
+  turn_order(ports, order);
+  for (int k = 1; k < order.size(); k++) begin
+    if (sent[order[k]].first_time < 0 || sent[order[k - 1]].first_time < 0) continue;
+    if (sent[order[k]].first_time < sent[order[k - 1]].first_time) begin
+      string text;
+      text = "";
+      foreach (ports[i]) text = {text, $sformatf(" %0d", ports[i])};
+      fail($sformatf("blocks for ports%s: block %0d (port %0d) started before block %0d (port %0d), out of turn", text,
+                     order[k], ports[order[k]], order[k - 1], ports[order[k - 1]]));
+      break;
+    end
+  end
+endtask
+
+// Turns among ports where several want a block in the same slot
+task automatic test_port_turns();
+  int samples[$];
+  run_start(start_offset(47));
+  add_services(6, 4'b1111, 900, 23);
+  acquire_sync();
+
+  // a port chosen twice in a row meets a newcomer, then a second newcomer
+  for (int last = 0; last < PORTS; last++)
+    for (int other = 0; other < PORTS; other++) begin
+      if (other == last) continue;
+      check_turns('{last, last, other});
+      for (int third = 0; third < PORTS; third++)
+        if (third != last && third != other) check_turns('{last, last, other, third});
+    end
+
+  // random sequences of three to eight blocks
+  for (int trial = 0; trial < 40; trial++) begin
+    int ports[$];
+    int count[PORTS];
+    int length;
+    count = '{default: 0};
+    length = 3 + random.below(6);
+    while (ports.size() < length) begin
+      int p;
+      p = (ports.size() == 1 && random.chance(50)) ? ports[0] : random.below(PORTS);
+      if (count[p] == 6) continue;
+      count[p]++;
+      ports.push_back(p);
+    end
+    check_turns(ports);
+  end
+
+  sample_of_lists(samples);
+  finish_run(samples);
+endtask
+
+// APB accesses back to back: each setup phase comes in the cycle after the
+// previous pready, with psel held high. The caller stands on a falling pclk edge.
+function automatic logic [31:0] window_value(input logic [11:0] address);
+  case (address)
+    REG_CTX_INDEX: return 32'(model.ctx_index);
+    REG_CTX_DATA_HI: return 32'(model.ctx_data_hi);
+    default: return model.ctx_data_lo;
+  endcase
+endfunction
+
+task automatic read_at_once(input logic [11:0] address, input logic [31:0] expected);
+  logic [31:0] value;
+  bit error;
+  longint started;
+  longint ended;
+  apb.access(0, address, 0, value, error, started, ended, 1);
+  if (error || value !== expected)
+    fail($sformatf("back-to-back read of %h returns %h (error %b), expected %h", address, value, error, expected));
+endtask
+
+task automatic write_at_once(input logic [11:0] address, input logic [31:0] data);
+  logic [31:0] unused;
+  bit error;
+  longint started;
+  longint ended;
+  apb.access(1, address, data, unused, error, started, ended, 1);
+  if (error) fail($sformatf("back-to-back write of %h to %h ended with PSLVERR", data, address));
+  else apb.register_written(address, data);
+endtask
+
+// Two writes to one register, a read of it, a read of ID and a read of another.
+// A write that is lost or carried out again after the next one shows in the
+// first read, and an answer given to the wrong access in the read of ID.
+task automatic apb_burst(input int rounds);
+  logic [11:0] window[3] = '{REG_CTX_DATA_LO, REG_CTX_DATA_HI, REG_CTX_INDEX};
+  for (int round = 0; round < rounds; round++) begin
+    logic [11:0] address;
+    logic [11:0] other;
+    address = window[random.below(3)];
+    other = window[random.below(3)];
+    write_at_once(address, random.next());
+    write_at_once(address, random.next());
+    read_at_once(address, window_value(address));
+    read_at_once(REG_ID, ID_VALUE);
+    read_at_once(other, window_value(other));
+  end
+endtask
+
+// presetn falls a number of half pclk cycles and a fraction of one into a write
+// of CTX_DATA_LO that follows the previous access back to back, and is held for
+// two pclk cycles. Accesses go on back to back from the first cycle after release.
+task automatic apb_reset_in_burst(input int half_cycles, input bit write_first);
+  logic [31:0] old_value;
+  logic [31:0] cut_data;
+  logic [31:0] value;
+  bit answered;
+  bit error;
+  longint started;
+  longint ended;
+  old_value = model.ctx_data_lo;
+  cut_data = random.next();
+  bench.apb_psel <= 1;
+  bench.apb_penable <= 0;
+  bench.apb_pwrite <= 1;
+  bench.apb_paddr <= REG_CTX_DATA_LO;
+  bench.apb_pwdata <= cut_data;
+  answered = 0;
+  for (int half = 0; half < half_cycles && !answered; half++) begin
+    if (half % 2 == 0) begin
+      @(posedge pclk);
+      if (bench.apb_penable === 1'b1 && reply.apb_pready === 1'b1) answered = 1;
+    end else begin
+      @(negedge pclk);
+      bench.apb_penable <= 1;
+    end
+  end
+  #(real'(random.below(1000)) / 1000.0 * pclk_low_ns);
+  presetn <= 0;
+  bench.apb_psel <= 0;
+  bench.apb_penable <= 0;
+  #(2.0 * (pclk_high_ns + pclk_low_ns));
+  @(negedge pclk);
+  presetn <= 1;
+
+  // the cut-off write lands once or not at all, and never after a later write
+  if (write_first) begin
+    write_at_once(REG_CTX_DATA_LO, random.next());
+    read_at_once(REG_ID, ID_VALUE);
+  end else begin
+    apb.access(0, REG_CTX_DATA_LO, 0, value, error, started, ended, 1);
+    if (error || (value !== cut_data && (answered || value !== old_value)))
+      fail($sformatf("CTX_DATA_LO reads %h (error %b) after presetn at half cycle %0d of a write of %h over %h", value,
+                     error, half_cycles, cut_data, old_value));
+    model.ctx_data_lo = value;
+    write_at_once(REG_CTX_DATA_LO, random.next());
+  end
+  read_at_once(REG_CTX_DATA_LO, model.ctx_data_lo);
+  apb_burst(1);
+endtask
+
+// core_rst_n falls during back-to-back accesses to CTX_DATA_LO. An access that
+// ends within a pclk cycle of the reset may still be answered; every later one
+// ends with PSLVERR, without wait states once it starts after the reset.
+task automatic core_reset_in_burst(input real delay_ns);
+  longint reset_cycle;
+  real pclk_cycles;
+  logic [31:0] held;
+  pclk_cycles = (pclk_high_ns + pclk_low_ns) / core_period_ns;
+  reset_cycle = -1;
+  held = model.ctx_data_lo;
+  fork
+    begin
+      #(delay_ns);
+      core_reset_assert();
+      reset_cycle = cycle;
+      stream.traffic_mode = TRAFFIC_IDLE;
+    end
+    begin
+      @(negedge pclk);
+      while (reset_cycle < 0 || cycle < reset_cycle + 200) begin
+        logic [31:0] data;
+        logic [31:0] value;
+        bit write;
+        bit error;
+        longint started;
+        longint ended;
+        write = random.chance(50);
+        data = random.next();
+        apb.access(write, REG_CTX_DATA_LO, data, value, error, started, ended, 1);
+        if (reset_cycle < 0 || real'(ended - reset_cycle) <= pclk_cycles + 1.0) begin
+          if (error && reset_cycle < 0) fail("back-to-back access ended with PSLVERR before the core reset");
+          if (!error && write) held = data;
+          if (!error && !write && value !== held)
+            fail($sformatf("back-to-back read of CTX_DATA_LO returns %h at the core reset, expected %h", value, held));
+        end else if (!error) fail("access ended after the core reset without PSLVERR");
+        else if (started > reset_cycle && real'(ended - started - 1) > 2.0 * pclk_cycles)
+          fail($sformatf("access refused in core reset took %0d core cycles", ended - started));
+      end
+    end
+  join
+  core_reset_release();
+  fork
+    begin
+      wait_cycles(1000);
+      stream.traffic_mode = TRAFFIC_OFF;
+    end
+  join_none
+
+  // polls back to back from the first pclk cycle after release
+  model.presync_position = 0;
+  wait_init(1);
+  model.presync_position = 0;
+  read_at_once(REG_CTX_DATA_LO, 0);
+  read_at_once(REG_ID, ID_VALUE);
+  apb.check_reset_values();
+  @(negedge pclk);
+  apb_burst(2);
+  reenable_services();
+  acquire_sync();
+endtask
+
+task automatic test_apb_back_to_back();
+  int samples[$];
+  real high_ns[5] = '{5.0, 4.8, 5.2, 4.6, 5.35};
+  real low_ns[5] = '{5.0, 4.8, 5.2, 5.3, 4.75};
+  run_start(start_offset(15));
+  add_services(4, 4'b1111, 1300, 53);
+  acquire_sync();
+  stream.traffic_mode = TRAFFIC_MIX;
+  stream.gap_percent = 10;
+  for (int p = 0; p < PORTS; p++) begin
+    ready_mode[p] = READY_RANDOM;
+    ready_percent[p] = 70;
+  end
+  wait_cycles(300);
+
+  // pclk periods from 9.6 to 10.4 ns, so the phase against core_clk moves
+  for (int setting = 0; setting < 5; setting++) begin
+    pclk_high_ns = high_ns[setting];
+    pclk_low_ns = low_ns[setting];
+    @(negedge pclk);
+    apb_burst(3);
+    for (int k = 0; k < 7; k++) apb_reset_in_burst((setting + 2 * k) % 14, k % 2 == 1);
+  end
+  apb.traffic_register_checks();
+
+  // core_rst_n alone, twice, at two points of an access
+  core_reset_in_burst(137.3);
+  stream.traffic_mode = TRAFFIC_MIX;
+  wait_cycles(500);
+  pclk_high_ns = 4.8;
+  pclk_low_ns = 4.8;
+  core_reset_in_burst(371.9);
+  stream.traffic_mode = TRAFFIC_MIX;
+  wait_cycles(500);
+  pclk_high_ns = 5.0;
+  pclk_low_ns = 5.0;
+  @(negedge pclk);
+  apb_burst(2);
+  wait_cycles(300);
+  sample_of_lists(samples);
+  finish_run(samples);
+endtask
+
 task automatic run_test(input string name);
   case (name)
     "workload": test_workload();
@@ -1165,6 +1462,8 @@ task automatic run_test(input string name);
     "tod_reset": test_tod_reset();
     "locator": test_locator();
     "port_change": test_port_change();
+    "port_turns": test_port_turns();
+    "apb_back_to_back": test_apb_back_to_back();
     default: fail($sformatf("unknown test %s", name));
   endcase
 endtask

@@ -24,7 +24,7 @@ lock,design,bench,coverage,mutants` on commit `34ccd73`, whose RTL, bench and mo
 | Throughput, all traffic on two ports | at least 460 Gb/s | 460.8 Gb/s at depth 2 and at depth 6 | bench `two_ports` |
 | Latency, last ingress byte to last beat in the buffer | at most 9 cycles | 4 to 6 cycles | unit bench, `doc/datapath.rst` |
 | Line and branch coverage | 90% each | 99.9% and 99.8% | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | signoff mutants |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff mutants |
 | Cells | about 50,000 (ceiling 100,000) | 91,791 at synthesis, 99,673 placed | `synth-depth2`, `place-fence-3` |
 | Placed WNS at SS (scan, OCV, uncertainty in) | within -55 ps | -6.8 ps (TNS -141 ps) | `place-fence-3` |
 | SLVT share | at most 28% of cells | 15.3% placed | `place-fence-3` |
@@ -54,7 +54,7 @@ placement, and `make cts` runs the first clock tree.
 Closed:
 - RTL of the whole block at full size, with the specification, the interface page and the design-review table
   (DR-1 to DR-15 and the second review's R2-1 to R2-5, each with its test or run).
-- Testbench and reference model written from the interface page: nine runs, a second configuration at FIFO
+- Testbench and reference model written from the interface page: eleven runs, a second configuration at FIFO
   depth 6, coverage and mutants above their bars.
 - Four-state simulation of the RTL, and the scan shift simulation script with its self-test.
 - Constraints for the functional and shift modes, synthesis, the L floorplan with every macro upright, the
