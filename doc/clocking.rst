@@ -55,14 +55,27 @@ paths that cross a group edge the other way: the read data of each macro into fl
 margin, and only paths from flops with a late offset into plain flops lose it. With no late group planned, the
 estimate is a few hundred delay cells, well under 8% of the standard-cell area. It is checked at the first tree.
 
-Building the offsets
---------------------
+Building the tree
+-----------------
 
-The tree builder ignores ``set_clock_latency`` on pins, and it puts the SRAMs on a macro tree of its own that
-can land 150 ps away from the flops. We therefore disconnect the SRAM clock pins before the tree is built, hang
-them back on the register tree afterwards, and set each group's offset with ``insert_buffer -load_pins`` on its
-leaf net before timing repair. The offsets are then in the routed tree and not only in the SDC. The skew table
-below is filled from the routed tree.
+``flow/clock_tree.tcl`` builds the tree in four steps, because the tree builder left alone puts the SRAMs and
+the clock gates on a macro tree of its own and delays the registers to match, and because one tree over the L
+puts its branch points on the SRAM columns (``runs/cts_regions.rst``).
+
+1. The SRAM and clock-gate clock pins are taken off the clock net, and a BUFx24 at the pin drives the rest.
+2. The 11,849 ungated registers are split by location into twelve regions of about a thousand (k-means). Each
+   region gets a BUFx24 at its centre and a tree of its own, and each region buffer is fed by a trunk of its
+   own from a BUFx16f beside the pin's buffer. BUFx4 delay stages in front of the early regions bring every
+   region's mean to that of the latest.
+3. Each clock gate becomes an ICGx4 in the middle of its registers and drives them through one BUFx8 for every
+   24. The gate is hung on the tap of the ungated tree whose arrival brings its registers to the registers'
+   mean, chosen again from the measured branch delay in three rounds.
+4. Each SRAM clock pin gets a BUFx4 beside it, on the tap that brings the pin about 80 ps ahead of the
+   registers' mean, also in three rounds.
+
+A tap is the output of any buffer of the ungated tree, and a far tap costs a picosecond a micron in the choice,
+since its wire is the part of the estimate least to be trusted. The offsets are then in the routed tree and not
+only in the SDC. The skew table below is filled from the tree of the named run.
 
 Skew table
 ----------

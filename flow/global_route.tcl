@@ -7,9 +7,12 @@ set ::clock_tree_built 1
 read_constraints $::env(PROJECT_ROOT)/constraints/osu_switch_flow.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Signals and clocks route on M2 to M7. M8 and M9 carry power only.
-set_routing_layers -signal M2-M7 -clock M2-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# Signals route on M2 to M7, and M8 and M9 carry power only. Clocks keep to
+# M4 and above, since the tree was built for wires of M5's resistance.
+set_routing_layers -signal M2-M7 -clock M4-M7
+# At 0.25 the router left 1,640 overflow in M4 and M6 beside the SRAM pins
+# after two passes; at 0.10 none was left after five, at 26% usage.
+set_global_routing_layer_adjustment M2-M7 0.10
 # Overflow left after the congestion passes is reported, not fatal, so that
 # the stage writes its database and the congestion report can be read.
 global_route -congestion_iterations 50 -congestion_report_file $::env(BUILD_DIR)/5_1_congestion.rpt \
@@ -23,10 +26,12 @@ foreach corner $corners {
 }
 
 # repair on the routed estimate
+# Hold is repaired after the tree only. Here each hold buffer reroutes its
+# nets incrementally, and one pass on the first tree had not finished after
+# 45 minutes.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin 10 -max_buffer_percent 8 -max_utilization 75
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD_DIR)/5_1_congestion_repair.rpt
 

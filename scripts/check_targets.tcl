@@ -17,8 +17,11 @@ if {[info exists ::env(CHECK_SPEF_SLOW)] && $::env(CHECK_SPEF_SLOW) ne ""} {
   read_spef -corner slow $::env(CHECK_SPEF_SLOW)
   read_spef -corner fast $::env(CHECK_SPEF_FAST)
 } else {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
+set_propagated_clock [all_clocks]
+sta::worst_slack_cmd max
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
