@@ -5,6 +5,18 @@ read_db $::env(BUILD_DIR)/5_3_fill.odb
 set ::clock_tree_built 1
 read_constraints $::env(PROJECT_ROOT)/constraints/osu_switch_flow.sdc
 
+# Nets named like an instance (the clock tree's own buffers) would clash in
+# the Verilog netlist.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from instances"
+
 write_db $::env(BUILD_DIR)/6_final.odb
 write_def $::env(BUILD_DIR)/6_final.def
 write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $::env(BUILD_DIR)/6_final.v

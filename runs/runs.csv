@@ -20,5 +20,10 @@ cts-trial-1,cts_first.rst,clock tree (stopped),depth 2,,,,,,,,build/flow-cts1; s
 cts-trial-2,cts_first.rst,clock tree (stopped),depth 2,-0.022,,,,,,,build/flow-cts1; 24-register clusters and BUFx24 root; SRAM offsets swung between rounds; stopped in hold repair
 cts-trial-3,cts_first.rst,clock tree (crashed),depth 2,,,,,,,,build/flow-cts2; one clock gate per cluster; ORD-2008 in the tree builder
 cts-1,cts_first.rst,clock tree (stopped),depth 2,-0.017,,-0.085,,,,,insertion 517 ps and spread 164 ps; hold repair hit its 8811-buffer cap (RSZ-0060)
+synth-slices,cts_regions.rst,synthesis,sliced gates,,,,,,93335,11774,96 clock gates of 64 bits; cells with the 10 macros; 188 s
+place-4,cts_regions.rst,detailed placement,sliced gates,0.009,0.0,,,,99983,,scan chains end on no crossing source; 859 s
 cts-2,cts_first.rst,clock tree (failed in reports),depth 2,-0.017,,-0.085,,,,,same tree; report_worst_slack -corner refused; make deleted 4_cts.odb
 cts-trial-4,cts_first.rst,clock tree (stopped),depth 2,,,,,,,,-balance_levels; register arrival 352.7 to 516.9 ps as in cts-1; not kept
+cts-2,cts_regions.rst,clock tree,sliced gates,-0.024,,-0.128,,,,,stock tree on 96 gates: registers 354.0 to 488.6 ps (mean 403.4); global-route hold repair stopped after 45 min
+cts-trial-B-I,cts_regions.rst,clock tree (trials),sliced gates,,,,,,,,root buffer at the pin; regions with own trunks; gates on taps; build/exp not kept
+cts-3,cts_regions.rst,clock tree,sliced gates,-0.071,,-0.094,,,114577,15895,region tree: SS insertion 479.8 ps mean 360.9 spread 139.3; 8443 hold buffers (6.03%); SLVT 12.4%
