@@ -5,7 +5,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 BUILD_DIR ?= build/flow
 NUM_CORES ?= 8
 
-.PHONY: synth floorplan global-place place cts global-route route final gds ci-flow check-floorplan check-floorplan-selftest check-targets check-targets-selftest signoff clean-flow FORCE
+.PHONY: synth floorplan global-place place cts global-route route final gds views ci-flow check-floorplan check-floorplan-selftest check-targets check-targets-selftest signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # ---------------------------------------------------------------------------
@@ -130,6 +130,20 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 	$(ORFS) do-gds > $(BUILD_DIR)/6_gds.log 2>&1
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
+# Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and
+# the SDCs of both modes
+VIEWS_DIR = $(BUILD_DIR)/views
+views: $(BUILD_DIR)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	for corner in slow fast; do \
+		$(STAGE_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_CORNER=$$corner openroad -no_init -exit flow/views.tcl \
+			> $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD_DIR)/6_final.gds $(VIEWS_DIR)/osu_switch.gds
+	cp $(BUILD_DIR)/6_final.v $(VIEWS_DIR)/osu_switch.v
+	cp $(BUILD_DIR)/6_final.spef $(VIEWS_DIR)/osu_switch.spef
+	cp constraints/osu_switch_func.sdc constraints/osu_switch_shift.sdc $(VIEWS_DIR)/
+
 # layout picture, cells coloured by unit
 %.png: %.odb flow/picture.py
 	openroad -python -no_init flow/picture.py $< $@
@@ -191,17 +205,19 @@ check-targets-selftest: $(BUILD_DIR)/4_cts.odb
 	grep -q "skew table: .* early in the tree" $(BUILD_DIR)/targets_selftest.log
 	grep "FAIL" $(BUILD_DIR)/targets_selftest.log
 
-# Sign-off from a clean build folder: every stage to GDS, then sign-off's full
-# run and our own checks. Each runs even when an earlier one fails, and the
-# target fails if any did.
+# Sign-off from a clean build folder: every stage to GDS and the hand-off
+# views, then sign-off's full run and our own checks. Each runs even when an
+# earlier one fails, and the target fails if any did.
 signoff:
 	rm -rf $(BUILD_DIR)
-	$(MAKE) gds
+	$(MAKE) views
 	status=0; \
 	signoff run signoff/osu_switch.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff > $(BUILD_DIR)/signoff.log 2>&1 || status=1; \
 	tail -n 3 $(BUILD_DIR)/signoff.log; \
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD_DIR)/6_final.odb || status=1; \
 	$(MAKE) check-targets CHECK_SPEF_SLOW=$(BUILD_DIR)/6_final.spef CHECK_SPEF_FAST=$(BUILD_DIR)/6_final.spef || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_DIR)/6_final.odb || status=1; \
+	$(MAKE) four-state || status=1; \
 	exit $$status
 
 clean-flow:
