@@ -36,9 +36,9 @@ STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(CURDIR) NUM_THREADS=$(NU
 	FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA)
 OPENROAD = /usr/bin/time -f "%e s, %M kB" -o $(basename $@).time openroad -no_init -exit
 
-# The outline follows the synthesized cell area until RTL freeze, when this is
-# set to the figure measured then.
-FLOORPLAN_CELL_AREA ?=
+# The outline is frozen with the RTL: placed cell area of run place-4 in um2,
+# macros excluded (doc/floorplan.rst). Empty, the outline follows synthesis.
+FLOORPLAN_CELL_AREA ?= 14935
 
 # Stage inputs. A stage runs again when the content of one of its inputs or
 # settings changes; the stamps hold their hashes.

@@ -11,37 +11,46 @@ finding every macro and port by query, and ``scripts/check_floorplan.tcl`` holds
 Outline
 -------
 
-The outline follows from the synthesized area at a starting utilization of 53%:
+The outline is frozen with the RTL. It follows from the cell area measured after placement (run ``place-4``)
+at a starting utilization of 53%:
 
 .. math::
 
    A_L = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.53}
-       = \frac{11\,929 + 27\,270}{0.53}\ \mathrm{um^2} = 73\,960\ \mathrm{um^2}
+       = \frac{14\,935 + 27\,270}{0.53}\ \mathrm{um^2} = 79\,632\ \mathrm{um^2}
 
-The notch takes 0.40 x 0.45 = 18% of the box, so the L is 0.82 of it, and a 5:4 box of that area is
-335.8 x 268.7 um. Widths are rounded to the 0.054 um site and heights to the 0.270 um row. The die is the core
+The notch takes 0.40 x 0.45 = 18% of the box, so the L is 0.82 of it, and a 5:4 box of that area is about
+348.4 x 278.7 um. Widths are rounded to the 0.054 um site and heights to the 0.270 um row. The die is the core
 grown by two rows on every side, so that the rails along the core's edge stay inside the die.
+``FLOORPLAN_CELL_AREA`` in the Makefile holds the measured cell area.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - cell area at synthesis (LEF, macros excluded)
-     - 11,929 um2
+     - Frozen outline
+     - Outline of the first routed run (``route-1``)
+   * - cell area behind the outline (LEF, macros excluded)
+     - 14,935 um2, placed
+     - 12,128 um2, synthesized with scan flops
    * - macro area (six 256x256, three 2048x39, one 256x32)
      - 27,270 um2
+     - 27,270 um2
    * - core bounding box
-     - 335.772 x 268.650 um
+     - 348.408 x 278.640 um
+     - 336.636 x 269.190 um
    * - notch
-     - 134.298 x 120.960 um
+     - 139.374 x 125.280 um
+     - 134.676 x 121.230 um
    * - core L
-     - 73,960 um2
-   * - die
-     - 336.852 x 269.730 um
-
-The outline moves with the synthesized area until RTL freeze. ``FLOORPLAN_CELL_AREA`` in the Makefile then
-holds the figure measured at freeze.
+     - 79,620 um2
+     - 74,292 um2
+   * - die bounding box
+     - 349.488 x 279.720 um
+     - 337.716 x 270.270 um
+   * - die L
+     - 80,298 um2
+     - 74,948 um2
 
 Macro placement
 ---------------

@@ -27,3 +27,4 @@ cts-trial-4,cts_first.rst,clock tree (stopped),depth 2,,,,,,,,-balance_levels; r
 cts-2,cts_regions.rst,clock tree,sliced gates,-0.024,,-0.128,,,,,stock tree on 96 gates: registers 354.0 to 488.6 ps (mean 403.4); global-route hold repair stopped after 45 min
 cts-trial-B-I,cts_regions.rst,clock tree (trials),sliced gates,,,,,,,,root buffer at the pin; regions with own trunks; gates on taps; build/exp not kept
 cts-3,cts_regions.rst,clock tree,sliced gates,-0.071,,-0.094,,,114577,15895,region tree: SS insertion 479.8 ps mean 360.9 spread 139.3; 8443 hold buffers (6.03%); SLVT 12.4%
+grt-3,cts_regions.rst,global route,sliced gates,-0.059,,-0.084,0,,,,layer adjustment 0.10; clocks on M4 to M7; setup repair only; 955 s
