@@ -80,10 +80,13 @@ only in the SDC. The skew table below is filled from the tree of the named run.
 Skew table
 ----------
 
-Each SRAM clock pin is a scheduled group of its own. The offsets below come from the first tree on the placed
-design (``runs/cts_first.rst``), with parasitics estimated from placement, and they are replaced by the routed
-tree's figures once it exists. ``scripts/check_targets.tcl`` reads this table and fails when the tree and a row
-differ by more than 15 ps.
+Each SRAM clock pin is a scheduled group of its own. The figures below come from the tree of run ``cts-3``
+(``runs/cts_regions.rst``) with parasitics estimated from placement, and they are replaced by the routed
+tree's figures once it exists. The offset is the pin's lead on the registers' mean at SS, from
+``scripts/check_targets.tcl`` with clock wires estimated on M5. The slacks are those of the read data from the
+macro, the path the offset serves: setup at SS and hold at FF, from ``flow/final.tcl``'s macro report run on
+the tree's database with the platform's wire estimate. ``scripts/check_targets.tcl`` reads
+this table and fails when the tree and a row differ by more than 15 ps.
 
 .. list-table::
    :header-rows: 1
@@ -94,55 +97,56 @@ differ by more than 15 ps.
      - Slack at SS (ps)
      - Slack at FF (ps)
    * - ``u_block_buffer/g_bank\[0\].u_lower.u_macro``
-     - 43.2
+     - 102.0
      - bank 0 read data into the egress landing stages
-     - not measured
-     - not measured
+     - 636.6
+     - 6.0
    * - ``u_block_buffer/g_bank\[0\].u_upper.u_macro``
-     - 118.8
+     - 98.4
      - bank 0 read data into the egress landing stages
-     - not measured
-     - not measured
+     - 595.1
+     - 47.2
    * - ``u_block_buffer/g_bank\[1\].u_lower.u_macro``
-     - 86.4
+     - 103.7
      - bank 1 read data into the egress landing stages
-     - not measured
-     - not measured
+     - 628.1
+     - 33.7
    * - ``u_block_buffer/g_bank\[1\].u_upper.u_macro``
-     - 87.3
+     - 86.1
      - bank 1 read data into the egress landing stages
-     - not measured
-     - not measured
+     - 610.2
+     - 31.5
    * - ``u_block_buffer/g_bank\[2\].u_lower.u_macro``
-     - 46.3
+     - 64.4
      - bank 2 read data into the egress landing stages
-     - not measured
-     - not measured
+     - 435.1
+     - 72.2
    * - ``u_block_buffer/g_bank\[2\].u_upper.u_macro``
-     - 72.3
+     - 68.2
      - bank 2 read data into the egress landing stages
-     - not measured
-     - not measured
+     - 433.5
+     - 71.1
    * - ``u_queue_manager/u_dequeue_context.u_macro``
-     - 79.6
+     - 60.7
      - dequeue context read into the update cycle of its loop
-     - not measured
-     - not measured
+     - 275.5
+     - 157.0
    * - ``u_queue_manager/u_enqueue_context.u_macro``
-     - 81.1
+     - 138.9
      - enqueue context read into the update cycle of its loop
-     - not measured
-     - not measured
+     - 324.0
+     - 134.8
    * - ``u_queue_manager/u_rate_context.u_macro``
-     - 74.9
+     - 81.1
      - rate context read into the egress rate word
-     - not measured
-     - not measured
+     - 653.2
+     - 162.2
    * - ``u_queue_manager/u_slot_links.u_macro``
-     - 55.3
+     - 91.1
      - link read into the dequeue's ring update
-     - not measured
-     - not measured
+     - 759.4
+     - 122.3
 
-No loop flop has a late offset yet. The first tree misses its insertion and skew targets (517 ps and 164 ps),
-so the offsets above are taken against a register mean of 402.6 ps at SS that itself must come down.
+No loop flop has a late offset yet. The enqueue context leads by 139 ps, beyond the planned 60 to 100 ps, and
+bank 0's lower half keeps only 6 ps of read hold at FF. The tree misses its insertion and skew targets, so the
+offsets are taken against a register mean of 360.9 ps at SS that itself must come down.
