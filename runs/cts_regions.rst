@@ -78,6 +78,9 @@ Each trial built the tree alone on the same placement, with the SRAM pins hung b
    * - I
      - as H, gated branches built by the tree builder
      - 310 to 459
+   * - J
+     - as H, a late gate takes an earlier tap and BUFx4 stages in front of it
+     - gated branches 63 to 81 ps off the mean in four rounds, 124 ps after restoring each gate's best round
 
 Trial H is the flow's tree. The registers are split into twelve regions of about a thousand by k-means on
 their location, each region gets a BUFx24 at its centre and its own tree, and each region buffer is fed by a
@@ -86,7 +89,8 @@ and delay stages (BUFx4, counted at 22 ps each) in front of the early regions br
 The gates become ICGx4 in the middle of their registers, each with a BUFx8 leaf for every 24 of them, and are
 hung on taps of the register tree chosen from the measured delay of their branch.
 
-The gated registers stay late. The latest gates stand in the strip east of the SRAM columns (x 320 to 325 um),
+Trial J did not converge: restoring each gate's best round did not give back that round's arrival, since
+every move also changed the load on the shared taps. The gated registers stay late. The latest gates stand in the strip east of the SRAM columns (x 320 to 325 um),
 where no tap was early enough within reach: their branches take 80 ps and their taps arrive at 365 ps. The flow
 now also offers the trunks, the region buffers and the delay stages as taps.
 
