@@ -33,8 +33,11 @@ STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(CURDIR) NUM_THREADS=$(NU
 	MACRO_LEFS="$(filter %fakeram7_256x256.lef %fakeram7_2048x39.lef %fakeram7_256x32.lef,$(call orfs_value,ADDITIONAL_LEFS))" \
 	SLOW_LIBS="$(call orfs_value,WC_NLDM_LIB_FILES) $(call orfs_value,ADDITIONAL_LIBS)" \
 	FAST_LIBS="$(call orfs_value,BC_NLDM_LIB_FILES) $(call orfs_value,ADDITIONAL_LIBS)" \
-	FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA)
+	FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) DROUTE_END_ITER=$(DROUTE_END_ITER)
 OPENROAD = /usr/bin/time -f "%e s, %M kB" -o $(basename $@).time openroad -no_init -exit
+
+# Detailed-route passes; a trial pass through the whole flow may cut them.
+DROUTE_END_ITER ?= 64
 
 # The outline is frozen with the RTL: placed cell area of run place-4 in um2,
 # macros excluded (doc/floorplan.rst). Empty, the outline follows synthesis.
@@ -73,7 +76,7 @@ $(BUILD_DIR)/global_route.stamp: $(BUILD_DIR)/4_cts.odb FORCE
 	@sha256sum $(GLOBAL_ROUTE_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/5_1_grt.odb FORCE
-	@sha256sum $(ROUTE_INPUTS) > $@.new
+	@{ echo '$(DROUTE_END_ITER)'; sha256sum $(ROUTE_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_3_fill.odb FORCE
 	@sha256sum $(FINAL_INPUTS) > $@.new
