@@ -54,6 +54,7 @@ PLACE_INPUTS = $(BUILD_DIR)/3_1_global_place.odb flow/setup.tcl flow/place.tcl $
 CTS_INPUTS = $(BUILD_DIR)/3_place.odb flow/setup.tcl flow/cts.tcl flow/clock_tree.tcl $(SDC)
 GLOBAL_ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb flow/setup.tcl flow/global_route.tcl $(SDC)
 ROUTE_INPUTS = $(BUILD_DIR)/5_1_grt.odb flow/setup.tcl flow/detail_route.tcl
+FILL_INPUTS = $(BUILD_DIR)/5_2_route.odb flow/setup.tcl flow/fill.tcl
 FINAL_INPUTS = $(BUILD_DIR)/5_3_fill.odb flow/setup.tcl flow/final.tcl $(SDC)
 
 $(BUILD_DIR)/synth.stamp: FORCE
@@ -77,6 +78,9 @@ $(BUILD_DIR)/global_route.stamp: $(BUILD_DIR)/4_cts.odb FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/5_1_grt.odb FORCE
 	@{ echo '$(DROUTE_END_ITER)'; sha256sum $(ROUTE_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(BUILD_DIR)/fill.stamp: $(BUILD_DIR)/5_2_route.odb FORCE
+	@sha256sum $(FILL_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_3_fill.odb FORCE
 	@sha256sum $(FINAL_INPUTS) > $@.new
@@ -117,9 +121,13 @@ $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/global_route.stamp
 
 # detailed route and fill
 route: $(BUILD_DIR)/5_3_fill.odb
-$(BUILD_DIR)/5_3_fill.odb: $(BUILD_DIR)/route.stamp
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/route.stamp
 	@echo "openroad flow/detail_route.tcl > $(BUILD_DIR)/5_2_route.log"
 	@$(STAGE_ENV) $(OPENROAD) flow/detail_route.tcl > $(BUILD_DIR)/5_2_route.log 2>&1
+
+$(BUILD_DIR)/5_3_fill.odb: $(BUILD_DIR)/fill.stamp
+	@echo "openroad flow/fill.tcl > $(BUILD_DIR)/5_3_fill.log"
+	@$(STAGE_ENV) $(OPENROAD) flow/fill.tcl > $(BUILD_DIR)/5_3_fill.log 2>&1
 
 final: $(BUILD_DIR)/6_final.odb
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.stamp
