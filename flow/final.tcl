@@ -5,17 +5,25 @@ read_db $::env(BUILD_DIR)/5_3_fill.odb
 set ::clock_tree_built 1
 read_constraints $::env(PROJECT_ROOT)/constraints/osu_switch_flow.sdc
 
-# Nets named like an instance (the clock tree's own buffers) would clash in
-# the Verilog netlist.
+# Names that the clock tree made from escaped instance names keep stray
+# backslashes, which SPEF readers refuse, and nets named like an instance
+# would clash in the Verilog netlist.
 set block [ord::get_db_block]
 set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[regexp {\\[^\[\]]} $name]} {
+    $object rename [regsub -all {\\([^\[\]])} $name {\1}]
+    incr renamed
+  }
+}
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
     $net rename "[$net getName]_net"
     incr renamed
   }
 }
-puts "final: $renamed nets renamed apart from instances"
+puts "final: $renamed names changed"
 
 write_db $::env(BUILD_DIR)/6_final.odb
 write_def $::env(BUILD_DIR)/6_final.def
