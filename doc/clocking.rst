@@ -80,13 +80,12 @@ only in the SDC. The skew table below is filled from the tree of the named run.
 Skew table
 ----------
 
-Each SRAM clock pin is a scheduled group of its own. The figures below come from the tree of run ``cts-3``
-(``runs/cts_regions.rst``) with parasitics estimated from placement, and they are replaced by the routed
-tree's figures once it exists. The offset is the pin's lead on the registers' mean at SS, from
-``scripts/check_targets.tcl`` with clock wires estimated on M5. The slacks are those of the read data from the
-macro, the path the offset serves: setup at SS and hold at FF, from ``flow/final.tcl``'s macro report run on
-the tree's database with the platform's wire estimate. ``scripts/check_targets.tcl`` reads
-this table and fails when the tree and a row differ by more than 15 ps.
+Each SRAM clock pin is a scheduled group of its own. The figures below come from the routed tree of run
+``route-2`` (``runs/route_first.rst``), with parasitics extracted from the layout, whose detailed routing still
+has violations. The offset is the pin's lead on the registers' mean at SS, from ``scripts/check_targets.tcl``.
+The slacks are those of the read data from the macro, the path the offset serves: setup at SS and hold at FF,
+from the macro report of ``flow/final.tcl``. ``scripts/check_targets.tcl`` reads this table and fails when the
+tree and a row differ by more than 15 ps.
 
 .. list-table::
    :header-rows: 1
@@ -97,56 +96,57 @@ this table and fails when the tree and a row differ by more than 15 ps.
      - Slack at SS (ps)
      - Slack at FF (ps)
    * - ``u_block_buffer/g_bank\[0\].u_lower.u_macro``
-     - 102.0
+     - 90.2
      - bank 0 read data into the egress landing stages
-     - 636.6
-     - 6.0
+     - 667.1
+     - 135.6
    * - ``u_block_buffer/g_bank\[0\].u_upper.u_macro``
-     - 98.4
+     - 85.2
      - bank 0 read data into the egress landing stages
-     - 595.1
-     - 47.2
+     - 672.3
+     - 136.6
    * - ``u_block_buffer/g_bank\[1\].u_lower.u_macro``
-     - 103.7
+     - 118.6
      - bank 1 read data into the egress landing stages
-     - 628.1
-     - 33.7
+     - 709.0
+     - 113.6
    * - ``u_block_buffer/g_bank\[1\].u_upper.u_macro``
-     - 86.1
+     - 64.3
      - bank 1 read data into the egress landing stages
-     - 610.2
-     - 31.5
+     - 695.2
+     - 116.6
    * - ``u_block_buffer/g_bank\[2\].u_lower.u_macro``
-     - 64.4
+     - 36.6
      - bank 2 read data into the egress landing stages
-     - 435.1
-     - 72.2
+     - 650.4
+     - 113.7
    * - ``u_block_buffer/g_bank\[2\].u_upper.u_macro``
-     - 68.2
+     - 43.1
      - bank 2 read data into the egress landing stages
-     - 433.5
-     - 71.1
+     - 670.9
+     - 115.7
    * - ``u_queue_manager/u_dequeue_context.u_macro``
-     - 60.7
+     - 62.9
      - dequeue context read into the update cycle of its loop
-     - 275.5
-     - 157.0
+     - 451.1
+     - 138.8
    * - ``u_queue_manager/u_enqueue_context.u_macro``
-     - 138.9
+     - 150.4
      - enqueue context read into the update cycle of its loop
-     - 324.0
-     - 134.8
+     - 527.4
+     - 96.0
    * - ``u_queue_manager/u_rate_context.u_macro``
-     - 81.1
+     - 99.3
      - rate context read into the egress rate word
-     - 653.2
-     - 162.2
+     - 782.2
+     - 127.3
    * - ``u_queue_manager/u_slot_links.u_macro``
-     - 91.1
+     - 87.3
      - link read into the dequeue's ring update
-     - 759.4
-     - 122.3
+     - 781.1
+     - 155.5
 
-No loop flop has a late offset yet. The enqueue context leads by 139 ps, beyond the planned 60 to 100 ps, and
-bank 0's lower half keeps only 6 ps of read hold at FF. The tree misses its insertion and skew targets, so the
-offsets are taken against a register mean of 360.9 ps at SS that itself must come down.
+No loop flop has a late offset yet. In the routed tree the enqueue context leads by 150.4 ps, just over the
+150 ps limit, and bank 2's halves by only 37 and 43 ps, under the planned 60 to 100 ps. The tree misses its
+insertion and skew targets, so the offsets are taken against a register mean of 360.8 ps at SS that itself
+must come down.
