@@ -400,7 +400,7 @@ foreach inst $srams {
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set outward [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
-  set name [string map {/ _ . _ \[ _ \] _} [$inst getName]]
+  set name [string map {/ _ . _ \[ _ \] _ \\ {}} [$inst getName]]
   set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] ${name}_early_clock]
   set net [odb::dbNet_create $block ${name}_early_clock]
   $net setSigType CLOCK
