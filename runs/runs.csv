@@ -28,3 +28,5 @@ cts-2,cts_regions.rst,clock tree,sliced gates,-0.024,,-0.128,,,,,stock tree on 9
 cts-trial-B-I,cts_regions.rst,clock tree (trials),sliced gates,,,,,,,,root buffer at the pin; regions with own trunks; gates on taps; build/exp not kept
 cts-3,cts_regions.rst,clock tree,sliced gates,-0.071,,-0.094,,,114577,15895,region tree: SS insertion 479.8 ps mean 360.9 spread 139.3; 8443 hold buffers (6.03%); SLVT 12.4%
 grt-3,cts_regions.rst,global route,sliced gates,-0.059,,-0.084,0,,,,layer adjustment 0.10; clocks on M4 to M7; setup repair only; 955 s
+route-1,route_first.rst,detailed route (stopped),sliced gates,,,,,88613,,,full router: 88613 violations after pass 0 and 48592 after pass 1; stopped at 60% of pass 2 after 96 min
+route-2,route_first.rst,final and GDS,sliced gates,-3.553,,-0.291,,48592,114873,15940,two router passes (DROUTE_END_ITER=1); fill; extracted; signoff figures; SIGNOFF FAIL
