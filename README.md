@@ -11,7 +11,7 @@ own OpenROAD stages. The specification starts at `doc/specification.rst`, and th
 
 The picture is the placed design of run `place-4`, cells coloured by unit (`runs/route_first.png` shows the
 routed one, under its fill). The block is not signed off: its clock tree misses its targets, and its detailed
-routing was cut short with violations left, to give every check of the first full `signoff` run a figure.
+routing was cut short with violations left, so that the first full `signoff` run could judge a whole layout.
 
 ## Targets and results
 
