@@ -5,7 +5,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 BUILD_DIR ?= build/flow
 NUM_CORES ?= 8
 
-.PHONY: synth floorplan global-place place cts global-route route final gds views ci-flow check-floorplan check-floorplan-selftest check-targets check-targets-selftest signoff clean-flow FORCE
+.PHONY: synth floorplan global-place place cts global-route route eco final gds views ci-flow check-floorplan check-floorplan-selftest check-targets check-targets-selftest signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # ---------------------------------------------------------------------------
@@ -46,7 +46,8 @@ FLOORPLAN_CELL_AREA ?= 14935
 # Stage inputs. A stage runs again when the content of one of its inputs or
 # settings changes; the stamps hold their hashes.
 RTL = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/wrappers/*.sv))
-SDC = constraints/osu_switch_func.sdc constraints/osu_switch_shift.sdc constraints/osu_switch_flow.sdc
+# The stages read the flow's constraints, which take the functional ones.
+SDC = constraints/osu_switch_func.sdc constraints/osu_switch_flow.sdc
 SYNTH_INPUTS = $(RTL) flow/config.mk flow/synth_keep.tcl constraints/osu_switch_func.sdc
 FLOORPLAN_INPUTS = $(BUILD_DIR)/1_synth.v flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(SDC)
 GLOBAL_PLACE_INPUTS = $(BUILD_DIR)/2_floorplan.odb flow/setup.tcl flow/global_place.tcl $(SDC) flow/scan_stitch.tcl
@@ -54,8 +55,9 @@ PLACE_INPUTS = $(BUILD_DIR)/3_1_global_place.odb flow/setup.tcl flow/place.tcl $
 CTS_INPUTS = $(BUILD_DIR)/3_place.odb flow/setup.tcl flow/cts.tcl flow/clock_tree.tcl $(SDC)
 GLOBAL_ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb flow/setup.tcl flow/global_route.tcl $(SDC)
 ROUTE_INPUTS = $(BUILD_DIR)/5_1_grt.odb flow/setup.tcl flow/detail_route.tcl
-FILL_INPUTS = $(BUILD_DIR)/5_2_route.odb flow/setup.tcl flow/fill.tcl
-FINAL_INPUTS = $(BUILD_DIR)/5_3_fill.odb flow/setup.tcl flow/final.tcl $(SDC)
+ECO_INPUTS = $(BUILD_DIR)/5_2_route.odb flow/setup.tcl flow/eco.tcl $(SDC)
+FILL_INPUTS = $(BUILD_DIR)/5_3_eco.odb flow/setup.tcl flow/fill.tcl
+FINAL_INPUTS = $(BUILD_DIR)/5_4_fill.odb flow/setup.tcl flow/final.tcl $(SDC)
 
 $(BUILD_DIR)/synth.stamp: FORCE
 	@mkdir -p $(@D)
@@ -79,10 +81,13 @@ $(BUILD_DIR)/global_route.stamp: $(BUILD_DIR)/4_cts.odb FORCE
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/5_1_grt.odb FORCE
 	@{ echo '$(DROUTE_END_ITER)'; sha256sum $(ROUTE_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(BUILD_DIR)/fill.stamp: $(BUILD_DIR)/5_2_route.odb FORCE
+$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/5_2_route.odb FORCE
+	@{ echo '$(DROUTE_END_ITER)'; sha256sum $(ECO_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(BUILD_DIR)/fill.stamp: $(BUILD_DIR)/5_3_eco.odb FORCE
 	@sha256sum $(FILL_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_3_fill.odb FORCE
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_4_fill.odb FORCE
 	@sha256sum $(FINAL_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 FORCE:
@@ -119,15 +124,20 @@ $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/global_route.stamp
 	@echo "openroad flow/global_route.tcl > $(BUILD_DIR)/5_1_grt.log"
 	@$(STAGE_ENV) $(OPENROAD) flow/global_route.tcl > $(BUILD_DIR)/5_1_grt.log 2>&1
 
-# detailed route and fill
-route: $(BUILD_DIR)/5_3_fill.odb
+# detailed route, the post-route ECO and fill
+route: $(BUILD_DIR)/5_4_fill.odb
+eco: $(BUILD_DIR)/5_3_eco.odb
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/route.stamp
 	@echo "openroad flow/detail_route.tcl > $(BUILD_DIR)/5_2_route.log"
 	@$(STAGE_ENV) $(OPENROAD) flow/detail_route.tcl > $(BUILD_DIR)/5_2_route.log 2>&1
 
-$(BUILD_DIR)/5_3_fill.odb: $(BUILD_DIR)/fill.stamp
-	@echo "openroad flow/fill.tcl > $(BUILD_DIR)/5_3_fill.log"
-	@$(STAGE_ENV) $(OPENROAD) flow/fill.tcl > $(BUILD_DIR)/5_3_fill.log 2>&1
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco.stamp
+	@echo "openroad flow/eco.tcl > $(BUILD_DIR)/5_3_eco.log"
+	@$(STAGE_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD_DIR)/5_3_eco.log 2>&1
+
+$(BUILD_DIR)/5_4_fill.odb: $(BUILD_DIR)/fill.stamp
+	@echo "openroad flow/fill.tcl > $(BUILD_DIR)/5_4_fill.log"
+	@$(STAGE_ENV) $(OPENROAD) flow/fill.tcl > $(BUILD_DIR)/5_4_fill.log 2>&1
 
 final: $(BUILD_DIR)/6_final.odb
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.stamp
@@ -140,20 +150,6 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 	cp $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.odb $(ORFS_RESULTS)/
 	$(ORFS) do-gds > $(BUILD_DIR)/6_gds.log 2>&1
 	cp $(ORFS_RESULTS)/6_final.gds $@
-
-# Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and
-# the SDCs of both modes
-VIEWS_DIR = $(BUILD_DIR)/views
-views: $(BUILD_DIR)/6_final.gds
-	mkdir -p $(VIEWS_DIR)
-	for corner in slow fast; do \
-		$(STAGE_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_CORNER=$$corner openroad -no_init -exit flow/views.tcl \
-			> $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
-	done
-	cp $(BUILD_DIR)/6_final.gds $(VIEWS_DIR)/osu_switch.gds
-	cp $(BUILD_DIR)/6_final.v $(VIEWS_DIR)/osu_switch.v
-	cp $(BUILD_DIR)/6_final.spef $(VIEWS_DIR)/osu_switch.spef
-	cp constraints/osu_switch_func.sdc constraints/osu_switch_shift.sdc $(VIEWS_DIR)/
 
 # layout picture, cells coloured by unit
 %.png: %.odb flow/picture.py
@@ -235,4 +231,5 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 include ci.mk
+include views.mk
 include tests/tests.mk

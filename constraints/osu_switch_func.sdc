@@ -46,6 +46,10 @@ set_output_delay {*}$core_outside -min 0 $egress
 # core_clk: scan ports, quiet in this mode
 set_input_delay {*}$core_outside -max 3000 [get_ports scan_in[*]]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in[*]]
+# scan_en is held at 0 here, so no flop captures its SI pin and scan_in
+# reaches no functional register. The chains start in all three domains, and
+# the shift constraints time each scan_in against its first flop's clock.
+set_false_path -from [get_ports scan_in[*]]
 set_output_delay {*}$core_outside -max 3000 [get_ports scan_out[*]]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out[*]]
 # The last flop of each chain drives its scan_out in every mode, but the tester

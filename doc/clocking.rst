@@ -1,8 +1,8 @@
 Clock tree and scheduled skew
 =============================
 
-The core_clk tree starts at the ``core_clk`` pin on the south edge, near x = 225 um, close to the middle of the
-east part where the macros and most sinks lie. It is built from LVT clock buffers with its wires estimated on
+The core_clk tree starts at the ``core_clk`` pin on the south edge, at x = 237.6 um, close to the middle of the
+east part where the macros and most sinks lie. It is built from SLVT clock buffers with its wires estimated on
 M5, whose resistance is about 19 ohm/um against the 51 ohm/um that the platform assumes by default. tod_clk and
 pclk drive a few hundred flops each near the south edge and get plain trees.
 
@@ -55,6 +55,53 @@ paths that cross a group edge the other way: the read data of each macro into fl
 margin, and only paths from flops with a late offset into plain flops lose it. With no late group planned, the
 estimate is a few hundred delay cells, well under 8% of the standard-cell area. It is checked at the first tree.
 
+Latency budget
+--------------
+
+The insertion target is 350 ps at SS with the late derate, at the farthest register. The first region tree, in
+LVT with delay stages in front of the early regions, reached 508.6 ps in run ``route-2``, and its critical path
+shows where the time went: 44 ps to the pin's buffer, 63 ps of trunk and its repeater, 80 ps in three BUFx4
+delay stages, 32 ps in the region buffer and its first tree level, 82 ps in an ICGx4, 40 ps in the leaf. We
+budget each level of the new tree in SLVT, whose buffers are about a quarter faster than LVT at SS. SLVT cells
+are 12.5% of the cells against a limit of 28%, and the tree adds a few hundred.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Wire
+     - Budget at SS (ps)
+   * - port to the pin's buffer
+     - BUFx24 (SLVT)
+     - pin
+     - 35
+   * - pin to the hub at the registers' centre
+     - repeaters as needed
+     - about 130 um on M5 to M7
+     - 55
+   * - hub and trunk to a region
+     - BUFx24, BUFx16f and repeaters (SLVT)
+     - up to 150 um
+     - 70
+   * - region buffer and its tree, two levels
+     - BUFx24, BUFx4 to BUFx16f (SLVT)
+     - within the region
+     - 80
+   * - clock gate (gated registers only)
+     - ICGx1 (RVT), the wrapper's cell
+     - to its leaves
+     - 70
+   * - leaf
+     - BUFx8 (SLVT), 16 registers
+     - within 20 um or so
+     - 30
+
+The ungated path sums to 270 ps, and the gated path would sum to 340 ps if the gate hung at the end of a region
+tree. It hangs on an earlier tap instead, chosen so that its registers arrive with the rest, so the gate's delay
+is taken from the tree's upper levels and not added to them. The remaining 10 to 80 ps are for the spread
+between regions.
+
 Building the tree
 -----------------
 
@@ -62,14 +109,21 @@ Building the tree
 the clock gates on a macro tree of its own and delays the registers to match, and because one tree over the L
 puts its branch points on the SRAM columns (``runs/cts_regions.rst``).
 
-1. The SRAM and clock-gate clock pins are taken off the clock net, and a BUFx24 at the pin drives the rest.
-2. The 11,849 ungated registers are split by location into twelve regions of about a thousand (k-means). Each
-   region gets a BUFx24 at its centre and a tree of its own, and each region buffer is fed by a trunk of its
-   own from a BUFx16f beside the pin's buffer. BUFx4 delay stages in front of the early regions bring every
-   region's mean to that of the latest.
-3. Each clock gate becomes an ICGx4 in the middle of its registers and drives them through one BUFx8 for every
-   24. The gate is hung on the tap of the ungated tree whose arrival brings its registers to the registers'
-   mean, chosen again from the measured branch delay in three rounds.
+1. The SRAM and clock-gate clock pins are taken off the clock net. A BUFx24 at the pin drives one wire to a hub
+   BUFx24 at the registers' centre.
+2. The ungated registers are split by location into regions of about a thousand (k-means). Each region gets a
+   BUFx24 at its centre and a tree of its own, fed by a trunk of its own from a BUFx16f at the hub. Since the
+   trunks start at the centre and not at the pin on the south edge, their lengths differ by about 140 um where
+   they differed by 230 um from the pin, and fewer SLVT BUFx4 delay stages in front of the early regions bring
+   every region's mean to that of the latest.
+3. Each clock gate keeps the ICGx1_ASAP7_75t_R that the RTL instantiates, moved to the middle of its registers,
+   because the gate-level simulation models that cell as a gate and the other ICG cells as a plain latch (run
+   ``route-2`` swapped in an ICGx4 and its final netlist failed from cycle 17). The gate drives one BUFx8 for every
+   16 registers, each at the centre of a cluster of its registers (k-means), so that no leaf wire crosses the
+   whole register. The first tree cut the registers into strips along their longer side, and 257 clock pins
+   behind those leaves had 197.9 ps of slew at TT against the 60 ps limit. The gate is hung on the tap of the
+   ungated tree whose arrival brings its registers to the registers' mean, chosen again from the measured branch
+   delay in three rounds.
 4. Each SRAM clock pin gets a BUFx4 beside it, on the tap that brings the pin about 80 ps ahead of the
    registers' mean, also in three rounds.
 

@@ -150,3 +150,140 @@ covers it. Bench runs are named by their ``+test`` argument (see :doc:`verificat
      - The landing stage holds as many beats as the round trip has cycles, derived in the RTL. There is no
        register in the read path now.
      - ``two_ports`` at depth 2
+
+Review of the second floorplan and clock plan
+---------------------------------------------
+
+The floorplan and clocking documents were rewritten for the second pass at the frozen outline (channels and
+cell density, the mirrored east column, no fence, the latency budget and the hub tree). A reviewer who had no
+part in them read only the requirements and those two pages before the clock tree of the pass was built. The
+findings, their disposition and the run or check that answers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - F-1
+     - Bank 2's macros were computed to end 0.56 um above the core, and the 97.3 um bank pitch to miss the M4
+       track grid.
+     - blocker (as raised)
+     - None needed. The page rounds the pitch. Read back from the database, it is 97.296 um (2,027 tracks), and
+       bank 2 ends at y 279.168 um, inside the core's top edge at 279.180 um.
+     - Floorplan check in CI (macros inside the core and on the track grid), and the readback of this pass
+   * - F-2
+     - The egress strip holds the egress logic and the east column's pin logic, 20.8 um of cell width at
+       density 1 in 29.5 um of rows, a mean of 0.71 before the tree and hold buffers. The 1,240 egress pins on
+       its east edge also need access.
+     - high
+     - Kept for this pass. Placed, the strip's bins stayed below the densest bins on the column's pin edge, so
+       the page's estimate from the first pass is not what placement gives. Judged at global and detailed route.
+     - Density map after the tree, global-route overflow and detailed-route violations in x 317 to 349 um
+   * - F-3
+     - Channel densities are against row area, and each 2 um keep-out has no rows, so the loop channel and the
+       channel beside the rate context sit at 0.55 and 0.58 of their rows at the first pass's cell area.
+     - high
+     - The widths follow the cell area measured in the first pass, in which the placer's target was 0.60. At the
+       new target of 0.50 the placer spreads that area further, which the density map of the placed pass shows.
+     - Density map after the tree, then detailed-route violations in x 100 to 250 um
+   * - F-4
+     - The extra M9 pairs covered only the west column, the column width and power density were misstated, and
+       the M7 sentence was stale after mirroring.
+     - high
+     - Fixed. The script took the columns' east edge from the last macro it read, and now takes the largest.
+       The page gives the read-back straps, 70.6 um and 2.75 W/mm2.
+     - Strap readback of this pass, and sign-off's ir check with the bump grid
+   * - F-5
+     - Write data to the mirrored column and read data from the west column cross the columns on M6, the lowest
+       horizontal layer above the macros, not on "M5 and above".
+     - medium
+     - Fixed in the page. M6 use over the columns is read from the global-route congestion report.
+     - Global-route congestion report, M6 over x 246 to 317 um
+   * - F-6
+     - Scaled from the plan's box, the APB, core_clk and ToD pins on the south edge land under the loop channel,
+       the west pin channel and the west column's bank 0.
+     - medium
+     - None in this pass. The pin plan is part of the block's interface, and the pins sat under the macros in
+       the first pass too. Their nets' routing is judged in detailed routing.
+     - Detailed-route violations at the south edge, and signoff slack on the ToD and APB ports
+   * - F-7
+     - The outline's utilization uses the placed cell area, not the synthesized one, and the page does not say
+       so where the check reads it.
+     - medium-low
+     - The outline section names the placed area of ``place-4``. ``scripts/check_targets.tcl`` checks utilization
+       at the floorplan with that same figure, and reports the routed figure beside it.
+     - ``make check-targets``
+   * - F-8
+     - The rate context's read, update and write is a loop too, outside the loop channel, and neither page times
+       it.
+     - medium-low
+     - Reported with the context loops in the skew table's path list.
+     - Final stage's SRAM path report (read and write slacks of each macro)
+   * - F-9
+     - The fence's density figure, the arm's height and the columns' width were wrong.
+     - low
+     - Fixed. The 0.59 is the placer's own minimum feasible density, padded, and the page now says so.
+     - None needed
+   * - C-1
+     - The first tree's listed stages sum to 341 ps against 508.6 ps measured, so wire, the second tree level
+       and slew are missing from the budget, and a quarter off the whole would still be 381 ps.
+     - high
+     - The budget is judged by the tree of this pass, measured level by level on its critical path.
+     - ``check_targets`` insertion at SS on the tree and the routed database
+   * - C-2
+     - The ICGx1 (RVT) is weak for its leaves and is budgeted below the first tree's ICGx4, and RVT and SLVT
+       track differently from SS to FF.
+     - high
+     - Kept, because the gate-level simulation models the wrapper's cell. Each gate drives at most four BUFx8
+       leaves (64-bit slices). Its delay and slew, and the skew at FF, are measured.
+     - ``check_targets`` skew at SS and FF, sign-off clocks (clock-pin slew), gatesim
+   * - C-3
+     - The SRAM offsets shrink from SS to FF while the macros' 50 ps hold does not, and scan-shift hold at FF is
+       not counted in the hold-buffer estimate.
+     - high
+     - Hold is repaired at both corners after the tree and again by the post-route ECO, capped at 8% of the
+       cells. The share is checked.
+     - ``check_targets`` hold-buffer share, sign-off slack (hold at FF in both modes)
+   * - C-4
+     - The skew table names read paths, which have 450 ps or more of setup slack, while the offsets serve the
+       macro inputs' hold and cost setup on the paths into the macros, the write cycle of the loops included.
+     - high
+     - The table gets the write-side setup at SS and hold at FF of each macro from the final stage's report,
+       beside the read side.
+     - Skew table of the final run, ``check_targets`` (15 ps)
+   * - C-5
+     - No skew budget: spread inside a region, tap steps and far taps are not counted.
+     - medium-high
+     - Measured on the tree of this pass.
+     - ``check_targets`` skew at SS and FF (80 ps)
+   * - C-6
+     - Clock-pin slew is judged at TT, and SS is slower.
+     - medium
+     - Sign-off judges clock-pin slew at TT against 60 ps, and slew at SS against the cells' limits in its
+       electrical check. Both are run.
+     - sign-off clocks and electrical
+   * - C-7
+     - Each gate's clock pin runs about 100 ps ahead of its registers, which costs its enable path setup, and
+       hanging gates on tree buffers loads them.
+     - medium
+     - The gating check is part of sign-off's setup timing. The taps' load is in the measured rounds.
+     - sign-off slack (clock-gating setup), tree rounds in the clock-tree log
+   * - C-8
+     - The tree is estimated on M5 while the clocks route on M4 to M7.
+     - medium
+     - The routed, extracted tree is the figure of record.
+     - ``check_targets`` on the routed database
+   * - C-9
+     - Figures that rest on the fakeram models, whose timing is typical only, are not marked as estimates.
+     - low
+     - The skew table marks its macro slacks as estimates.
+     - None needed
+   * - C-10
+     - ``core_clk`` lies at x 237.6 um on the frozen outline, in the west pin channel, not at 225 um.
+     - low
+     - Fixed in the clocking page.
+     - None needed

@@ -55,9 +55,10 @@ grown by two rows on every side, so that the rails along the core's edge stay in
 Macro placement
 ---------------
 
-The contexts are 166.6 um tall and cannot stand in the 148 um arm below the notch, so all three stand east of
+The contexts are 166.6 um tall and cannot stand in the 153 um arm below the notch, so all three stand east of
 the notch in one row on the core's south edge. Every macro keeps the kit's orientation family (R0 or MY) and
-sits on the M4 track grid, with a 2 um keep-out in which no row is made.
+sits on the M4 track grid, with a 2 um keep-out in which no row is made. Every macro has its pins on one
+vertical edge, so its orientation decides which channel its logic and wires use.
 
 .. list-table::
    :header-rows: 1
@@ -67,46 +68,156 @@ sits on the M4 track grid, with a 2 um keep-out in which no row is made.
      - Orientation
      - Why
    * - rate context
-     - 140.8, 0.6
+     - 147.9, 0.6
      - R0, pins west
      - Its dequeue read feeds the egress rate word, and its pins face the queue manager in the south-west arm.
    * - dequeue context
-     - 162.7, 0.6
+     - 169.8, 0.6
      - MY, pins east
      - Faces the loop channel.
    * - enqueue context
-     - 199.0, 0.6
+     - 208.1, 0.6
      - R0, pins west
-     - Faces the dequeue context across the 16 um loop channel, where both context loops sit.
+     - Faces the dequeue context across the 18 um loop channel, where both context loops sit.
    * - slot links
-     - 100.7, 0.6
+     - 104.5, 0.6
      - R0, pins west
      - Among the queue manager's maps and rings in the south-west arm.
    * - buffer, bank k, upper half
-     - 231.3, 0.6 + 92.3 k
+     - 246.4, 0.6 + 97.3 k
      - R0, pins west
-     - West column. Bank k is row k, so one sweep reads one row.
+     - West column, facing its 18 um pin channel. Bank k is row k, so one sweep reads one row.
    * - buffer, bank k, lower half
-     - 276.6, 0.6 + 92.3 k
-     - R0, pins west
-     - East column, beside the egress strip.
+     - 283.7, 0.6 + 97.3 k
+     - MY, pins east
+     - East column, 4 um behind the west one and facing the 32 um egress strip.
 
-Each buffer column has a 12 um pin channel on its west side for the write and read buses and their repeaters.
-The strip east of the buffer (26.5 um) takes the egress FIFOs and output registers of all four ports.
+Channels and cell density
+-------------------------
 
-The queue manager, the register file, the APB bridge and the ToD synchronizer are fenced into the south-west
-arm and the columns up to the loop channel (x 0.5 to 197.0 um, y 0.5 to 143.2 um). Without the fence, global
-placement filled the loop channel with egress logic and left the queue manager in the far corner of the arm.
-The fence stops 5 um below the notch, so that the ingress capture registers can sit under their pins. It
-shapes global placement only: the detailed placer did not finish with it in place, so the place stage removes
-it before legalization, and cells then move only to the nearest legal site.
+The first full pass (runs ``route-1`` and ``route-2``) had its buffer columns both facing west, a 6 um channel
+beside the rate context, a 16 um loop channel, two 12 um buffer pin channels and the queue manager fenced into
+the south-west arm and the columns up to the loop channel. Its first router pass left 88,613 violations, four
+fifths of them at x 100 to 200 um and y 0 to 150 um, although the standard cells fill only about 29% of the L
+outside the macros. We measured the cell area against the row area in 2 um bins on that pass's clock-tree
+database (``scripts/density_map.tcl``):
 
-.. figure:: ../runs/place_fence.png
-   :width: 600
+.. list-table::
+   :header-rows: 1
 
-   Placement of run ``place-fence-3`` (``build/flow/3_place.odb``). Queue manager blue, ingress orange, egress
-   yellow, buffer logic green, register file pink, APB bridge red-orange, ToD synchronizer dark blue. Macros
-   are grey with their pin edge in red.
+   * - Area
+     - Width (um)
+     - Mean density
+     - 90th percentile
+   * - south-west arm
+     - 134
+     - 0.23
+     - 0.46
+   * - beside the rate context
+     - 6
+     - 0.63
+     - 0.99
+   * - loop channel
+     - 16
+     - 0.48
+     - 0.99
+   * - buffer pin channel, west column
+     - 12
+     - 0.55
+     - 0.94
+   * - buffer pin channel, east column
+     - 12
+     - 0.58
+     - 0.95
+   * - egress strip
+     - 27
+     - 0.51
+     - 0.70
+
+The cells that a macro's pins pull to them fill a channel at about the same area whatever its width, so a
+channel's width follows from that area and the density that we allow in it. We hold every channel to a mean
+of 0.45 at placement, which leaves room for the clock tree and the hold buffers (8 to 10 points in the first
+pass) below the 0.55 or so at which the first pass's M2 and M3 pin access began to fail. The global placer
+gets a target density of 0.50 with one site of padding on each side of every cell, about 0.40 of real cell
+area, in place of 0.60. The channel widths follow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - First pass (um)
+     - Cell area in it, as a width at density 1 (um)
+     - Width for 0.45 (um)
+     - Now (um)
+   * - beside the rate context
+     - 6
+     - 3.8
+     - 8.4
+     - 8
+   * - loop channel
+     - 16
+     - 7.7
+     - 17.1
+     - 18
+   * - buffer pin channel, west column
+     - 12
+     - 6.6
+     - 14.7
+     - 18
+   * - buffer pin channel, east column
+     - 12
+     - 7.0
+     - 15.5
+     - none, the column faces the egress strip
+   * - egress strip
+     - 27
+     - 13.8 plus the east column's 7.0
+     - 46
+     - 32
+
+The outline is frozen, so the channels cannot all grow. Widened to 8, 18, 18 and 16 um, they would leave the
+egress strip 20 um wide where it needs 46. The east column is mirrored instead, so that its pins face the egress strip, where its read
+data goes. Its write data then crosses the west column on M6, the lowest horizontal layer above the macros'
+obstruction, as the west column's read data already did. The channel between the columns, which was closed on three sides, becomes a 4 um gap with no rows, and
+the egress strip, 32 um wide, holds both the egress logic and the east column's pin logic. It misses the 0.45
+mean on paper. It borders no macro pins on its east side, so its cells spread across its whole width.
+
+The queue manager is no longer fenced. The fence held its 43% of the cells in 35% of the free area, and the
+placer found the region's minimum feasible density (padded cell area over free area) at 0.59 against its 0.50
+target, and legalization had to drop it before detailed
+placement. Without it the queue manager spreads over the south-west arm at the placer's target density, the
+context loops' logic sits between the contexts, and the egress fetch logic that reads the dequeue context sits
+in the loop channel beside it. We compared three floorplans at placement, all at the frozen outline, with the
+same netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan
+     - WNS at SS, placed (ps)
+     - 10 um bins over 0.6
+     - over 0.7
+     - densest bin
+   * - channels 8, 18, 14, 14, no fence
+     - +10.7
+     - 15
+     - 8
+     - 0.83
+   * - channels 8, 18, 18, 21, no fence
+     - +12.7
+     - 10
+     - 5
+     - 0.77
+   * - channels 8, 18, 18, east column mirrored, no fence
+     - +11.2
+     - 6
+     - 4
+     - 0.80
+
+The densest bins in every case lie on a buffer column's pin edge, level with the pins. We keep the mirrored
+east column for its wider egress strip, which also takes the 1,240 egress pins' access, and for having no
+closed channel. With the fence and the same target density, global placement was 222 ps worse at WNS and three
+times worse at TNS than without it.
 
 Pin plan
 --------
@@ -152,13 +263,14 @@ M8 and M9 pairs at 20 um, with VDD and VSS 10 um apart on the top two layers. Ea
 whose M5 straps cross its horizontal M4 supply stripes and meet the core's M6 above. The chip's bumps land on
 the M9 straps.
 
-The six buffer macros draw 54 mW of the block's power (9 mW each), in a column 79 um wide that spans the full
-height, about 2.5 W/mm2 before logic. The grid is therefore denser there on the vertical layers: an extra M7
-pair in each column's pin channel, and extra M9 pairs between the regular ones, which halves the pitch of both.
-Horizontal M8 crosses every region, so it keeps one pitch. The script asks for extra M9 pairs across both
-columns, but the floorplan of run ``place-fence-3`` has them only from x 230 to 261 um, over the west column
-(read back from the database: VDD at 240.5 and 260.5 um, VSS at 230.5 and 250.5 um). Why ``pdngen`` made two of
-the four pairs is not yet understood.
+The six buffer macros draw 54 mW of the block's power (9 mW each), in two columns 70.6 um wide together that span the
+full height, about 2.75 W/mm2 before logic. The grid is therefore denser there on the vertical layers: an extra M7
+pair in the west column's pin channel and one east of the mirrored east column, and extra M9 pairs between the
+regular ones, which halves the pitch of both. Horizontal M8 crosses every region, so it keeps one pitch. Read
+back from the floorplan database of this pass, the extra M7 pairs stand at x 234.5 and 320.9 um and the extra M9
+pairs at x 249.7 to 319.7 um, four pairs over the two columns. The first pass had only two of them, over the west
+column, because the script took the columns' east edge from whichever macro it read last. It now takes the
+largest.
 
 .. list-table::
    :header-rows: 1
@@ -168,12 +280,12 @@ the four pairs is not yet understood.
      - M7 (0.544 um)
      - M8 (1.6 um)
      - M9 (1.6 um)
-   * - buffer columns (x 231 to 310 um)
+   * - buffer columns (x 246 to 317 um)
      - 54 mW from macros, plus egress and buffer logic
      - a pair every 10.8 um, and one more in each pin channel
      - a pair every 20 um
      - a pair every 10 um over the west column, every 20 um over the east one
-   * - contexts and loop channel (x 141 to 219 um)
+   * - contexts and loop channel (x 148 to 228 um)
      - 9 mW from macros, plus the context loops
      - a pair every 10.8 um
      - a pair every 20 um

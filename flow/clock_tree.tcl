@@ -97,7 +97,7 @@ puts "clock_tree: [llength $srams] SRAM clock pins and [llength $gates] clock ga
 # The tree builder puts its root at the registers' centre, 130 um from the
 # pin. A BUFx24 at the pin drives that wire instead of the port's driver.
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set root [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] core_clk_root]
+set root [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] core_clk_root]
 set root_net [odb::dbNet_create $block core_clk_root]
 $root_net setSigType CLOCK
 foreach iterm [$core_net getITerms] {
@@ -117,6 +117,39 @@ $root setPlacementStatus PLACED
 # its own tree from a BUFx24 at its centre. Each region buffer is fed by a
 # trunk of its own from a BUFx16f beside the pin's buffer, repeated along
 # its length.
+proc cluster {sinks count} {
+  set centres {}
+  set sorted [lsort -integer -index 0 $sinks]
+  for {set k 0} {$k < $count} {incr k} {
+    lappend centres [lrange [lindex $sorted [expr {int(($k + 0.5) * [llength $sorted] / $count)}]] 0 1]
+  }
+  for {set pass 0} {$pass < 25} {incr pass} {
+    set sums [lrepeat $count {0 0 0}]
+    set members [lrepeat $count {}]
+    foreach sink $sinks {
+      lassign $sink x y
+      set best 0
+      set best_distance 1e18
+      for {set k 0} {$k < $count} {incr k} {
+        lassign [lindex $centres $k] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $k
+        }
+      }
+      lassign [lindex $sums $best] sx sy n
+      lset sums $best [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$n + 1}]]
+      lset members $best [concat [lindex $members $best] [list $sink]]
+    }
+    set centres [lmap sum $sums centre $centres {
+      lassign $sum sx sy n
+      expr {$n ? [list [expr {$sx / $n}] [expr {$sy / $n}]] : $centre}
+    }]
+  }
+  return [list $centres $members]
+}
+
 set sinks {}
 foreach iterm [$root_net getITerms] {
   if {[$iterm isOutputSignal]} continue
@@ -124,37 +157,30 @@ foreach iterm [$root_net getITerms] {
   lappend sinks [list $x $y $iterm]
 }
 set region_count [expr {max(1, round([llength $sinks] / 1000.0))}]
-set centres {}
-set sorted [lsort -integer -index 0 $sinks]
-for {set k 0} {$k < $region_count} {incr k} {
-  lappend centres [lrange [lindex $sorted [expr {int(($k + 0.5) * [llength $sorted] / $region_count)}]] 0 1]
+lassign [cluster $sinks $region_count] centres members
+
+# hub
+# The trunks start from one hub at the registers' centre rather than at the
+# pin, so that their lengths, and the delay that balances them, differ less.
+set hub_x 0
+set hub_y 0
+foreach sink $sinks {
+  incr hub_x [lindex $sink 0]
+  incr hub_y [lindex $sink 1]
 }
-for {set pass 0} {$pass < 25} {incr pass} {
-  set sums [lrepeat $region_count {0 0 0}]
-  set members [lrepeat $region_count {}]
-  foreach sink $sinks {
-    lassign $sink x y
-    set best 0
-    set best_distance 1e18
-    for {set k 0} {$k < $region_count} {incr k} {
-      lassign [lindex $centres $k] cx cy
-      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best $k
-      }
-    }
-    lassign [lindex $sums $best] sx sy n
-    lset sums $best [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$n + 1}]]
-    lset members $best [concat [lindex $members $best] [list $sink]]
-  }
-  set centres [lmap sum $sums centre $centres {
-    lassign $sum sx sy n
-    expr {$n ? [list [expr {$sx / $n}] [expr {$sy / $n}]] : $centre}
-  }]
-}
-set region_master [$db findMaster BUFx24_ASAP7_75t_L]
-set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set hub_x [expr {$hub_x / [llength $sinks]}]
+set hub_y [expr {$hub_y / [llength $sinks]}]
+set hub [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] core_clk_hub]
+set hub_net [odb::dbNet_create $block core_clk_hub]
+$hub_net setSigType CLOCK
+[$hub findITerm A] connect $root_net
+[$hub findITerm Y] connect $hub_net
+$hub setLocation $hub_x $hub_y
+$hub setPlacementStatus PLACED
+puts [format "clock_tree: hub at %.1f %.1f um" [expr {$hub_x / double($dbu)}] [expr {$hub_y / double($dbu)}]]
+
+set region_master [$db findMaster BUFx24_ASAP7_75t_SL]
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set region_buffers {}
 set clock_nets {}
 for {set k 0} {$k < $region_count} {incr k} {
@@ -170,9 +196,9 @@ for {set k 0} {$k < $region_count} {incr k} {
   set trunk [odb::dbInst_create $block $trunk_master core_clk_trunk_$k]
   set trunk_net [odb::dbNet_create $block core_clk_trunk_$k]
   $trunk_net setSigType CLOCK
-  [$trunk findITerm A] connect $root_net
+  [$trunk findITerm A] connect $hub_net
   [$trunk findITerm Y] connect $trunk_net
-  $trunk setLocation {*}[$root getLocation]
+  $trunk setLocation $hub_x $hub_y
   $trunk setPlacementStatus PLACED
   [$buffer findITerm A] connect $trunk_net
   [$buffer findITerm Y] connect $net
@@ -187,7 +213,7 @@ lappend clock_nets pclk tod_clk
 
 # region trees
 clock_tree_synthesis -clk_nets [join $clock_nets " "] \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 60 \
   -apply_ndr none
 repair_clock_nets
@@ -220,9 +246,9 @@ proc region_mean_ps {buffer} {
   }
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
-set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
+set delay_master [$db findMaster BUFx4_ASAP7_75t_SL]
 set delays 0
-set stage_ps 22.0
+set stage_ps 16.0
 proc add_stage {buffer} {
   global block delay_master delays dbu
   set input [$buffer findITerm A]
@@ -261,11 +287,11 @@ puts [format "clock_tree: region means %s ps" [join [lmap mean $means {format %.
 puts "clock_tree: $delays delay stages in front of region buffers"
 
 # gated branches
-# Each gate is an ICGx4 in the middle of its registers, and drives them
-# through one BUFx8 for every 24, in strips along the longer side of their
-# box, like a leaf of the tree.
-set leaf_master [$db findMaster BUFx8_ASAP7_75t_L]
-set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+# Each gate keeps the cell that the RTL instantiates, since the gate-level
+# simulation models that cell and no other. It moves to the middle of its
+# registers and drives them through a BUFx8 for every 16, each at the centre
+# of a cluster of its registers, like a leaf of the tree.
+set leaf_master [$db findMaster BUFx8_ASAP7_75t_SL]
 set leaves 0
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -279,33 +305,27 @@ foreach gate $gates {
     lappend xs $x
     lappend ys $y
   }
-  $gate swapMaster $gate_master
   $gate setLocation [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}] \
     [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sinks [lsort -integer -index [expr {$wide ? 0 : 1}] $sinks]
-  set groups [expr {([llength $sinks] + 23) / 24}]
-  set size [expr {([llength $sinks] + $groups - 1) / $groups}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+  lassign [cluster $sinks [expr {([llength $sinks] + 15) / 16}]] leaf_centres leaf_members
+  set group 0
+  foreach members $leaf_members centre $leaf_centres {
+    if {![llength $members]} continue
     set name "clkleaf_[string map {/ _ . _ \[ _ \] _ \\ {}} [$gate getName]]_$group"
     set buffer [odb::dbInst_create $block $leaf_master $name]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $gated_net
     [$buffer findITerm Y] connect $net
-    set sum_x 0
-    set sum_y 0
     foreach member $members {
-      lassign $member x y iterm
+      set iterm [lindex $member 2]
       $iterm disconnect
       $iterm connect $net
-      incr sum_x $x
-      incr sum_y $y
     }
-    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setLocation {*}[lmap value $centre {expr {round($value)}}]
     $buffer setPlacementStatus PLACED
     incr leaves
+    incr group
   }
 }
 puts "clock_tree: $leaves leaf buffers behind the clock gates"
@@ -401,7 +421,7 @@ foreach inst $srams {
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set outward [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
   set name [string map {/ _ . _ \[ _ \] _ \\ {}} [$inst getName]]
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] ${name}_early_clock]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] ${name}_early_clock]
   set net [odb::dbNet_create $block ${name}_early_clock]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net

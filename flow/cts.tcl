@@ -21,11 +21,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# setup and hold repair
+# electrical, setup and hold repair
 # Hold is repaired with a margin at both corners, and the buffers it may add
 # are capped at 8% of the instances. Reaching the cap stops the repair with
 # RSZ-0060, and the stage then goes on so that the misses left show in the
 # reports below.
+repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 75
 if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 8 -max_utilization 75} message]} {
   puts "cts: hold repair stopped: $message"

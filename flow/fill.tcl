@@ -1,7 +1,7 @@
 # Filler and decap cells in every threshold-voltage flavour, since the rows
 # take the implant of the cells beside them
 source $::env(FLOW_DIR)/setup.tcl
-read_db $::env(BUILD_DIR)/5_2_route.odb
+read_db $::env(BUILD_DIR)/5_3_eco.odb
 
 set fillers {}
 foreach flavour {L R SL} {
@@ -12,4 +12,4 @@ foreach flavour {L R SL} {
 filler_placement $fillers
 global_connect
 check_placement -verbose
-write_db $::env(BUILD_DIR)/5_3_fill.odb
+write_db $::env(BUILD_DIR)/5_4_fill.odb

@@ -1,7 +1,7 @@
 # Final database, netlist and timing on extracted parasitics
 set corners {slow fast}
 source $::env(FLOW_DIR)/setup.tcl
-read_db $::env(BUILD_DIR)/5_3_fill.odb
+read_db $::env(BUILD_DIR)/5_4_fill.odb
 set ::clock_tree_built 1
 read_constraints $::env(PROJECT_ROOT)/constraints/osu_switch_flow.sdc
 

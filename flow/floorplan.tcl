@@ -105,22 +105,24 @@ if {[llength $buffer_macros] != 6 || [dict size $context_macros] != 3 || $link_m
 # macro columns, west to east
 # The contexts stand upright (166.6 um) and only fit east of the notch. The
 # rate context faces west into the queue manager, the dequeue and enqueue
-# contexts face each other across the loop channel, and the buffer's two
-# columns each keep a pin channel on their west side. The egress strip takes
-# what is left at the east edge.
+# contexts face each other across the loop channel. The buffer's west column
+# faces west into its pin channel, and its east column is mirrored to face
+# the egress strip at the east edge, so that no channel is closed in between
+# the two columns. Channel widths are derived in the floorplan document.
 set context_width 20.330
 set buffer_width 33.250
 set buffer_height 84.000
-set rate_channel 6.0
+set rate_channel 8.0
 set back_gap 1.512
-set loop_channel 16.0
-set buffer_channel 12.0
+set loop_channel 18.0
+set buffer_channel 18.0
+set column_gap 4.0
 
 set rate_x [expr {$notch_x + $margin + $rate_channel}]
 set dequeue_x [expr {$rate_x + $context_width + $back_gap}]
 set enqueue_x [expr {$dequeue_x + $context_width + $loop_channel}]
 set buffer_west_x [expr {$enqueue_x + $context_width + $buffer_channel}]
-set buffer_east_x [expr {$buffer_west_x + $buffer_width + $buffer_channel}]
+set buffer_east_x [expr {$buffer_west_x + $buffer_width + $column_gap}]
 set egress_strip [expr {$width - $margin - $buffer_east_x - $buffer_width}]
 puts [format "floorplan: egress strip %.2f um" $egress_strip]
 if {$egress_strip < 15.0} {
@@ -140,7 +142,7 @@ foreach entry $buffer_macros {
   set y [expr {$bottom + $bank * ($buffer_height + $buffer_gap)}]
   set x [expr {round($x / $site_width) * $site_width}]
   set y [expr {round($y / $track_y) * $track_y}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$half eq "high" ? "R0" : "MY"}]
 }
 
 foreach {role x orientation} [list rate $rate_x R0 dequeue $dequeue_x MY enqueue $enqueue_x R0] {
@@ -253,35 +255,9 @@ repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 # scan flops
 source $::env(FLOW_DIR)/scan_swap.tcl
 
-# In a run whose fence left the flops out, the global placer put them into
-# the notch, so a placement blockage covers it as well.
+# The global placer once put flops into the notch, which is not core, so a
+# placement blockage covers it.
 odb::dbBlockage_create $block 0 [expr {round($notch_y * $dbu)}] [expr {round($notch_x * $dbu)}] [expr {round($height * $dbu)}]
-
-# queue manager fence
-# The queue manager, register file, APB bridge and ToD synchronizer are fenced
-# into the south-west arm and the macro columns up to the loop channel. The
-# context loops then sit between their macros, and no egress logic can take the
-# loop channel. The fence stops 5 um below the notch, where the ingress
-# capture registers meet their pins. It is made after the scan swap, which
-# creates the flops anew, and it shapes global placement only: the place stage
-# removes it before legalization.
-set enqueue_box [[dict get $context_macros enqueue] getBBox]
-set ingress_strip 5.0
-set fence [list [expr {round($margin * $dbu)}] [expr {round($margin * $dbu)}] \
-  [expr {[$enqueue_box xMin] - round(2.0 * $dbu)}] [expr {round(($notch_y - $margin - $ingress_strip) * $dbu)}]]
-set region [odb::dbRegion_create $block queue_manager]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region {*}$fence
-set group [odb::dbGroup_create $region queue_manager]
-set fenced 0
-foreach inst [$block getInsts] {
-  if {[regexp {^(u_queue_manager|u_register_file|u_apb_bridge|u_tod_sync)/} [$inst getName]] && ![[$inst getMaster] isBlock]} {
-    $group addInst $inst
-    incr fenced
-  }
-}
-puts [format "floorplan: queue manager fence %.1f %.1f %.1f %.1f um, %d cells" \
-  {*}[lmap value $fence {expr {$value / double($dbu)}}] $fenced]
 
 # power grid
 source $::env(FLOW_DIR)/pdn.tcl

@@ -18,7 +18,7 @@ foreach port {scan_en test_mode} {
 # Routability mode counts the notch as overflowed tiles and never converges on
 # the L. Timing mode spent over seven minutes in its first repair on this
 # netlist, so placement is by wire length and the next stage repairs timing.
-global_placement -density 0.60 -pad_left 1 -pad_right 1
+global_placement -density 0.50 -pad_left 1 -pad_right 1
 
 # scan chains
 source $::env(FLOW_DIR)/scan_stitch.tcl

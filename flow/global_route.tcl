@@ -10,9 +10,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Signals route on M2 to M7, and M8 and M9 carry power only. Clocks keep to
 # M4 and above, since the tree was built for wires of M5's resistance.
 set_routing_layers -signal M2-M7 -clock M4-M7
-# At 0.25 the router left 1,640 overflow in M4 and M6 beside the SRAM pins
-# after two passes; at 0.10 none was left after five, at 26% usage.
-set_global_routing_layer_adjustment M2-M7 0.10
+# M2 and M3 lose tracks to pin access that the global router does not see,
+# and at 0.10 its map missed the detailed router's violations there
+# (doc/floorplan.rst, routing). Above them, 0.25 left overflow beside the
+# SRAM pins, and the map there stays at 0.15.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.15
 # Overflow left after the congestion passes is reported, not fatal, so that
 # the stage writes its database and the congestion report can be read.
 global_route -congestion_iterations 50 -congestion_report_file $::env(BUILD_DIR)/5_1_congestion.rpt \

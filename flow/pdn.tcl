@@ -18,23 +18,28 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 
 
 # buffer grid
 # The six buffer macros draw most of the block's power, so the vertical layers
-# are denser over them: an M7 pair in each column's pin channel and M9 straps
-# between the regular ones. Horizontal M8 crosses every region alike.
+# are denser over them: an M7 pair in each column's pin channel, west of the
+# west column and east of the mirrored east column, and M9 straps between the
+# regular ones. Horizontal M8 crosses every region alike.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set buffer_columns {}
+set channels {}
+set buffer_x0 1e9
+set buffer_x1 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
-    lappend buffer_columns [expr {[[$inst getBBox] xMin] / double($dbu)}]
-    set buffer_x1 [expr {[[$inst getBBox] xMax] / double($dbu)}]
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    lappend channels [expr {[$inst getOrient] eq "MY" ? $x1 + 7.0 : $x0 - 7.0}]
+    set buffer_x0 [expr {min($buffer_x0, $x0)}]
+    set buffer_x1 [expr {max($buffer_x1, $x1)}]
   }
 }
-set buffer_columns [lsort -real -unique $buffer_columns]
-set buffer_x0 [lindex $buffer_columns 0]
-foreach column $buffer_columns {
-  set gap [expr {floor(($column - 7.0 - $core_x - 7.4) / 10.8) * 10.8 + 7.4}]
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset $gap -number_of_straps 1
+foreach channel [lsort -real -unique $channels] {
+  set offset [expr {floor(($channel - $core_x - 7.4) / 10.8) * 10.8 + 7.4}]
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset $offset -number_of_straps 1
 }
 set first [expr {round(($buffer_x0 - $core_x - 10.0) / 20.0) * 20.0 + 10.0}]
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 \

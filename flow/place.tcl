@@ -12,19 +12,11 @@ report_worst_slack -max
 report_tns
 
 # legalization
-# With the queue manager's fence in place the detailed placer had not finished
-# after ten minutes, so the fence shapes global placement only and goes here.
-foreach region [[ord::get_db_block] getRegions] {
-  foreach group [$region getGroups] {
-    odb::dbGroup_destroy $group
-  }
-  odb::dbRegion_destroy $region
-}
 detailed_placement
 
 # setup repair
-# Legalizing the fenced global placement moves cells by 1.9 um on average, so
-# timing is repaired on the legal placement and the repair legalized again.
+# Timing is repaired on the legal placement and the repair legalized again,
+# since legalization can undo a repair made before it.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
 detailed_placement

@@ -30,3 +30,8 @@ cts-3,cts_regions.rst,clock tree,sliced gates,-0.071,,-0.094,,,114577,15895,regi
 grt-3,cts_regions.rst,global route,sliced gates,-0.059,,-0.084,0,,,,layer adjustment 0.10; clocks on M4 to M7; setup repair only; 955 s
 route-1,route_first.rst,detailed route (stopped),sliced gates,,,,,88613,,,full router: 88613 violations after pass 0 and 48592 after pass 1; stopped at 60% of pass 2 after 96 min
 route-2,route_first.rst,final and GDS,sliced gates,-3.553,,-0.291,,48592,114873,15940,two router passes (DROUTE_END_ITER=1); fill; extracted; signoff figures; SIGNOFF FAIL
+gpl-fence-50,place_channels.rst,global placement,sliced gates,-0.753,-1554.1,,,,,,frozen outline; channels 8 18 14 14; fence; density 0.50; fence region infeasible (0.59)
+gpl-nofence-50,place_channels.rst,global placement,sliced gates,-0.531,-502.1,,,,,,frozen outline; channels 8 18 14 14; no fence; density 0.50
+place-nofence,place_channels.rst,detailed placement,sliced gates,0.011,0.0,,,,100293,,densest 10 um bin 0.83 on the east column's pin channel
+place-W,place_channels.rst,detailed placement,sliced gates,0.013,0.0,,,,,,channels 8 18 18 21; egress strip 15.0 um; densest bin 0.77
+place-F,place_channels.rst,detailed placement,sliced gates,0.011,0.0,,,,,,east column mirrored; egress strip 32.0 um; densest bin 0.80; kept

@@ -1,7 +1,7 @@
 # osu_switch: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 100000                      # ceiling: twice the 50,000-cell estimate
+cells = 100000                      # synthesized cells: the requirements estimate 50,000, synthesis gives about 93,000
 
 [limits]
 ir_drop_pct = 2.0                   # static drop on each rail
@@ -97,3 +97,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_throughput_gbps"
 min = 460.0
+
+# outline frozen with the RTL: a 349.488 x 279.720 um die, from 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 97700.0
+max = 97760.0

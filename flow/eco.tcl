@@ -1,0 +1,86 @@
+# Post-route ECO: electrical, hold and setup repair on extracted parasitics,
+# then the changed nets routed again
+set corners {slow fast}
+source $::env(FLOW_DIR)/setup.tcl
+read_db $::env(BUILD_DIR)/5_2_route.odb
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_constraints $::env(PROJECT_ROOT)/constraints/osu_switch_flow.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+
+proc eco_report {label} {
+  foreach corner $::corners {
+    puts [format "eco: %s, %s: setup %.1f ps, hold %.1f ps" $label $corner \
+      [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(BUILD_DIR)/5_3_eco_electrical_$label.rpt
+  set file [open $::env(BUILD_DIR)/5_3_eco_electrical_$label.rpt]
+  set violators [regexp -all -line {VIOLATED} [read $file]]
+  close $file
+  puts "eco: $label, $violators electrical violations"
+}
+
+proc extract {name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(BUILD_DIR)/$name.spef
+  foreach corner $::corners {
+    read_spef -corner $corner $::env(BUILD_DIR)/$name.spef
+  }
+}
+extract 5_3_eco_before
+eco_report before
+
+# Each net's pins and their places, to find the nets that the repair touches.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set entry {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entry [$inst getName]/[[$iterm getMTerm] getName] {*}[$inst getLocation] [[$inst getMaster] getName]
+    }
+    dict set pins [$net getName] [lsort $entry]
+  }
+  return $pins
+}
+set pins_before [net_pins]
+set insts_before [llength [$block getInsts]]
+
+# repair
+# Clock nets keep their routing: the tree's buffers are not touched.
+global_route -start_incremental
+repair_design
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 3 -max_utilization 75} message]} {
+  puts "eco: hold repair stopped: $message"
+}
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 75
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# The changed nets lose their detailed wires and are routed again.
+set pins_after [net_pins]
+set changed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_after $name]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr changed
+}
+puts "eco: [expr {[llength [$block getInsts]] - $insts_before}] instances added, $changed nets routed again"
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_3_eco_congestion.rpt
+
+set end_iteration 64
+if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
+  set end_iteration $::env(DROUTE_END_ITER)
+}
+detailed_route -output_drc $::env(BUILD_DIR)/5_3_eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
+check_antennas -report_file $::env(BUILD_DIR)/5_3_eco_antenna.rpt
+
+extract 5_3_eco_after
+eco_report after
+write_db $::env(BUILD_DIR)/5_3_eco.odb
