@@ -48,7 +48,8 @@ FLOORPLAN_CELL_AREA ?= 14935
 RTL = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/wrappers/*.sv))
 # The stages read the flow's constraints, which take the functional ones.
 SDC = constraints/osu_switch_func.sdc constraints/osu_switch_flow.sdc
-SYNTH_INPUTS = $(RTL) flow/config.mk flow/synth_keep.tcl constraints/osu_switch_func.sdc
+# Synthesis takes its clock period from flow/config.mk, not from the constraints.
+SYNTH_INPUTS = $(RTL) flow/config.mk flow/synth_keep.tcl
 FLOORPLAN_INPUTS = $(BUILD_DIR)/1_synth.v flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(SDC)
 GLOBAL_PLACE_INPUTS = $(BUILD_DIR)/2_floorplan.odb flow/setup.tcl flow/global_place.tcl $(SDC) flow/scan_stitch.tcl
 PLACE_INPUTS = $(BUILD_DIR)/3_1_global_place.odb flow/setup.tcl flow/place.tcl $(SDC)

@@ -44,12 +44,26 @@ set_output_delay {*}$core_outside -max 550 $egress
 set_output_delay {*}$core_outside -min 0 $egress
 
 # core_clk: scan ports, quiet in this mode
-set_input_delay {*}$core_outside -max 3000 [get_ports scan_in[*]]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in[*]]
-# scan_en is held at 0 here, so no flop captures its SI pin and scan_in
-# reaches no functional register. The chains start in all three domains, and
-# the shift constraints time each scan_in against its first flop's clock.
-set_false_path -from [get_ports scan_in[*]]
+# A chain can start in any of the three clocks, so each scan_in is timed
+# against the clock of the flop that it reaches, read from the netlist as in
+# the shift constraints. Before the chains are stitched a port reaches no flop
+# and is given core_clk.
+set scan_outside [dict create core_clk $core_outside pclk [at_mean_arrival pclk] tod_clk [at_mean_arrival tod_clk]]
+foreach port [get_ports scan_in[*]] {
+  set clock core_clk
+  foreach pin [get_fanout -from $port -flat -endpoints_only] {
+    set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
+    if {$clock_pin ne ""} {
+      set clock [get_name [get_property $clock_pin clocks]]
+    }
+  }
+  set_input_delay {*}[dict get $scan_outside $clock] -max 3000 $port
+  set_input_delay {*}[dict get $scan_outside $clock] -min 0 $port
+}
+# scan_en is held at 0 here, so no flop captures its SI pin. The setup check
+# at the functional period goes, and the hold check keeps the chain's first
+# SI pin constrained.
+set_false_path -setup -from [get_ports scan_in[*]]
 set_output_delay {*}$core_outside -max 3000 [get_ports scan_out[*]]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out[*]]
 # The last flop of each chain drives its scan_out in every mode, but the tester
