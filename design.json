@@ -88,7 +88,8 @@
       "+test=locator",
       "+test=port_change",
       "+test=port_turns",
-      "+test=apb_back_to_back"
+      "+test=apb_back_to_back",
+      "+test=apb_back_to_back +core_period_ns=5"
     ],
     "timescale": "1ns/1ps"
   },

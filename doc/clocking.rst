@@ -76,14 +76,10 @@ are 12.5% of the cells against a limit of 28%, and the tree adds a few hundred.
      - BUFx24 (SLVT)
      - pin
      - 35
-   * - pin to the hub at the registers' centre
-     - repeaters as needed
-     - about 130 um on M5 to M7
-     - 55
-   * - hub and trunk to a region
-     - BUFx24, BUFx16f and repeaters (SLVT)
-     - up to 150 um
-     - 70
+   * - trunk from the pin to a region
+     - BUFx16f and repeaters (SLVT)
+     - up to 320 um on M5 to M7
+     - 125
    * - region buffer and its tree, two levels
      - BUFx24, BUFx4 to BUFx16f (SLVT)
      - within the region
@@ -109,13 +105,14 @@ Building the tree
 the clock gates on a macro tree of its own and delays the registers to match, and because one tree over the L
 puts its branch points on the SRAM columns (``runs/cts_regions.rst``).
 
-1. The SRAM and clock-gate clock pins are taken off the clock net. A BUFx24 at the pin drives one wire to a hub
-   BUFx24 at the registers' centre.
+1. The SRAM and clock-gate clock pins are taken off the clock net, and a BUFx24 at the pin drives the rest.
 2. The ungated registers are split by location into regions of about a thousand (k-means). Each region gets a
-   BUFx24 at its centre and a tree of its own, fed by a trunk of its own from a BUFx16f at the hub. Since the
-   trunks start at the centre and not at the pin on the south edge, their lengths differ by about 140 um where
-   they differed by 230 um from the pin, and fewer SLVT BUFx4 delay stages in front of the early regions bring
-   every region's mean to that of the latest.
+   BUFx24 at its centre and a tree of its own, fed by a trunk of its own from a BUFx16f beside the pin's
+   buffer. SLVT BUFx4 delay stages in front of the early regions bring every region's mean to that of the
+   latest. We tried trunks from a hub at the registers' centre, so that their lengths would differ less (run
+   ``cts-trial-hub``). The hub stood at (143.4, 128.0) um, 222 um of wire from the pin, which put the farthest
+   region 413 um from the pin against 323 um without it, and the region means before balancing were 222 to
+   374 ps against 188 to 290 ps from the pin. The trunks start at the pin.
 3. Each clock gate keeps the ICGx1_ASAP7_75t_R that the RTL instantiates, moved to the middle of its registers,
    because the gate-level simulation models that cell as a gate and the other ICG cells as a plain latch (run
    ``route-2`` swapped in an ICGx4 and its final netlist failed from cycle 17). The gate drives one BUFx8 for every

@@ -137,7 +137,9 @@ We avoid this with three rules:
 
 The following arguments show that no edge is seen twice or missed. The synchronized value of a toggle is
 settled three edges of the observing clock after the toggle changes, because the first stage may resolve
-late once. A copy that is loaded at a later edge holds the final value.
+late once. A copy that is loaded at a later edge holds the final value. The arguments count core_clk edges at
+the functional ratio of nine to one. The interface allows core_clk down to twice the pclk frequency, where the
+bench run at that ratio passes, but the arguments below have not been worked through at that ratio.
 
 ``presetn`` alone:
 

@@ -155,7 +155,7 @@ Review of the second floorplan and clock plan
 ---------------------------------------------
 
 The floorplan and clocking documents were rewritten for the second pass at the frozen outline (channels and
-cell density, the mirrored east column, no fence, the latency budget and the hub tree). A reviewer who had no
+cell density, the mirrored east column, no fence, the latency budget and the SLVT region tree). A reviewer who had no
 part in them read only the requirements and those two pages before the clock tree of the pass was built. The
 findings, their disposition and the run or check that answers each:
 

@@ -174,9 +174,8 @@ transferred. Valid is low while core_clk is in reset or initializing.
 
 Order. The blocks of one service leave in the order in which they were accepted, all on the service's queue
 port. Each port serves the services queued on it in round robin, one block per turn, and a service that is
-queued after the port's current turn order is served at the end of the round. When several ports have blocks
-queued and room for a block, they are served in turn, one block each, in port order. The order between blocks of
-different services on one port is otherwise free, and so is the order across ports.
+queued after the port's current turn order is served at the end of the round. The order between blocks of
+different services on one port is otherwise free. How the ports take turns is described below.
 
 Rate word. ``out<p>_rate[38:24]`` is the low 15 bits of the service's accepted-block count, and
 ``out<p>_rate[23:0]`` the time of day, both as recorded by the most recent accepted block of the service before
@@ -191,6 +190,35 @@ blocks beyond the cap are dropped. The other ports keep their throughput.
 
 Throughput. With every port ready, the switch sends one block every three core_clk cycles in all, 512 bits a
 cycle, which is 460.8 Gb/s at 900 MHz. One port on its own reaches its line rate of 256 bits a cycle.
+
+Order of service across ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A block time is three core_clk cycles. In each block time at most one block, over all four ports, is started,
+which means that it is taken from its port's round and handed to the port. A port can take the start of a
+block time when all of these hold:
+
+* it has a block queued that was accepted in an earlier block time,
+* it did not take the start of the block time before,
+* it has room, which it has while at most one block that it started still has beats to be read from the
+  buffer.
+
+When several ports can take the start, it goes to the first of them after the port that took the last start,
+in the order 0, 1, 2, 3, 0. The first such choice after a core_clk reset may go to any of them. A port
+therefore takes at most one block every two block times, which is its line rate, and ports with blocks waiting
+take their starts in turn. With all four ports ready and backlogged, each sends one block every 12 cycles.
+
+Blocks that arrive back to back at ingress are accepted in consecutive block times. At a ready port, the first
+word of a block leaves a fixed number of core_clk cycles after the block's start, the same number on every
+port, unless the port is still sending an earlier block in that cycle. It never leaves earlier. For example,
+when blocks for ports 2, 2 and 0 arrive back to back at idle, ready ports, they start in the order 2, 0, 2.
+Port 2 takes the first start and none in the block time after it, and in the block time after that port 0
+comes before port 2. If the first block's first word leaves in cycle t, the block for port 0 leaves in cycle
+t + 6 and the second block for port 2 in t + 9.
+
+Beyond these rules the order across ports is free. Where ports hold ``ready`` low or drain a backlog, their
+reads of the buffer banks take turns of their own, and a block can leave before a block of another port that
+started earlier.
 
 APB
 ---
@@ -225,6 +253,11 @@ access ends with PSLVERR set, and has no effect, when its address is not in the 
 is in reset or initializing its context memories at the time of the access. Writes to read-only registers are
 ignored without an error. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low while ``presetn`` is
 asserted.
+
+Clock ratio. The bridge needs core_clk to run at least twice as fast as pclk, that is, with a period of at most
+half the pclk period (5 ns with pclk at 100 MHz). With a slower core_clk, a ``presetn`` that cuts an access
+can leave the handshake one answer behind, and every later read then returns the data of the access before
+it. The run ``apb_back_to_back`` with core_clk at 5 ns shows the bridge at this ratio.
 
 Registers
 ~~~~~~~~~
@@ -407,6 +440,8 @@ Requests that meet
    * - Enqueue and dequeue of one service in the same block time
      - Both take effect. A block accepted while the service's last queued block is being dequeued starts a new
        queue and is sent.
+   * - Two ports that can take the start of one block time
+     - The first after the port that took the last start gets it (see Order of service across ports).
    * - Two ports reading one buffer bank
      - One read a cycle, granted in round robin. Order free.
    * - A block arriving during a reset or initialization
@@ -453,17 +488,51 @@ Test
      - Description
    * - ``scan_en``
      - in
-     - Scan shift enable. Hold at 0 in functional mode.
+     - Scan shift enable. 0 in functional mode, 1 during shift.
    * - ``test_mode``
      - in
-     - Test mode. Hold at 0 in functional mode. In test mode the reset synchronizers pass the reset ports
-       straight through.
+     - Test mode. 0 in functional mode, 1 during shift. In test mode the reset synchronizers pass the reset
+       ports straight through.
    * - ``scan_in[15:0]``
      - in
-     - Scan chain inputs.
+     - Scan chain inputs, one for each chain.
    * - ``scan_out[15:0]``
      - out
-     - Scan chain outputs. 0 in functional mode before the chains are stitched.
+     - Scan chain outputs. In functional mode each follows the last flop of its chain and carries no meaning.
 
-In shift mode all three clocks run at 100 MHz from the tester with ``scan_en`` and ``test_mode`` at 1, and the
-16 chains shift.
+Scan shift
+~~~~~~~~~~
+
+Every flop of the block, apart from the reset synchronizers, sits on one of 16 scan chains. The chains are
+filled one clock domain after another, tod_clk flops first, then pclk, then core_clk, so a chain can start and
+end in any of the three domains. Where a chain passes from one domain to the next, a lockup latch on the earlier
+clock holds the bit for half a cycle. This works only if the three clocks rise together, so the tester drives all
+three clock ports from one clock. No chain ends on a synchronizer stage.
+
+During shift the tester holds or drives the ports as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - During shift
+   * - ``core_clk``, ``tod_clk``, ``pclk``
+     - 100 MHz from one tester clock, rising together
+   * - ``scan_en``, ``test_mode``
+     - held at 1
+   * - ``core_rst_n``, ``tod_rst_n``, ``presetn``
+     - held at 1, so no reset is asserted or released while the chains shift
+   * - ``scan_in[15:0]``
+     - may change from a rising edge until 3 ns after it, then stable until the next rising edge
+   * - ``scan_out[15:0]``
+     - change after a rising edge and are stable from 7 ns after it until the next rising edge
+   * - all other inputs
+     - any value, since every flop takes its scan input while ``scan_en`` is 1 (the scan bench holds them at 0)
+   * - all other outputs
+     - follow the flops that drive them and carry no meaning
+
+A bit on ``scan_in[n]`` is taken by the first flop of chain n at the next rising edge of that flop's clock, and
+``scan_out[n]`` shows the last flop of chain n. The scan netlist gives each chain's flops in order. The first
+stages of the ToD and APB synchronizers take their scan input like every other flop, so during shift data
+passes between the domains only through the lockup latches. The reset synchronizers are off the chains and stay
+released while the resets are held.

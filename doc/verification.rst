@@ -5,8 +5,9 @@ The top-level testbench drives ``osu_switch`` at its ports only and checks every
 model that was written from :doc:`interface` before the RTL existed. It never looks inside the design, so the
 same bench runs on the RTL, the synthesized netlist and the final netlist. It is built with Verilator
 (``--binary --timing``) and each run is chosen with ``+test=NAME``. ``+period_ns`` sets the core_clk period
-(1.111 ns when absent), ``+seed`` changes the random stimulus, and a watchdog ends any run that outlives 3 ms of
-simulated time.
+(1.111 ns when absent), and ``+core_period_ns`` overrides it for a run that needs a core_clk of its own, because
+sign-off appends ``+period_ns`` to every run. ``+seed`` changes the random stimulus, and a watchdog ends any run
+that outlives 3 ms of simulated time.
 
 Testbench
 ---------
@@ -31,7 +32,7 @@ Testbench
      - Behavioural SRAM models for simulation. A write replaces the word, and read data is valid only in the
        cycle after a read, so the output is scrambled in every other cycle.
 
-The three clocks run at their own periods (core_clk from ``+period_ns``, tod_clk 6.4 ns, pclk 10 ns) with unrelated
+The three clocks run at their own periods (core_clk as above, tod_clk 6.4 ns, pclk 10 ns) with unrelated
 phases. Because 10 ns is almost exactly nine core_clk cycles, pclk keeps nearly the same phase against core_clk
 through a run, so ``apb_back_to_back`` moves it with pclk periods from 9.6 to 10.4 ns. The ingress stream is made
 of whole 192-byte blocks laid back to back, and beats with ``in_valid`` low carry random bytes. Every data block
@@ -203,28 +204,31 @@ Runs
        ten port changes that race the queue's emptying under random traffic.
      - R2-1
    * - ``port_turns``
-     - Turns among ports that want a block in the same slot. Every port is ready and idle, and blocks for a
-       list of ports arrive back to back, each of its own service, so the queue manager meets them in
-       consecutive slots. A small model of the rules in :doc:`queue_manager` (one choice a slot, a block
-       eligible from the slot after its enqueue, a port not eligible in the slot after its choice, round robin
-       after the port chosen last) gives the order of service, and no block may start on its port before the
-       block served ahead of it. The lists cover every pair of ports with either one chosen last (a port twice,
-       then another), every third port after such a pair, and 40 random lists of three to eight blocks.
+     - Turns among ports that can take the start of the same block time. Every port is ready and idle, and
+       blocks for a list of ports arrive back to back, each of its own service, so they are accepted in
+       consecutive block times. A small model of the rules in :doc:`interface` (Order of service across ports)
+       gives the block time in which each block starts. Each first word must then leave exactly three cycles
+       later for every block time that its start comes after the first block's, or later only while its port
+       still sends an earlier block. The lists cover every pair of ports with either one chosen last (a port
+       twice, then another), every third port after such a pair, and 40 random lists of three to eight blocks.
      - none
    * - ``apb_back_to_back``
      - APB accesses back to back, each setup phase in the cycle after the previous ``pready``, under traffic
        and with pclk periods of 9.6 to 10.4 ns, so the phase against core_clk keeps moving. Each burst writes
        one of CTX_DATA_LO, CTX_DATA_HI and CTX_INDEX twice and reads it, ID and another of them, so a lost,
        repeated or misdirected access shows. ``presetn`` falls 35 times, at every half pclk cycle of a write
-       and a random part of one more, for two pclk cycles, and the accesses go on from the first cycle after
-       release. ``core_rst_n`` alone twice during a burst: later accesses end with PSLVERR and no wait state,
-       polls go on back to back through initialization, and the first accesses after it see reset values.
+       and a random part of one more, for the shortest time allowed, two pclk cycles, so it rises at any phase
+       of pclk. The accesses go on from the first pclk cycle after release. ``core_rst_n`` alone twice during
+       a burst: later accesses end with PSLVERR and no wait state, polls go on back to back through
+       initialization, and the first accesses after it see reset values.
      - DR-5, R2-4
 
-The eleven runs take about 9 s together in Verilator on the RTL, between 15,000 and 48,000 core cycles each, with
-``apb_back_to_back`` the longest. They run at the design's default egress FIFO depth. The second configuration is
-the same bench with ``OSU_EGRESS_FIFO_DEPTH=6`` defined, and runs ``two_ports`` there, so line rate is shown at
-both ends of the depth range. Built by hand at depth 6, every run passes too (seeds 1 to 4).
+The eleven runs above take about 7 s together in Verilator on the RTL, 0.25 to 1.1 s and 15,000 to 48,000 core
+cycles each. A twelfth run is ``apb_back_to_back`` again with ``+core_period_ns=5``, at the lowest core_clk to
+pclk ratio that :doc:`interface` allows, in 0.6 s and 20,000 core cycles. They run at the design's default egress
+FIFO depth. The second configuration is the same bench with ``OSU_EGRESS_FIFO_DEPTH=6`` defined, and runs
+``two_ports`` there, so line rate is shown at both ends of the depth range. Built by hand at depth 6, every run
+passes too (seeds 1 to 4).
 
 Each kind of check was seen to fail once. A wrapper around the design, kept outside the repository, corrupted
 one thing at a time: a data bit, ``last``, the rate word's time of day or count, the service, one register
@@ -247,12 +251,51 @@ wrapper passing everything through. The checks added later were seen to fail in 
      - ``same_slot``, port 3 sends 35 blocks where 40 +-2 are due
    * - Ports 2 and 3 ready 20% of the time beside two ready ports
      - ``same_slot``, ports 2 and 3 send 11 and 15 blocks where 20 are due
+   * - Every first word of port 2 seen one cycle late
+     - ``port_turns``, at ports 0, 0, 1, 2 the block for port 2 leaves in cycle 8516 where its turn gives 8515
+   * - The turn model with the round robin always from port 0, or with a port allowed two starts in a row
+     - ``port_turns``, at ports 0, 0, 1 and at ports 0, 0, 2, 1, a first word three cycles off its turn
 
-The mutation check of the sign-off configuration catches 29 of 30 drawn mutants. Among them are a counter bit stuck
-at 1 in its increment (caught by the absolute check in ``workload``), a bit of the previous ingress beat stuck at 0
-(caught in ``workload`` with its boundaries at byte 1), an inverted test-mode bypass of the time-of-day reset
-(caught in ``resets``) and bit 1 of the port chosen last stuck at 0 (caught in ``port_turns``, where port 2 chosen
-twice meets port 0 or 3, or port 3 chosen twice meets port 0 or 1).
+The mutation check of the sign-off configuration (``signoff run --only bench,mutants``, all three
+configurations) catches 29 of 30 drawn mutants, with one more proved equivalent, and 20 of 20 in control logic.
+Among them are a counter bit stuck at 1 in its increment (caught by the absolute check in ``workload``), a bit of
+the previous ingress beat stuck at 0 (caught in ``workload`` with its boundaries at byte 1), an inverted test-mode
+bypass of the time-of-day reset (caught in ``resets``) and bit 1 of the port chosen last stuck at 0 (caught in
+``port_turns``, where port 2 chosen twice meets port 0 or 3, or port 3 chosen twice meets port 0 or 1). The
+survivor is listed under Not checked.
+
+Core clock against pclk
+~~~~~~~~~~~~~~~~~~~~~~~
+
+To find how slow core_clk may run against pclk, we ran ``apb_back_to_back`` alone at many core_clk periods, with
+pclk at its usual 9.6 to 10.4 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_clk period
+     - Runs
+     - Result
+   * - 2.0 to 12.5 ns in steps of 0.1 ns
+     - seeds 1 to 6 at each period
+     - all pass except 11.8 ns with seeds 3 and 4
+   * - 2 to 11.75 ns
+     - 480 random periods and seeds
+     - all pass except 10.488 ns with seed 87989
+   * - 4 to 10.5 ns
+     - 720 random periods and seeds
+     - all pass
+   * - 5 ns
+     - seeds 1 to 24
+     - all pass
+
+Every failure has the same form. After one of the ``presetn`` cuts every read returns the data of the access
+before it. The failures are rare and depend on the phase of the two clocks at the cut, so the sweep cannot give
+the exact limit, and the simulation settles every synchronizer in two edges, where a first stage that resolves
+late adds one edge of the receiving clock. We therefore support half the pclk period, about half the shortest
+failing period, and run the third configuration there. With ``presetn`` pulses of two to three pclk cycles, which
+the run used before it took the shortest allowed pulse, the first failure came only at 15.55 ns, so the short
+pulse is the harder case.
 
 Four-state simulation
 ---------------------
@@ -315,19 +358,22 @@ Not checked
 
 ``scan_out`` is not checked, because after stitching it carries the chains, and scan shift (``scan_en`` at 1)
 is left to the project's scan simulation. A CTX write refused while a command is busy is checked only when it
-happens, since the APB round trip usually outlasts the command. The order between services on different ports
-and the order of bank reads are free, and the upper bits of the 32-bit counters are never reached.
+happens, since the APB round trip usually outlasts the command. The order across ports beyond the turn rules of
+:doc:`interface` and the order of bank reads are free, and the upper bits of the 32-bit counters are never reached.
 
-The turn among ports is checked in ``port_turns`` only where blocks meet at idle, ready ports, and elsewhere
-through block counts over a window. Where ports drain a backlog, the buffer reads take turns of their own and the
-ports get room for a block in different slots, so a wrong turn there changed no block count or start time in our
-trials. The check also takes blocks chosen in different slots to leave idle ports in the order of choice, although
-:doc:`interface` calls the order across ports free.
+The turn among ports is checked cycle by cycle in ``port_turns`` only where blocks meet at idle, ready ports,
+and elsewhere through block counts over a window. Where ports drain a backlog, the buffer reads take turns of
+their own and the ports get room for a block in different block times, so a wrong turn there changed no block
+count or start time in our trials. The rule that a port takes no start in the block time after its own shows
+only through the other ports, because the port itself is still sending then.
 
-The bench never reaches a new APB request while the core side is still finishing an earlier one, and the bridge
-mutant that only such a request would show still survives ``apb_back_to_back``. The core side waits one core_clk
-cycle for the register file's answer, and a new request needs either that answer to reach the pclk side or a
-``presetn`` of two pclk cycles, during which the core side holds. At the specified clocks no request comes that
-early. In our trials the mutant changed the outputs only with core_clk slower than pclk. With ``+period_ns=17`` the
-unmutated bridge fails ``apb_back_to_back``, because after one of the ``presetn`` cuts every read returns the data
-of the access before it, while the mutant passes.
+The bench never reaches a new APB request while the core side is still finishing an earlier one, so the bridge
+mutant that only such a request would show survives, the third configuration included. It holds the bridge's
+new-request term at 1 where the core side updates its last-seen request toggle, so a request that came during
+the wait would be lost. The core side waits one core_clk cycle for the register file's answer, and a new request
+needs either that answer to reach the pclk side or a ``presetn`` of at least two pclk cycles, after which the
+pclk side still passes its own reset synchronizer and a setup cycle. With core_clk at least twice as fast as
+pclk, as :doc:`interface` requires, that always takes longer than the core side's wait, so no run within the
+interface can kill the mutant. In our trials it changed the outputs only beyond that ratio. At core_clk periods of
+15.5, 20, 25 and 30 ns (seed 1) the unmutated bridge fails ``apb_back_to_back`` and the mutant passes, and at
+10.488 and 11.8 ns both fail.

@@ -128,6 +128,10 @@ module osu_switch_tb;
   initial begin
     core_period_ns = 1.111;
     void'($value$plusargs("period_ns=%f", core_period_ns));
+
+    // A run at its own core_clk period names it +core_period_ns, because a
+    // +period_ns of the run would compete with the one that sign-off appends.
+    void'($value$plusargs("core_period_ns=%f", core_period_ns));
     core_clk = 0;
     #0.3;
     forever begin

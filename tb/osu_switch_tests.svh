@@ -1154,59 +1154,83 @@ task automatic test_port_change();
   finish_run(samples);
 endtask
 
-// Order in which the dequeue serves blocks that arrive for the given ports in
-// consecutive slots at idle, ready ports. One port is chosen a slot, a block is
-// eligible from the slot after its enqueue, a port is not eligible in the slot
-// after it was chosen, and the round robin starts after the port chosen last.
-function automatic void turn_order(input int ports[$], output int order[$]);
+// Start block time of each block, for blocks that arrive back to back for the
+// given ports at idle, ready ports. Block k can start from block time k + 1, one
+// block starts a block time, a port takes no start in the block time after its
+// own, and the turn goes to the first port after the one that started last.
+function automatic void turn_order(input int ports[$], output int order[$], output int start_slot[$]);
   int waiting[PORTS][$];
   int last;
-  int in_flight;
+  int previous;
   order.delete();
+  start_slot.delete();
   last = PORTS - 1;
-  in_flight = -1;
+  previous = -1;
   for (int slot = 1; order.size() < ports.size(); slot++) begin
     int chosen;
     if (slot <= ports.size()) waiting[ports[slot - 1]].push_back(slot - 1);
     chosen = -1;
     for (int step = 1; step <= PORTS && chosen < 0; step++)
-      if (waiting[(last + step) % PORTS].size() > 0 && (last + step) % PORTS != in_flight)
+      if (waiting[(last + step) % PORTS].size() > 0 && (last + step) % PORTS != previous)
         chosen = (last + step) % PORTS;
-    in_flight = chosen;
+    previous = chosen;
     if (chosen >= 0) begin
       order.push_back(waiting[chosen].pop_front());
+      start_slot.push_back(slot);
       last = chosen;
     end
   end
 endfunction
 
-// Blocks back to back at ingress, each of its own service, so every port's
-// blocks leave in arrival order. We take blocks chosen in different slots to
-// leave idle ports in the order of choice, since every port has the same path
-// from the buffer.
+// Blocks back to back at ingress, each of its own service. The first word of a
+// block leaves a fixed number of cycles after its start, the same on every port,
+// so it must come three cycles later for each block time that its start comes
+// after the first block's, or later while its port still sends an earlier block.
 task automatic check_turns(input int ports[$]);
   block sent[$];
   int order[$];
+  int start_slot[$];
   int on_port[PORTS];
+  longint port_free[PORTS];
+  longint base;
+  string text;
   on_port = '{default: 0};
+  port_free = '{default: 0};
+  text = "";
   foreach (ports[k]) begin
     sent.push_back(stream.data_block(stream.service_lists[ports[k]][on_port[ports[k]]]));
     on_port[ports[k]]++;
     stream.push_block(sent[k]);
+    text = {text, $sformatf(" %0d", ports[k])};
   end
   stream.push_block(stream.idle_block());
   wait_quiet();
-  turn_order(ports, order);
-  for (int k = 1; k < order.size(); k++) begin
-    if (sent[order[k]].first_time < 0 || sent[order[k - 1]].first_time < 0) continue;
-    if (sent[order[k]].first_time < sent[order[k - 1]].first_time) begin
-      string text;
-      text = "";
-      foreach (ports[i]) text = {text, $sformatf(" %0d", ports[i])};
-      fail($sformatf("blocks for ports%s: block %0d (port %0d) started before block %0d (port %0d), out of turn", text,
-                     order[k], ports[order[k]], order[k - 1], ports[order[k - 1]]));
+
+  foreach (sent[k]) begin
+    if (sent[k].first_time < 0) begin
+      fail($sformatf("blocks for ports%s: block %0d never left", text, k));
+      return;
+    end
+    if (sent[k].arrival != sent[0].arrival + 3 * k) begin
+      fail($sformatf("blocks for ports%s: block %0d arrived in cycle %0d, not back to back", text, k,
+                     sent[k].arrival));
+      return;
+    end
+  end
+
+  turn_order(ports, order, start_slot);
+  base = sent[order[0]].first_time - 3 * start_slot[0];
+  foreach (order[i]) begin
+    longint due;
+    int p;
+    p = ports[order[i]];
+    due = base + 3 * start_slot[i];
+    if (sent[order[i]].first_time != due && (due > port_free[p] || sent[order[i]].first_time < due)) begin
+      fail($sformatf("blocks for ports%s: block %0d (port %0d) sends its first word in cycle %0d, its turn gives %0d",
+                     text, order[i], p, sent[order[i]].first_time, due));
       break;
     end
+    port_free[p] = sent[order[i]].last_time;
   end
 endtask
 
@@ -1297,7 +1321,8 @@ endtask
 
 // presetn falls a number of half pclk cycles and a fraction of one into a write
 // of CTX_DATA_LO that follows the previous access back to back, and is held for
-// two pclk cycles. Accesses go on back to back from the first cycle after release.
+// the shortest time allowed, two pclk cycles, so it rises at any phase of pclk.
+// Accesses go on back to back from the first pclk cycle after release.
 task automatic apb_reset_in_burst(input int half_cycles, input bit write_first);
   logic [31:0] old_value;
   logic [31:0] cut_data;
@@ -1327,9 +1352,9 @@ task automatic apb_reset_in_burst(input int half_cycles, input bit write_first);
   presetn <= 0;
   bench.apb_psel <= 0;
   bench.apb_penable <= 0;
-  #(2.0 * (pclk_high_ns + pclk_low_ns));
-  @(negedge pclk);
+  #(2.0 * (pclk_high_ns + pclk_low_ns) + 0.01);
   presetn <= 1;
+  @(negedge pclk);
 
   // the cut-off write lands once or not at all, and never after a later write
   if (write_first) begin
