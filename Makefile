@@ -218,7 +218,8 @@ check-targets-selftest: $(BUILD_DIR)/4_cts.odb
 # earlier one fails, and the target fails if any did.
 signoff:
 	rm -rf $(BUILD_DIR)
-	$(MAKE) views
+	$(MAKE) gds
+	$(MAKE) -j4 NUM_CORES=2 views
 	status=0; \
 	signoff run signoff/osu_switch.toml -j $(NUM_CORES) --out $(BUILD_DIR)/signoff > $(BUILD_DIR)/signoff.log 2>&1 || status=1; \
 	tail -n 3 $(BUILD_DIR)/signoff.log; \
