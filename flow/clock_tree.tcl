@@ -159,26 +159,6 @@ foreach iterm [$root_net getITerms] {
 set region_count [expr {max(1, round([llength $sinks] / 1000.0))}]
 lassign [cluster $sinks $region_count] centres members
 
-# hub
-# The trunks start from one hub at the registers' centre rather than at the
-# pin, so that their lengths, and the delay that balances them, differ less.
-set hub_x 0
-set hub_y 0
-foreach sink $sinks {
-  incr hub_x [lindex $sink 0]
-  incr hub_y [lindex $sink 1]
-}
-set hub_x [expr {$hub_x / [llength $sinks]}]
-set hub_y [expr {$hub_y / [llength $sinks]}]
-set hub [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] core_clk_hub]
-set hub_net [odb::dbNet_create $block core_clk_hub]
-$hub_net setSigType CLOCK
-[$hub findITerm A] connect $root_net
-[$hub findITerm Y] connect $hub_net
-$hub setLocation $hub_x $hub_y
-$hub setPlacementStatus PLACED
-puts [format "clock_tree: hub at %.1f %.1f um" [expr {$hub_x / double($dbu)}] [expr {$hub_y / double($dbu)}]]
-
 set region_master [$db findMaster BUFx24_ASAP7_75t_SL]
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set region_buffers {}
@@ -196,9 +176,9 @@ for {set k 0} {$k < $region_count} {incr k} {
   set trunk [odb::dbInst_create $block $trunk_master core_clk_trunk_$k]
   set trunk_net [odb::dbNet_create $block core_clk_trunk_$k]
   $trunk_net setSigType CLOCK
-  [$trunk findITerm A] connect $hub_net
+  [$trunk findITerm A] connect $root_net
   [$trunk findITerm Y] connect $trunk_net
-  $trunk setLocation $hub_x $hub_y
+  $trunk setLocation {*}[$root getLocation]
   $trunk setPlacementStatus PLACED
   [$buffer findITerm A] connect $trunk_net
   [$buffer findITerm Y] connect $net
@@ -248,7 +228,7 @@ proc region_mean_ps {buffer} {
 }
 set delay_master [$db findMaster BUFx4_ASAP7_75t_SL]
 set delays 0
-set stage_ps 16.0
+set stage_ps 21.0
 proc add_stage {buffer} {
   global block delay_master delays dbu
   set input [$buffer findITerm A]
@@ -289,12 +269,26 @@ puts "clock_tree: $delays delay stages in front of region buffers"
 # gated branches
 # Each gate keeps the cell that the RTL instantiates, since the gate-level
 # simulation models that cell and no other. It moves to the middle of its
-# registers and drives them through a BUFx8 for every 16, each at the centre
-# of a cluster of its registers, like a leaf of the tree.
+# registers and drives one BUFx16f beside it, which drives a BUFx8 for every
+# 16 registers, each at the centre of a cluster of its registers, like a leaf
+# of the tree. Driving the leaves itself, the ICGx1 left the gated registers
+# up to 223 ps behind the rest (run cts-trial-icg).
 set leaf_master [$db findMaster BUFx8_ASAP7_75t_SL]
+set driver_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set leaves 0
 foreach gate $gates {
-  set gated_net [[$gate findITerm GCLK] getNet]
+  set gate_output [[$gate findITerm GCLK] getNet]
+  set name "clkdrv_[string map {/ _ . _ \[ _ \] _ \\ {}} [$gate getName]]"
+  set driver [odb::dbInst_create $block $driver_master $name]
+  set gated_net [odb::dbNet_create $block $name]
+  $gated_net setSigType CLOCK
+  foreach iterm [$gate_output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $gated_net
+  }
+  [$driver findITerm A] connect $gate_output
+  [$driver findITerm Y] connect $gated_net
   set sinks {}
   set xs {}
   set ys {}
@@ -307,6 +301,10 @@ foreach gate $gates {
   }
   $gate setLocation [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}] \
     [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]
+  $gate setPlacementStatus PLACED
+  lassign [$gate getLocation] x y
+  $driver setLocation [expr {$x + 2 * $dbu}] $y
+  $driver setPlacementStatus PLACED
   lassign [cluster $sinks [expr {([llength $sinks] + 15) / 16}]] leaf_centres leaf_members
   set group 0
   foreach members $leaf_members centre $leaf_centres {
@@ -336,11 +334,11 @@ read_constraints $sdc
 set flop_mean [mean_clock_arrival core_clk slow]
 puts [format "clock_tree: register tree mean arrival at SS %.1f ps" $flop_mean]
 
-# Each gate goes first on a tap about 75 ps ahead of the mean.
+# Each gate goes first on a tap about 100 ps ahead of the mean.
 set taps [tree_taps]
 foreach gate $gates {
   lassign [$gate getLocation] x y
-  [$gate findITerm CLK] connect [lindex [nearest_tap $taps [expr {$flop_mean - 75.0}] $x $y] 3]
+  [$gate findITerm CLK] connect [lindex [nearest_tap $taps [expr {$flop_mean - 100.0}] $x $y] 3]
 }
 estimate_parasitics -placement
 
