@@ -46,15 +46,17 @@ set_output_delay {*}$core_outside -min 0 $egress
 # core_clk: scan ports, quiet in this mode
 # A chain can start in any of the three clocks, so each scan_in is timed
 # against the clock of the flop that it reaches, read from the netlist as in
-# the shift constraints. Before the chains are stitched a port reaches no flop
-# and is given core_clk.
+# the shift constraints. A port that reaches no clocked flop, before the
+# chains are stitched or while the tree is being built, is given core_clk.
 set scan_outside [dict create core_clk $core_outside pclk [at_mean_arrival pclk] tod_clk [at_mean_arrival tod_clk]]
 foreach port [get_ports scan_in[*]] {
   set clock core_clk
   foreach pin [get_fanout -from $port -flat -endpoints_only] {
     set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]
-    if {$clock_pin ne ""} {
-      set clock [get_name [get_property $clock_pin clocks]]
+    if {$clock_pin eq ""} continue
+    set clocks [get_property $clock_pin clocks]
+    if {[llength $clocks]} {
+      set clock [get_name [lindex $clocks 0]]
     }
   }
   set_input_delay {*}[dict get $scan_outside $clock] -max 3000 $port
