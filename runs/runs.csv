@@ -35,3 +35,8 @@ gpl-nofence-50,place_channels.rst,global placement,sliced gates,-0.531,-502.1,,,
 place-nofence,place_channels.rst,detailed placement,sliced gates,0.011,0.0,,,,100293,,densest 10 um bin 0.83 on the east column's pin channel
 place-W,place_channels.rst,detailed placement,sliced gates,0.013,0.0,,,,,,channels 8 18 18 21; egress strip 15.0 um; densest bin 0.77
 place-F,place_channels.rst,detailed placement,sliced gates,0.011,0.0,,,,,,east column mirrored; egress strip 32.0 um; densest bin 0.80; kept
+cts-trial-hub,cts_second.rst,clock tree (stopped),sliced gates,,,,,,,,trunks from a hub at the registers' centre; region means 222 to 374 ps before balancing; dropped
+cts-trial-icg,cts_second.rst,clock tree (stopped),sliced gates,,,,,,,,ICGx1 driving its leaves; gated branches up to 223 ps off the register mean; STA-2204 on re-read constraints
+cts-4,cts_second.rst,clock tree,sliced gates,0.014,0.0,-0.124,,,115989,16038,SLVT region tree from the pin; SS insertion 505.3 ps mean 333.3 skew 202.3; FF skew 110.0; 6718 hold buffers (6.30%)
+grt-4,cts_second.rst,global route,sliced gates,-0.003,,-0.143,0,,,,adjustments M2 0.45 M3 0.35 M4-M7 0.15; 25.9% used (M2 39.7% M3 40.9%); setup -3.3 ps after repair
+cts-trial-feed,cts_second.rst,clock tree (trial),sliced gates,0.010,,,,,116487,16078,each gate fed by a BUFx4 at its tap and kept off the macros; SS insertion 412.7 skew 128.4; FF skew 126.0; 6355 hold buffers (6.31%); not routed
