@@ -219,6 +219,12 @@ east column for its wider egress strip, which also takes the 1,240 egress pins' 
 closed channel. With the fence and the same target density, global placement was 222 ps worse at WNS and three
 times worse at TNS than without it.
 
+.. figure:: ../runs/place_channels.png
+   :width: 600
+
+   Placement of run ``place-F``. Queue manager blue, ingress orange, egress yellow, buffer logic green, register
+   file pink, APB bridge red-orange, ToD synchronizer dark blue. Macros are grey with their pin edge in red.
+
 Pin plan
 --------
 

@@ -119,3 +119,55 @@ tap through a BUFx4 of its own placed at the tap, so that the wire to the gate n
 Insertion fell by 93 ps and skew at SS by 74 ps, but skew at FF rose by 16 ps, and both still miss. The latest
 registers are now the egress output registers at the east edge, in the region whose trunk is longest after the
 south-west arm's. This tree was not routed in this pass.
+
+Scan chains reordered by leaf (``cts-trial-reorder``, ``cts-trial-reorder-m5``)
+-------------------------------------------------------------------------------
+
+Two more trials add a reorder of the scan chains after the tree of ``cts-trial-feed``: each chain keeps its
+length, its flops, its domain order, its lockup latches and the rule that no chain ends on a crossing source,
+and the flops of each domain's part are walked leaf by leaf. The step traces every chain again and stops on a
+mismatch, and it was seen to stop on a copy with one scan input wired to the wrong net. The scan shift
+simulation passed on all 16 chains of a reordered database of the first pass.
+
+::
+
+   scan_reorder: domain      paths   before    after
+   scan_reorder: tod_clk        23    95.7%    95.7%
+   scan_reorder: pclk           84    70.2%    90.5%
+   scan_reorder: core_clk    18003    37.4%    92.2%
+   scan_reorder: scan wire estimate 68874 um before, 51951 um after
+
+With the tree stage's hold margin of 15 ps, the shorter scan wires left more shift paths inside the margin, and
+repair added more buffers, though smaller ones. With a margin of 5 ps, hold buffers fell to a quarter of the
+feed trial's area. The post-route ECO repairs hold again on extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial (all at four threads)
+     - Hold margin (ps)
+     - Hold buffers
+     - Share of cell area
+     - Cells
+     - Hold WNS after repair, SS / FF (ps)
+   * - ``cts-trial-feed``
+     - 15
+     - 6,355
+     - 6.31%
+     - 116,487
+     - not read
+   * - ``cts-trial-reorder``
+     - 15
+     - 8,912
+     - 3.57%
+     - 110,634
+     - not read
+   * - ``cts-trial-reorder-m5``
+     - 5
+     - 4,418
+     - 1.56%
+     - 106,107
+     - -29.4 / -21.5
+
+The tree itself is the feed trial's in all three (insertion 412.7 ps and skew 128.2 ps at SS, 125.9 ps at FF).
+These trials were not routed in this pass. They are the tree stage of the next one.

@@ -40,3 +40,5 @@ cts-trial-icg,cts_second.rst,clock tree (stopped),sliced gates,,,,,,,,ICGx1 driv
 cts-4,cts_second.rst,clock tree,sliced gates,0.014,0.0,-0.124,,,115989,16038,SLVT region tree from the pin; SS insertion 505.3 ps mean 333.3 skew 202.3; FF skew 110.0; 6718 hold buffers (6.30%)
 grt-4,cts_second.rst,global route,sliced gates,-0.003,,-0.143,0,,,,adjustments M2 0.45 M3 0.35 M4-M7 0.15; 25.9% used (M2 39.7% M3 40.9%); setup -3.3 ps after repair
 cts-trial-feed,cts_second.rst,clock tree (trial),sliced gates,0.010,,,,,116487,16078,each gate fed by a BUFx4 at its tap and kept off the macros; SS insertion 412.7 skew 128.4; FF skew 126.0; 6355 hold buffers (6.31%); not routed
+cts-trial-reorder,cts_second.rst,clock tree (trial),sliced gates,,,,,,110634,15646,feed trial plus scan reorder by leaf; hold margin 15; 8912 hold buffers (3.57% of area); not routed
+cts-trial-reorder-m5,cts_second.rst,clock tree (trial),sliced gates,0.014,,-0.029,,,106107,15316,as above with hold margin 5; 4418 hold buffers (1.56%); not routed
