@@ -42,3 +42,4 @@ grt-4,cts_second.rst,global route,sliced gates,-0.003,,-0.143,0,,,,adjustments M
 cts-trial-feed,cts_second.rst,clock tree (trial),sliced gates,0.010,,,,,116487,16078,each gate fed by a BUFx4 at its tap and kept off the macros; SS insertion 412.7 skew 128.4; FF skew 126.0; 6355 hold buffers (6.31%); not routed
 cts-trial-reorder,cts_second.rst,clock tree (trial),sliced gates,,,,,,110634,15646,feed trial plus scan reorder by leaf; hold margin 15; 8912 hold buffers (3.57% of area); not routed
 cts-trial-reorder-m5,cts_second.rst,clock tree (trial),sliced gates,0.014,,-0.029,,,106107,15316,as above with hold margin 5; 4418 hold buffers (1.56%); not routed
+route-3,route_second.rst,detailed route,sliced gates,,,,,0,,,full router at 8 threads: 20071 / 3381 / 2011 / 56 / 10 / 1 / 1 / 0 violations in 8 passes; 4588 s with pin access; no antenna violation
