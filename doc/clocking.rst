@@ -132,72 +132,110 @@ Skew table
 ----------
 
 Each SRAM clock pin is a scheduled group of its own. The figures below come from the routed tree of run
-``route-2`` (``runs/route_first.rst``), with parasitics extracted from the layout, whose detailed routing still
-has violations. The offset is the pin's lead on the registers' mean at SS, from ``scripts/check_targets.tcl``.
-The slacks are those of the read data from the macro, the path the offset serves: setup at SS and hold at FF,
-from the macro report of ``flow/final.tcl``. ``scripts/check_targets.tcl`` reads this table and fails when the
-tree and a row differ by more than 15 ps.
+``route-3`` (``runs/route_second.rst``), final database without the post-route ECO, with parasitics extracted
+from the layout. The offset is the pin's lead on the registers' mean, from ``scripts/check_targets.tcl`` at SS
+and at FF. The slacks are from the macro report of ``flow/final.tcl`` with the flow's constraints: the read
+data out of the macro, which the offset helps, and the write, address and enable paths into it, which the
+offset costs, each as setup at SS and hold at FF. They rest on the fakeram models, whose timing is typical only,
+so they are estimates. ``scripts/check_targets.tcl`` reads the SS offset of this table and fails when the tree
+and a row differ by more than 15 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Offset (ps)
-     - Path served
-     - Slack at SS (ps)
-     - Slack at FF (ps)
+     - Offset at SS (ps)
+     - Offset at FF (ps)
+     - Paths served
+     - Read setup, SS (ps)
+     - Read hold, FF (ps)
+     - Write setup, SS (ps)
+     - Write hold, FF (ps)
    * - ``u_block_buffer/g_bank\[0\].u_lower.u_macro``
-     - 90.2
-     - bank 0 read data into the egress landing stages
-     - 667.1
-     - 135.6
+     - 110.1
+     - 92.0
+     - bank 0 read into the egress landing stages
+     - 741.6
+     - 111.2
+     - 464.6
+     - 33.6
    * - ``u_block_buffer/g_bank\[0\].u_upper.u_macro``
-     - 85.2
-     - bank 0 read data into the egress landing stages
-     - 672.3
-     - 136.6
+     - 95.7
+     - 82.3
+     - bank 0 read into the egress landing stages
+     - 644.4
+     - 143.2
+     - 593.9
+     - -15.6
    * - ``u_block_buffer/g_bank\[1\].u_lower.u_macro``
-     - 118.6
-     - bank 1 read data into the egress landing stages
-     - 709.0
-     - 113.6
+     - 86.5
+     - 69.3
+     - bank 1 read into the egress landing stages
+     - 740.8
+     - 111.3
+     - 468.0
+     - 21.9
    * - ``u_block_buffer/g_bank\[1\].u_upper.u_macro``
-     - 64.3
-     - bank 1 read data into the egress landing stages
-     - 695.2
-     - 116.6
+     - 105.5
+     - 81.0
+     - bank 1 read into the egress landing stages
+     - 718.2
+     - 92.7
+     - 515.0
+     - 19.9
    * - ``u_block_buffer/g_bank\[2\].u_lower.u_macro``
-     - 36.6
-     - bank 2 read data into the egress landing stages
-     - 650.4
-     - 113.7
+     - 66.5
+     - 35.9
+     - bank 2 read into the egress landing stages
+     - 710.7
+     - 108.4
+     - 422.6
+     - 18.3
    * - ``u_block_buffer/g_bank\[2\].u_upper.u_macro``
-     - 43.1
-     - bank 2 read data into the egress landing stages
-     - 670.9
-     - 115.7
+     - 71.5
+     - 40.4
+     - bank 2 read into the egress landing stages
+     - 685.0
+     - 92.8
+     - 441.3
+     - 12.7
    * - ``u_queue_manager/u_dequeue_context.u_macro``
-     - 62.9
-     - dequeue context read into the update cycle of its loop
-     - 451.1
-     - 138.8
+     - 113.1
+     - 87.9
+     - dequeue context: read into the update cycle, and the write back
+     - 461.9
+     - 135.2
+     - 791.1
+     - 16.2
    * - ``u_queue_manager/u_enqueue_context.u_macro``
-     - 150.4
-     - enqueue context read into the update cycle of its loop
-     - 527.4
-     - 96.0
+     - 91.2
+     - 75.8
+     - enqueue context: read into the update cycle, and the write back
+     - 418.8
+     - 136.3
+     - 791.8
+     - 3.1
    * - ``u_queue_manager/u_rate_context.u_macro``
-     - 99.3
-     - rate context read into the egress rate word
-     - 782.2
-     - 127.3
+     - 111.4
+     - 86.2
+     - rate context: read into the egress rate word, and its count update
+     - 768.2
+     - 114.6
+     - 808.4
+     - -6.3
    * - ``u_queue_manager/u_slot_links.u_macro``
-     - 87.3
-     - link read into the dequeue's ring update
-     - 781.1
-     - 155.5
+     - 119.9
+     - 94.7
+     - links: read into the dequeue's ring update, and the link write
+     - 751.6
+     - 159.4
+     - 859.2
+     - -11.8
 
-No loop flop has a late offset yet. In the routed tree the enqueue context leads by 150.4 ps, just over the
-150 ps limit, and bank 2's halves by only 37 and 43 ps, under the planned 60 to 100 ps. The tree misses its
-insertion and skew targets, so the offsets are taken against a register mean of 360.8 ps at SS that itself
-must come down.
+No loop flop has a scheduled offset. The loops' worst paths run through the macros, whose read setup has 419 ps
+or more at SS and whose write setup has 423 ps or more, so no loop flop needs a late clock for setup. The offsets
+cost hold on the macro inputs at FF instead, where the 50 ps hold of the fakeram models leaves three macros short
+by up to 15.6 ps (bank 0's upper half, the rate context and the links). The post-route ECO is there to repair
+those inputs, and it did not finish in this pass. The tree misses its insertion
+(534.7 ps) and skew (242.2 ps) targets at SS, so the offsets are taken against a register mean of 338.1 ps that
+itself must come down.
