@@ -2,10 +2,11 @@ Integration notes
 =================
 
 The chip top places two copies of ``osu_switch``, one per OTUC4 line port. Each copy is a hard block with an
-L-shaped outline whose north-west notch is left for the framer's FEC decoder. The figures on this page come from
-run ``route-2``, whose layout has an earlier outline (a die of 337.716 x 270.270 um against the frozen
-349.488 x 279.720 um) and whose detailed routing stopped after two passes with violations left
-(``runs/route_first.rst``). They serve for a trial of the chip top and are replaced from the final run.
+L-shaped outline whose north-west notch is left for the framer's FEC decoder. The clock figures and the pin table on this page
+come from run ``route-3`` (``runs/route_second.rst``), whose layout has the frozen outline (a die of
+349.488 x 279.720 um) and is routed without violations, but whose clock tree misses its targets and whose
+post-route ECO did not finish. Figures still from the earlier run ``route-2`` say so. They serve for a trial of
+the chip top and are replaced from the final run.
 
 Placement and pins
 ------------------
@@ -14,8 +15,7 @@ The framer's ingress bus enters on the notch's two inner edges in bit order, the
 east edge with port 0 at the south, and the APB, time of day, clocks and resets are on the south edge. The
 scan ports are on the west edge. Every pin is a 0.4 um shape, on M4 on the vertical edges and on M5 on the
 horizontal ones. :doc:`pin_table` lists every pin with its edge, layer, position and order along the edge, and
-:doc:`floorplan` gives the outline and the pin plan behind it. The committed table comes from run ``route-2``,
-so its positions move with the frozen outline.
+:doc:`floorplan` gives the outline and the pin plan behind it. The committed table comes from run ``route-3``.
 
 .. toctree::
    :hidden:
@@ -35,7 +35,7 @@ Clocks
 block, from its pin to the clock pins of the registers and macros. The mean is taken over the registers and is
 the arrival that the port budgets count from. The range runs from the earliest sink to the latest, and the
 earliest core_clk sinks are the SRAM clock pins, which are clocked early on purpose (:doc:`clocking`). The
-``route-2`` figures were measured on its final database with its extracted parasitics and the functional SDC,
+figures were measured on each run's final database with its extracted parasitics and the functional SDC,
 derates included (``flow/views_sdc.tcl`` writes them into ``clock_latency.rpt`` of the views' work folder).
 
 .. list-table:: Insertion delay (ps, rising edge)
@@ -48,32 +48,32 @@ derates included (``flow/views_sdc.tcl`` writes them into ``clock_latency.rpt`` 
      - FF mean
      - FF range
    * - ``core_clk``, 900 MHz
+     - ``route-3``
+     - 338.1
+     - 203.2 to 534.7
+     - 236.1
+     - 132.2 to 370.8
+   * - ``tod_clk``, 156.25 MHz
+     - ``route-3``
+     - 58.7
+     - 51.5 to 65.1
+     - 37.3
+     - 32.1 to 41.7
+   * - ``pclk``, 100 MHz
+     - ``route-3``
+     - 77.3
+     - 60.8 to 97.8
+     - 55.7
+     - 41.1 to 73.3
+   * - ``core_clk``, 900 MHz
      - ``route-2``
      - 360.8
      - 195.5 to 508.6
      - 231.0
      - 131.2 to 323.3
-   * - ``tod_clk``, 156.25 MHz
-     - ``route-2``
-     - 80.3
-     - 73.2 to 87.8
-     - 45.5
-     - 41.1 to 50.2
-   * - ``pclk``, 100 MHz
-     - ``route-2``
-     - 73.0
-     - 63.5 to 83.2
-     - 44.9
-     - 38.5 to 51.5
-   * - all three
-     - final run
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
 
 The specification holds every core_clk sink to 350 ps at SS so that the block balances with its neighbours,
-and ``route-2`` misses that by 158.6 ps at its latest register. The Liberty views carry the insertion delay in
+and ``route-3`` misses that by 184.7 ps at its latest register. The Liberty views carry the insertion delay in
 their arcs, so the top times the block from its clock pins. To balance core_clk, the top delivers the edge to
 the block's pin earlier than to the framer's and mappers' registers by the block's mean insertion delay.
 

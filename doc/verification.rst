@@ -40,6 +40,11 @@ carries a unique number in bytes 4 to 7 and pseudo-random payload after it. ``to
 a random 1 to 16 tod_clk cycles per step (every cycle in ``workload``), so a wrong bit in the time of day shows up
 as a value that was never on the bus. ``scan_en`` and ``test_mode`` are pulsed once while all three domains are in
 reset. ``scan_en`` is held at 0 otherwise, and ``test_mode`` is raised only in the test-mode part of ``resets``.
+While ``scan_en`` is 1 the outputs carry no meaning (:doc:`interface`, scan shift), so the check that every
+``out<p>_valid`` stays low in reset starts again three cycles after the pulse. It used to run through the pulse,
+which the RTL and the synthesized netlist pass because they have no scan chains yet. On the final netlist of run
+``route-3`` the pulse shifted the chains through the egress output registers, and every gate-level run failed
+from core cycle 17 with an output valid in reset.
 
 A block is exactly three beats long, so the byte offset within a beat at which blocks begin stays the same
 for a whole run. The rotator takes bytes from the previous beat as well as the current one, and which bytes it

@@ -421,6 +421,10 @@ module osu_switch_tb;
     @(negedge pclk);
     scan_en = 0;
     test_mode = 0;
+
+    // With scan_en high every flop takes its scan input, and the outputs carry
+    // no meaning (interface, scan shift), so the quiet check starts again here.
+    quiet_since = cycle;
     repeat (3) @(negedge tod_clk);
     tod_rst_n = 1;
     repeat (3) @(negedge pclk);
