@@ -113,16 +113,24 @@ puts its branch points on the SRAM columns (``runs/cts_regions.rst``).
    ``cts-trial-hub``). The hub stood at (143.4, 128.0) um, 222 um of wire from the pin, which put the farthest
    region 413 um from the pin against 323 um without it, and the region means before balancing were 222 to
    374 ps against 188 to 290 ps from the pin. The trunks start at the pin.
-3. Each clock gate keeps the ICGx1_ASAP7_75t_R that the RTL instantiates, moved to the middle of its registers,
-   because the gate-level simulation models that cell as a gate and the other ICG cells as a plain latch (run
-   ``route-2`` swapped in an ICGx4 and its final netlist failed from cycle 17). The gate drives one BUFx8 for every
-   16 registers, each at the centre of a cluster of its registers (k-means), so that no leaf wire crosses the
-   whole register. The first tree cut the registers into strips along their longer side, and 257 clock pins
-   behind those leaves had 197.9 ps of slew at TT against the 60 ps limit. The gate is hung on the tap of the
-   ungated tree whose arrival brings its registers to the registers' mean, chosen again from the measured branch
-   delay in three rounds.
+3. Each clock gate keeps the ICGx1_ASAP7_75t_R that the RTL instantiates, moved to the middle of its registers.
+   The gate drives one BUFx16f beside it, which drives one BUFx8 for every 16 registers, each at the centre of a
+   cluster of its registers (k-means), so that no leaf wire crosses the whole register. The first tree cut the
+   registers into strips along their longer side, and 257 clock pins behind those leaves had 197.9 ps of slew at
+   TT against the 60 ps limit. Driving its leaves itself, the ICGx1 left the gated registers up to 223 ps late
+   (``cts-trial-icg``). The gate hangs on its tap through a BUFx4 placed at the tap, so that the wire to the
+   gate does not load the trunk and move the registers already balanced behind it, and the tap is the one whose
+   arrival brings the gate's registers to the registers' mean, chosen again from the measured branch delay in
+   three rounds. Every buffer that the script places lies outside the macros and their keep-outs, since a gate
+   put on a macro was legalized 58 um from its driver in ``cts-4``.
 4. Each SRAM clock pin gets a BUFx4 beside it, on the tap that brings the pin about 80 ps ahead of the
    registers' mean, also in three rounds.
+
+After the tree, ``flow/scan_reorder.tcl`` orders each scan chain's flops leaf by leaf, so that nine in ten shift
+paths run between flops of one leaf (``runs/cts_second.rst``).
+
+The route of the second pass, ``route-3``, used the tree of ``cts-4``, with neither the gate feeds nor the
+reorder. Both came after it and have been run up to the tree and global route only.
 
 A tap is the output of any buffer of the ungated tree, and a far tap costs a picosecond a micron in the choice,
 since its wire is the part of the estimate least to be trusted. The offsets are then in the routed tree and not

@@ -70,6 +70,29 @@ proc nearest_tap {taps want x y} {
   return $best
 }
 
+# A point outside every macro and its keep-out, where a buffer placed by the
+# script stays near its wires after legalization.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [expr {3 * $dbu}]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+proc legal_point {x y} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
+
 # sinks taken off the tree
 # The tree builder would put the SRAMs and the clock gates on a tree of their
 # own and delay the registers to match, so both are hung on the register tree
@@ -299,11 +322,11 @@ foreach gate $gates {
     lappend xs $x
     lappend ys $y
   }
-  $gate setLocation [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}] \
-    [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]
+  $gate setLocation {*}[legal_point [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}] \
+    [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]]
   $gate setPlacementStatus PLACED
   lassign [$gate getLocation] x y
-  $driver setLocation [expr {$x + 2 * $dbu}] $y
+  $driver setLocation {*}[legal_point [expr {$x + 2 * $dbu}] $y]
   $driver setPlacementStatus PLACED
   lassign [cluster $sinks [expr {([llength $sinks] + 15) / 16}]] leaf_centres leaf_members
   set group 0
@@ -320,7 +343,7 @@ foreach gate $gates {
       $iterm disconnect
       $iterm connect $net
     }
-    $buffer setLocation {*}[lmap value $centre {expr {round($value)}}]
+    $buffer setLocation {*}[legal_point {*}[lmap value $centre {expr {round($value)}}]]
     $buffer setPlacementStatus PLACED
     incr leaves
     incr group
@@ -334,11 +357,25 @@ read_constraints $sdc
 set flop_mean [mean_clock_arrival core_clk slow]
 puts [format "clock_tree: register tree mean arrival at SS %.1f ps" $flop_mean]
 
-# Each gate goes first on a tap about 100 ps ahead of the mean.
+# Each gate is fed by a BUFx4 at its tap, so that the wire to the gate does
+# not load the tap and delay the registers already behind it. It goes first on
+# a tap about 160 ps ahead of the mean.
+set feed_master [$db findMaster BUFx4_ASAP7_75t_SL]
+set feeds [dict create]
 set taps [tree_taps]
 foreach gate $gates {
+  set name "clkfeed_[string map {/ _ . _ \[ _ \] _ \\ {}} [$gate getName]]"
+  set feed [odb::dbInst_create $block $feed_master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$feed findITerm Y] connect $net
+  [$gate findITerm CLK] connect $net
+  dict set feeds $gate $feed
   lassign [$gate getLocation] x y
-  [$gate findITerm CLK] connect [lindex [nearest_tap $taps [expr {$flop_mean - 100.0}] $x $y] 3]
+  set tap [nearest_tap $taps [expr {$flop_mean - 160.0}] $x $y]
+  [$feed findITerm A] connect [lindex $tap 3]
+  $feed setLocation {*}[legal_point [lindex $tap 1] [lindex $tap 2]]
+  $feed setPlacementStatus PLACED
 }
 estimate_parasitics -placement
 
@@ -378,22 +415,27 @@ for {set round 0} {$round < 3} {incr round} {
   foreach gate $gates {
     set error [expr {[gate_branch_ps $gate] - $flop_mean}]
     set worst [expr {max($worst, abs($error))}]
-    set pin [$gate findITerm CLK]
-    set tap_arrival [clock_arrival_ps [$gate getName]/CLK]
+    set feed [dict get $feeds $gate]
+    set pin [$feed findITerm A]
+    set tap_arrival [clock_arrival_ps [$feed getName]/A]
     if {![dict exists $kept $gate] || abs($error) < abs([lindex [dict get $kept $gate] 0])} {
-      dict set kept $gate [list $error [$pin getNet]]
+      dict set kept $gate [list $error [$pin getNet] [$feed getLocation]]
     }
     lassign [$gate getLocation] x y
+    set tap [nearest_tap $taps [expr {$tap_arrival - $error}] $x $y]
     $pin disconnect
-    $pin connect [lindex [nearest_tap $taps [expr {$tap_arrival - $error}] $x $y] 3]
+    $pin connect [lindex $tap 3]
+    $feed setLocation {*}[legal_point [lindex $tap 1] [lindex $tap 2]]
   }
   puts [format "clock_tree: round %d, register mean %.1f ps, gated branches up to %.1f ps off it" $round $flop_mean $worst]
   estimate_parasitics -placement
 }
 foreach gate $gates {
-  set pin [$gate findITerm CLK]
+  set feed [dict get $feeds $gate]
+  set pin [$feed findITerm A]
   $pin disconnect
   $pin connect [lindex [dict get $kept $gate] 1]
+  $feed setLocation {*}[lindex [dict get $kept $gate] 2]
 }
 
 estimate_parasitics -placement

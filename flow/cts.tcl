@@ -12,6 +12,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
 source $::env(FLOW_DIR)/clock_tree.tcl
+source $::env(FLOW_DIR)/scan_reorder.tcl
 
 # The SRAM pins are no sinks of the registers' mean, so the port delays read
 # after the tree still hold.
@@ -25,10 +26,12 @@ report_tns
 # Hold is repaired with a margin at both corners, and the buffers it may add
 # are capped at 8% of the instances. Reaching the cap stops the repair with
 # RSZ-0060, and the stage then goes on so that the misses left show in the
-# reports below.
+# reports below. The margin is 5 ps: with the chains ordered by leaf, 15 ps
+# buffered thousands of same-leaf shift paths that had 10 ps or more, and the
+# post-route ECO repairs hold again on extracted parasitics.
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 75
-if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 8 -max_utilization 75} message]} {
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 8 -max_utilization 75} message]} {
   puts "cts: hold repair stopped: $message"
 }
 

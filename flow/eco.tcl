@@ -48,6 +48,10 @@ proc net_pins {} {
 }
 set pins_before [net_pins]
 set insts_before [llength [$block getInsts]]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 
 # repair
 # Clock nets keep their routing: the tree's buffers are not touched.
@@ -57,8 +61,23 @@ if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 3 -max_utiliz
   puts "eco: hold repair stopped: $message"
 }
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 75
+
+# Only new and resized cells move in legalization. Without the lock, route-3's
+# ECO moved their neighbours too, and the router met 39,613 violations in its
+# first pass over the 11,024 nets it had to route again.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName] \
+    && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
-optimize_mirroring
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # The changed nets lose their detailed wires and are routed again.

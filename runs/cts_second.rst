@@ -171,3 +171,16 @@ feed trial's area. The post-route ECO repairs hold again on extracted parasitics
 
 The tree itself is the feed trial's in all three (insertion 412.7 ps and skew 128.2 ps at SS, 125.9 ps at FF).
 These trials were not routed in this pass. They are the tree stage of the next one.
+
+Global route of the reordered tree (``grt-trial-m5``)
+-----------------------------------------------------
+
+The database of ``cts-trial-reorder-m5`` went through the global-route stage at four threads: no overflow,
+25.8% of the adjusted resources used. After the stage's repair, setup missed by 70.1 ps at SS into
+``u_egress_switch/g_port[1].u_egress_port.out_data[228]``, on the path from ``out1_ready``, which arrives 550 ps
+into the cycle and enables the port's whole output register. On ``cts-4`` the same path had +136.4 ps on the
+final database, because the output registers were clocked late. Hold stood at -39.5 ps at SS. This is the
+path that a registered ready would remove, and it is open.
+
+The flow now builds this tree (gate feeds, keep-outs, chains by leaf, hold margin 5 ps at the tree). Its
+detailed routing and sign-off have not been run.

@@ -43,3 +43,4 @@ cts-trial-feed,cts_second.rst,clock tree (trial),sliced gates,0.010,,,,,116487,1
 cts-trial-reorder,cts_second.rst,clock tree (trial),sliced gates,,,,,,110634,15646,feed trial plus scan reorder by leaf; hold margin 15; 8912 hold buffers (3.57% of area); not routed
 cts-trial-reorder-m5,cts_second.rst,clock tree (trial),sliced gates,0.014,,-0.029,,,106107,15316,as above with hold margin 5; 4418 hold buffers (1.56%); not routed
 route-3,route_second.rst,detailed route,sliced gates,,,,,0,,,full router at 8 threads: 20071 / 3381 / 2011 / 56 / 10 / 1 / 1 / 0 violations in 8 passes; 4588 s with pin access; no antenna violation
+grt-trial-m5,cts_second.rst,global route (trial),sliced gates,-0.070,,-0.040,0,,,,tree of cts-trial-reorder-m5; 25.8% used; setup miss behind out1_ready; not routed
