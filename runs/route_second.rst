@@ -80,3 +80,28 @@ demand on M2 and M3. Both are gone in this pass, together with the closed pin ch
 columns.
 
 Not checked here: the kit's DRC deck and LVS, which sign-off runs on the GDS of this pass.
+
+Post-route ECO (``eco-1``, stopped)
+-----------------------------------
+
+``flow/eco.tcl`` read the routed database, extracted it and repaired on the extracted parasitics at both corners:
+
+::
+
+   eco: before, slow: setup -8.0 ps, hold -92.6 ps
+   eco: before, fast: setup 211.3 ps, hold -106.2 ps
+   eco: before, 602 electrical violations
+   [INFO RSZ-0034] Found 400 slew violations.
+   [INFO RSZ-0038] Inserted 625 buffers in 400 nets.
+   [INFO RSZ-0032] Inserted 3808 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+   eco: 4433 instances added, 11024 nets routed again
+       Completing 80% with 39613 violations.
+
+Hold repair reached its cap of 3% of the instances. Legalization then moved the neighbours of the new buffers
+as well, so 11,024 nets lost their wires, and the router met 39,613 violations at 80% of its first pass, 30
+minutes in. The run was stopped to leave the cores to sign-off, and this pass's final database was made from the
+routed database without the ECO (fill, final and GDS in a clean clone of commit ``bc1a714``, since the build
+folder's stages after routing would have waited for the ECO). The ECO now locks every cell that it did not add
+or resize while it legalizes. On the same database that left 8,601 nets to route again, checked up to the
+incremental global route. The ECO's detailed routing and its figures after repair are open.

@@ -44,3 +44,4 @@ cts-trial-reorder,cts_second.rst,clock tree (trial),sliced gates,,,,,,110634,156
 cts-trial-reorder-m5,cts_second.rst,clock tree (trial),sliced gates,0.014,,-0.029,,,106107,15316,as above with hold margin 5; 4418 hold buffers (1.56%); not routed
 route-3,route_second.rst,detailed route,sliced gates,,,,,0,,,full router at 8 threads: 20071 / 3381 / 2011 / 56 / 10 / 1 / 1 / 0 violations in 8 passes; 4588 s with pin access; no antenna violation
 grt-trial-m5,cts_second.rst,global route (trial),sliced gates,-0.070,,-0.040,0,,,,tree of cts-trial-reorder-m5; 25.8% used; setup miss behind out1_ready; not routed
+eco-1,route_second.rst,post-route ECO (stopped),sliced gates,-0.008,,-0.106,,39613,,,400 slew repairs (625 buffers) and 3808 hold buffers (cap); 11024 nets rerouted; stopped at 80% of the first router pass
