@@ -238,8 +238,9 @@ findings, their disposition and the run or check that answers each:
      - The ICGx1 (RVT) is weak for its leaves and is budgeted below the first tree's ICGx4, and RVT and SLVT
        track differently from SS to FF.
      - high
-     - Kept, because the gate-level simulation models the wrapper's cell. Each gate drives at most four BUFx8
-       leaves (64-bit slices). Its delay and slew, and the skew at FF, are measured.
+     - Kept, with a BUFx16f after each gate that drives its leaves. The gate-level failure that first pointed at
+       the ICG cell came from the bench's ``scan_en`` pulse in reset (:doc:`verification`). In ``cts-4`` an
+       unloaded ICGx1 took 71 ps at SS, as budgeted.
      - ``check_targets`` skew at SS and FF, sign-off clocks (clock-pin slew), gatesim
    * - C-3
      - The SRAM offsets shrink from SS to FF while the macros' 50 ps hold does not, and scan-shift hold at FF is

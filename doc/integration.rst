@@ -92,22 +92,22 @@ period.
    * - Clock
      - Window in ``func``
      - Window in ``shift``
-     - ``route-2``, largest distance from the mean
+     - ``route-3``, largest distance from the mean
    * - ``core_clk``
      - 55.6 ps
      - 500 ps
-     - 80.0 ps at SS (394 of 1,800 port registers outside), 58.4 ps at FF (one outside)
+     - 87.1 ps at SS (913 of 1,786 port registers outside), 69.6 ps at FF (247 outside)
    * - ``tod_clk``
      - 320 ps
      - 500 ps
-     - 1.3 ps at SS, 1.2 ps at FF
+     - 2.6 ps at SS, 2.6 ps at FF
    * - ``pclk``
      - 500 ps
      - 500 ps
-     - 2.4 ps at SS, 2.5 ps at FF
+     - 12.0 ps at SS, 11.5 ps at FF
 
-The ``route-2`` figures are sign-off's clock check on that run, whose latest core_clk port registers are in the
-egress landing stages.
+The ``route-3`` figures are sign-off's clock check on that run, whose latest core_clk port registers are the
+egress output registers.
 
 Resets
 ------
@@ -203,7 +203,7 @@ them with the tod_clk flops first, then pclk, then core_clk (``flow/scan_stitch.
 the earlier clock sits wherever a chain passes from one domain to the next. ``make scan-shift`` traces and
 shifts every chain of a netlist (``tests/scan/scan_chains.py``).
 
-.. list-table:: Chains of run ``route-2`` (18,128 scan flops)
+.. list-table:: Chains of run ``route-3`` (18,128 scan flops)
    :header-rows: 1
 
    * - Chains
@@ -214,18 +214,10 @@ shifts every chain of a netlist (``tests/scan/scan_chains.py``).
      - 1,133
      - 2, from tod_clk to pclk and from pclk to core_clk
      - inverted
-   * - 1 to 6, 9 to 15
+   * - 1 to 15
      - 1,133
      - none
      - inverted
-   * - 7
-     - 1,134
-     - none
-     - not inverted
-   * - 8
-     - 1,132
-     - none
-     - not inverted
 
 The kit's scan flop has only an inverted output, so a chain with an odd number of flops inverts its data. What
 the tester holds and drives on every port during shift is in :doc:`interface` (Scan shift).
