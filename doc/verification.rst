@@ -41,7 +41,8 @@ a random 1 to 16 tod_clk cycles per step (every cycle in ``workload``), so a wro
 as a value that was never on the bus. ``scan_en`` and ``test_mode`` are pulsed once while all three domains are in
 reset. ``scan_en`` is held at 0 otherwise, and ``test_mode`` is raised only in the test-mode part of ``resets``.
 While ``scan_en`` is 1 the outputs carry no meaning (:doc:`interface`, scan shift), so the check that every
-``out<p>_valid`` stays low in reset starts again three cycles after the pulse. It used to run through the pulse,
+``out<p>_valid`` stays low in reset pauses during the pulse and starts again three cycles after it. It used to
+run through the pulse,
 which the RTL and the synthesized netlist pass because they have no scan chains yet. On the final netlist of run
 ``route-3`` the pulse shifted the chains through the egress output registers, and every gate-level run failed
 from core cycle 17 with an output valid in reset.

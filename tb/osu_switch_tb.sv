@@ -197,7 +197,7 @@ module osu_switch_tb;
     cycle <= cycle + 1;
     bench.cycle <= cycle + 1;
     for (int p = 0; p < PORTS; p++) begin
-      if (outputs_quiet && cycle > quiet_since + 2 && out_valid[p] !== 1'b0)
+      if (outputs_quiet && scan_en !== 1'b1 && cycle > quiet_since + 2 && out_valid[p] !== 1'b0)
         fail($sformatf("port %0d valid while core_clk is in reset or initializing", p));
       if (monitor_active && out_valid[p]) last_valid_cycle = cycle;
       if (monitor_active && out_valid[p] && out_ready[p]) monitor_word(p);
@@ -423,7 +423,8 @@ module osu_switch_tb;
     test_mode = 0;
 
     // With scan_en high every flop takes its scan input, and the outputs carry
-    // no meaning (interface, scan shift), so the quiet check starts again here.
+    // no meaning (interface, scan shift), so the quiet check pauses while it is
+    // high and starts again here.
     quiet_since = cycle;
     repeat (3) @(negedge tod_clk);
     tod_rst_n = 1;
