@@ -42,10 +42,9 @@ as a value that was never on the bus. ``scan_en`` and ``test_mode`` are pulsed o
 reset. ``scan_en`` is held at 0 otherwise, and ``test_mode`` is raised only in the test-mode part of ``resets``.
 While ``scan_en`` is 1 the outputs carry no meaning (:doc:`interface`, scan shift), so the check that every
 ``out<p>_valid`` stays low in reset pauses during the pulse and starts again three cycles after it. It used to
-run through the pulse,
-which the RTL and the synthesized netlist pass because they have no scan chains yet. On the final netlist of run
-``route-3`` the pulse shifted the chains through the egress output registers, and every gate-level run failed
-from core cycle 17 with an output valid in reset.
+run through the pulse, which the RTL and the synthesized netlist pass because they have no scan chains yet. On
+the final netlist of run ``route-3`` the pulse shifted the chains through the egress output registers, and every
+gate-level run failed from core cycle 17 with an output valid in reset.
 
 A block is exactly three beats long, so the byte offset within a beat at which blocks begin stays the same
 for a whole run. The rotator takes bytes from the previous beat as well as the current one, and which bytes it
