@@ -45,3 +45,5 @@ cts-trial-reorder-m5,cts_second.rst,clock tree (trial),sliced gates,0.014,,-0.02
 route-3,route_second.rst,detailed route,sliced gates,,,,,0,,,full router at 8 threads: 20071 / 3381 / 2011 / 56 / 10 / 1 / 1 / 0 violations in 8 passes; 4588 s with pin access; no antenna violation
 grt-trial-m5,cts_second.rst,global route (trial),sliced gates,-0.070,,-0.040,0,,,,tree of cts-trial-reorder-m5; 25.8% used; setup miss behind out1_ready; not routed
 eco-1,route_second.rst,post-route ECO (stopped),sliced gates,-0.008,,-0.106,,39613,,,400 slew repairs (625 buffers) and 3808 hold buffers (cap); 11024 nets rerouted; stopped at 80% of the first router pass
+signoff-2,signoff_second.rst,sign-off (full),sliced gates,-0.044,,-0.125,,0,116548,16113,route-3 without ECO; SIGNOFF FAIL: 19 pass, routing/drc/lvs clean (stale pending rows), open: gatesim power ir slack clocks electrical; 59 min
+signoff-2-gatesim,signoff_second.rst,sign-off (gatesim power ir),sliced gates,,,,,,,,corrected bench: gatesim and power pass (139.5 mW); IR VDD 7.98% in the bank 0-1 channel, VSS 1.40%

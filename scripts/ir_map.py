@@ -27,8 +27,8 @@ def main():
     if len(rows) < 2:
         sys.exit(f"ir_map: {args.voltage_csv} holds no rows")
     header = rows[0]
-    x_index = column(header, "x", "x_um", "x(um)")
-    y_index = column(header, "y", "y_um", "y(um)")
+    x_index = column(header, "x location", "x", "x_um", "x(um)")
+    y_index = column(header, "y location", "y", "y_um", "y(um)")
     v_index = column(header, "voltage", "v", "voltage_v", "volts")
     if None in (x_index, y_index, v_index):
         sys.exit(f"ir_map: no x, y and voltage columns in {header}")
