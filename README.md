@@ -20,7 +20,7 @@ The flow figures come from the runs named (`runs/runs.csv`, with a record of eac
 figures are those of run `route-3`: the flow of commit `8ad777b` (floorplan, placement, tree, global and detailed
 route), with fill, final and GDS from the same scripts at commit `bc1a714` and no post-route ECO. The `signoff`
 figures come from its full run on that layout (`runs/signoff_second.rst`), and the gate-level, power and IR
-figures from its rerun with the bench of commit `08b20ee`. Bench, coverage and mutant figures are from the same
+figures from its rerun with the bench of commit `0cab6a3`. Bench, coverage and mutant figures are from the same
 run and from CI on a clean clone of `2cc5af2`.
 
 | Target | Requirement | Measured | Run |
@@ -44,7 +44,7 @@ run and from CI on a clean clone of `2cc5af2`.
 | Slew, capacitance | signoff electrical | 595 pins over the slew limit at SS, one output 1.1 fF over; missed (the ECO that repairs them did not finish) | signoff electrical, `route-3` |
 | Hold buffers at FF | under 8% of cell area | 6.27% (6,718 buffers), hold not met | `route-3` |
 | SLVT share | at most 28% of cells | 12.7% | `route-3` |
-| Gate-level simulation | every bench run on the final netlist | every run passes, four initial states each, with the bench of `08b20ee` | signoff gatesim, `route-3` |
+| Gate-level simulation | every bench run on the final netlist | every run passes, four initial states each, with the bench of `0cab6a3` | signoff gatesim, `route-3` |
 | Power, workload at TT | a figure for the IR check | 139.5 mW | signoff power, `route-3` |
 | Static IR drop | at most 2% per rail | VDD 7.98% (55.8 mV) in the channel between the buffer's banks 0 and 1, at most 1.4% elsewhere; VSS 1.40%; missed | signoff ir, `route-3`, `scripts/ir_map.py` |
 | Equivalence of the final netlist to synthesis | proved | proved | signoff equiv |
