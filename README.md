@@ -21,7 +21,7 @@ figures are those of run `route-3`: the flow of commit `8ad777b` (floorplan, pla
 route), with fill, final and GDS from the same scripts at commit `bc1a714` and no post-route ECO. The `signoff`
 figures come from its full run on that layout (`runs/signoff_second.rst`), and the gate-level, power and IR
 figures from its rerun with the bench of commit `0cab6a3`. Bench, coverage and mutant figures are from the same
-run and from CI on a clean clone of `2cc5af2`.
+run and from CI on a clean clone of `34c4102`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -56,8 +56,7 @@ run and from CI on a clean clone of `2cc5af2`.
 It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the four-state simulation and its
 self-test, the scan shift simulation's self-test, the flow through global placement with its own constraint
 and floorplan checks, the floorplan check's self-test, and `signoff --early` on the placed database. `.ci/run`
-calls it; it took 22 min 6 s on a clean clone of `2cc5af2` with 8 threads, while a sign-off run shared the
-machine. The flow needs OpenROAD-flow-scripts in
+calls it; it took 16 min 16 s on a clean clone of `34c4102` with 8 threads, while other runs shared the machine. The flow needs OpenROAD-flow-scripts in
 `/opt/orfs/flow`, OpenROAD, Yosys, Verilator and Icarus Verilog as installed on the machine. `signoff` (the
 machine's sign-off command, version 1.6d) is required: it is the project's sign-off, and only its SIGNOFF PASS
 counts.
