@@ -92,9 +92,12 @@ VSS passes with 9.8 mV (1.40%) at worst. ``scripts/ir_map.py`` on the VDD result
 
 Outside that one row of squares the drop stays at or under 9.8 mV (1.4%), the buffer columns included. The 55.8
 mV sits in the channel between the buffer's banks 0 and 1 (y 84.6 to 97.9 um) across both columns, where VSS
-shows no such drop, so the VDD rails of that channel reach the grid through far fewer vias than elsewhere. The
-straps over that channel have not been read back yet, and the cause is open. The bank 1 to 2 channel does not
-show it (7.8 mV at most).
+shows no such drop, so the VDD rails of that channel reach the grid through far fewer vias than elsewhere. Read back
+from the final database over the rows of the two channels (x 246 to 317 um), VDD and VSS have the same straps
+and via stacks in both: 13 M5, 2 M6 and 7 M7 shapes, 221 stacks from M2 to M5 and 26 via5 cuts for each net, so
+no strap is missing there. The cause is open. One candidate is the buffer macros' own supply current, 9 mW each
+by the sign-off configuration, which may enter the grid through that channel for bank 0. The bank 1 to 2 channel
+does not show the drop (7.8 mV at most).
 
 
 Not run in this pass: the post-route ECO to its end, and with it the electrical and hold repair on extracted
