@@ -97,7 +97,20 @@ set end_iteration 64
 if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
   set end_iteration $::env(DROUTE_END_ITER)
 }
-detailed_route -output_drc $::env(BUILD_DIR)/5_3_eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
+# A router that stops with an error (DRT-1231 on a pin without an access point
+# has been seen in ECOs of routed blocks) leaves a partly routed database. The
+# stage then passes the routed database through unrepaired, says so in its log
+# and in 5_3_eco.failed, and the sign-off judges the design without the ECO.
+if {[catch {detailed_route -output_drc $::env(BUILD_DIR)/5_3_eco_drc.rpt -droute_end_iter $end_iteration -verbose 1} message]} {
+  puts "eco: FAILED, detailed route stopped: $message"
+  puts "eco: FAILED, 5_3_eco.odb is the routed database without the ECO"
+  set handle [open $::env(BUILD_DIR)/5_3_eco.failed w]
+  puts $handle "detailed route stopped: $message"
+  close $handle
+  file copy -force $::env(BUILD_DIR)/5_2_route.odb $::env(BUILD_DIR)/5_3_eco.odb
+  exit 0
+}
+file delete -force $::env(BUILD_DIR)/5_3_eco.failed
 check_antennas -report_file $::env(BUILD_DIR)/5_3_eco_antenna.rpt
 
 extract 5_3_eco_after
