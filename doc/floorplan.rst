@@ -307,4 +307,17 @@ of 0.078 um and the M8 to M9 connection 0.114 um. The platform gives M8 and M9 n
 stage gives them the extraction rules' values before any drop analysis.
 
 The drop itself is judged by sign-off's IR check with the bump grid of the integration notes as its sources.
-That check has not been run on this grid yet, so no drop figure is given here.
+On run ``route-3`` it gave 7.98% on VDD (55.8 mV) in the channel between the buffer's banks 0 and 1 and at most
+1.4% elsewhere (``runs/signoff_second.rst``). The lowest points all lay on one rail, the VDD rail at y 95.85 um,
+from x 244 to 319 um: the top rail of the last row under bank 1. Read back from that run's database, the core
+grid's M5 straps over the channel ended at y 95.333 um, so that rail had no M2 to M5 via over those 75 um and
+was fed through its M1 and M2 wires alone. The macro grid's halo decides where the core grid stops. At 2.0 um it
+ended at y 95.872 um, and the rail's via, which reaches 0.023 um past the rail, would have crossed that edge by
+1 nm, so pdngen left it out and cut the straps back to the last via.
+
+The macro grid's halo is now 1.9 um above and below each macro, inside the rows' 2 um keep-out, and 2.0 um at
+the sides. With the rails 0.27 um apart, every macro's top and bottom edge then has its nearest rail at least
+0.05 um clear of the halo's edge: 0.053 um under bank 0's top, 0.122 um under bank 1's bottom, 0.098 um over
+its top, 0.052 um under bank 2's bottom, 0.056 um under the contexts' top and 0.074 um over the slot links'.
+On the floorplan database with the 1.9 um halo, the thirteen M5 straps over the channel reach y 95.873 um and
+each has a via on the rail at y 95.85 um. The drop of the next full run is the check of this change.

@@ -58,8 +58,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Every macro stands upright, so its horizontal M4 supply stripes are crossed
 # by vertical M5 straps of its own grid, which meet the core's M6 above. The
 # core grid leaves the macros and their halos to these grids.
+# The halo is 1.9 um above and below a macro, inside the rows' 2 um keep-out:
+# a rail's M2-M5 via reaches 0.023 um past the rail, and at 2.0 um the VDD
+# rail of the last row under the buffer's bank 1 (y 95.85) lay 0.022 um short
+# of the halo's edge, so pdngen left it without a via over 75 um and the
+# channel's cells dropped 7.98% (run route-3). At 1.9 um every rail of a row
+# with cells lies at least 0.05 um clear of a halo edge (doc/floorplan.rst).
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY MX R180} \
-  -halo {2.0 2.0 2.0 2.0} -default
+  -halo {2.0 1.9 2.0 1.9} -default
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
