@@ -90,8 +90,23 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   incr changed
 }
-puts "eco: [expr {[llength [$block getInsts]] - $insts_before}] instances added, $changed nets routed again"
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_3_eco_congestion.rpt
+
+# Routing only the changed nets around the old wires did not converge: on
+# route-3 the router's first pass stood at 1,130,626 violations a fifth of the
+# way through. So every signal and clock wire goes, the guides stay (those of
+# the changed nets are new from the incremental global route), and the router
+# routes the whole block again along them.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - $insts_before}] instances added, $changed nets changed, $destroyed nets routed again along their guides"
 
 set end_iteration 64
 if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
