@@ -47,3 +47,5 @@ grt-trial-m5,cts_second.rst,global route (trial),sliced gates,-0.070,,-0.040,0,,
 eco-1,route_second.rst,post-route ECO (stopped),sliced gates,-0.008,,-0.106,,39613,,,400 slew repairs (625 buffers) and 3808 hold buffers (cap); 11024 nets rerouted; stopped at 80% of the first router pass
 signoff-2,signoff_second.rst,sign-off (full),sliced gates,-0.044,,-0.125,,0,116548,16113,route-3 without ECO; SIGNOFF FAIL: 19 pass, routing/drc/lvs clean (stale pending rows), open: gatesim power ir slack clocks electrical; 59 min
 signoff-2-gatesim,signoff_second.rst,sign-off (gatesim power ir),sliced gates,,,,,,,,corrected bench: gatesim and power pass (139.5 mW); IR VDD 7.98% in the bank 0-1 channel, VSS 1.40%
+eco-2,eco_second.rst,post-route ECO (stopped),sliced gates,0.002,,-0.086,,1130626,,,ECO on route-3 at 6 threads: 625 slew buffers and 3808 hold buffers (cap); only the 8601 changed nets rerouted; 1130626 violations at 20% of the first router pass; stopped; setup and hold are the repair's own figures
+eco-3,eco_second.rst,post-route ECO (stopped),sliced gates,0.002,,-0.086,,22198,,,same repair; every wire destroyed and the block rerouted along its guides; first router pass ended at 22198 violations; stopped for CPU
