@@ -146,7 +146,9 @@ and at FF. The slacks are from the macro report of ``flow/final.tcl`` with the f
 data out of the macro, which the offset helps, and the write, address and enable paths into it, which the
 offset costs, each as setup at SS and hold at FF. They rest on the fakeram models, whose timing is typical only,
 so they are estimates. ``scripts/check_targets.tcl`` reads the SS offset of this table and fails when the tree
-and a row differ by more than 15 ps.
+and a row differ by more than 15 ps. The offset and slack columns are generated: ``scripts/skew_table.py`` writes
+them from the log of ``scripts/check_targets.tcl`` and the macro report of ``flow/final.tcl``, and stops on a row
+that either lacks.
 
 .. list-table::
    :header-rows: 1
