@@ -57,10 +57,50 @@ foreach inst [$block getInsts] {
 # Clock nets keep their routing: the tree's buffers are not touched.
 global_route -start_incremental
 repair_design
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 3 -max_utilization 75} message]} {
+# The buffer cap is 6% of the instances: at 3%, the ECO of route-4's first
+# pass stopped (RSZ-0060) with hold still 13.5 ps short, margin included.
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 6 -max_utilization 75} message]} {
   puts "eco: hold repair stopped: $message"
 }
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 75
+
+# Every input port that switches drives a buffer and nothing else. A port
+# whose net reaches another cell gets a buffer beside its pin in front of all
+# its loads: scan_in[4] and scan_in[5] on route-3, and scan_in[5] on route-4's
+# first pass, drove a scan flop's SI directly, since their chains were stitched
+# to ports without a port buffer. It goes in after the repair, which may
+# otherwise remove it again.
+set port_buffers 0
+set core [$block getCoreArea]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {$name in {core_clk pclk tod_clk}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set direct 1 }
+  }
+  if {!$direct} continue
+  set base [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block $buffer_master ${base}_eco_input]
+  set buffered [odb::dbNet_create $block ${base}_eco_buffered]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [expr {max([$core xMin], min([$core xMax] - 1000, [$box xMin]))}] \
+    [expr {max([$core yMin], min([$core yMax] - 1000, [$box yMin]))}]
+  $buffer setPlacementStatus PLACED
+  puts "eco: port buffer in front of $name"
+  incr port_buffers
+}
+puts "eco: $port_buffers port buffers"
 
 # Only new and resized cells move in legalization. Without the lock, route-3's
 # ECO moved their neighbours too, and the router met 39,613 violations in its
