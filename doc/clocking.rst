@@ -140,8 +140,8 @@ Skew table
 ----------
 
 Each SRAM clock pin is a scheduled group of its own. The figures below come from the routed tree of run
-``route-3`` (``runs/route_second.rst``), final database without the post-route ECO, with parasitics extracted
-from the layout. The offset is the pin's lead on the registers' mean, from ``scripts/check_targets.tcl`` at SS
+``route-4`` (release 1.0, ``runs/release_1_0.rst``), final database after the post-route ECO, with parasitics
+extracted from the layout. The offset is the pin's lead on the registers' mean, from ``scripts/check_targets.tcl`` at SS
 and at FF. The slacks are from the macro report of ``flow/final.tcl`` with the flow's constraints: the read
 data out of the macro, which the offset helps, and the write, address and enable paths into it, which the
 offset costs, each as setup at SS and hold at FF. They rest on the fakeram models, whose timing is typical only,
@@ -162,90 +162,91 @@ that either lacks.
      - Write setup, SS (ps)
      - Write hold, FF (ps)
    * - ``u_block_buffer/g_bank\[0\].u_lower.u_macro``
-     - 110.1
-     - 92.0
+     - 47.2
+     - 45.7
      - bank 0 read into the egress landing stages
-     - 741.6
-     - 111.2
-     - 464.6
-     - 33.6
+     - 671.2
+     - 136.7
+     - 479.3
+     - 9.4
    * - ``u_block_buffer/g_bank\[0\].u_upper.u_macro``
-     - 95.7
-     - 82.3
+     - 83.0
+     - 69.9
      - bank 0 read into the egress landing stages
-     - 644.4
-     - 143.2
-     - 593.9
-     - -15.6
+     - 624.1
+     - 143.3
+     - 573.4
+     - -14.4
    * - ``u_block_buffer/g_bank\[1\].u_lower.u_macro``
-     - 86.5
-     - 69.3
+     - 14.5
+     - 13.3
      - bank 1 read into the egress landing stages
-     - 740.8
-     - 111.3
-     - 468.0
-     - 21.9
+     - 677.5
+     - 136.7
+     - 482.7
+     - -2.4
    * - ``u_block_buffer/g_bank\[1\].u_upper.u_macro``
-     - 105.5
-     - 81.0
+     - 86.5
+     - 66.1
      - bank 1 read into the egress landing stages
-     - 718.2
-     - 92.7
-     - 515.0
-     - 19.9
+     - 694.3
+     - 104.1
+     - 510.8
+     - 9.4
    * - ``u_block_buffer/g_bank\[2\].u_lower.u_macro``
-     - 66.5
-     - 35.9
+     - 43.2
+     - 16.5
      - bank 2 read into the egress landing stages
-     - 710.7
-     - 108.4
-     - 422.6
-     - 18.3
+     - 674.0
+     - 131.8
+     - 419.6
+     - 7.1
    * - ``u_block_buffer/g_bank\[2\].u_upper.u_macro``
-     - 71.5
-     - 40.4
+     - 48.5
+     - 21.3
      - bank 2 read into the egress landing stages
-     - 685.0
-     - 92.8
-     - 441.3
-     - 12.7
-   * - ``u_queue_manager/u_dequeue_context.u_macro``
-     - 113.1
-     - 87.9
-     - dequeue context: read into the update cycle, and the write back
-     - 461.9
-     - 135.2
-     - 791.1
-     - 16.2
-   * - ``u_queue_manager/u_enqueue_context.u_macro``
-     - 91.2
-     - 75.8
-     - enqueue context: read into the update cycle, and the write back
-     - 418.8
-     - 136.3
-     - 791.8
-     - 3.1
-   * - ``u_queue_manager/u_rate_context.u_macro``
+     - 655.9
      - 111.4
-     - 86.2
+     - 438.4
+     - 1.5
+   * - ``u_queue_manager/u_dequeue_context.u_macro``
+     - 95.0
+     - 73.5
+     - dequeue context: read into the update cycle, and the write back
+     - 455.9
+     - 137.6
+     - 794.4
+     - 13.6
+   * - ``u_queue_manager/u_enqueue_context.u_macro``
+     - 95.7
+     - 74.3
+     - enqueue context: read into the update cycle, and the write back
+     - 435.5
+     - 122.4
+     - 767.2
+     - 14.9
+   * - ``u_queue_manager/u_rate_context.u_macro``
+     - 93.3
+     - 71.9
      - rate context: read into the egress rate word, and its count update
-     - 768.2
-     - 114.6
-     - 808.4
-     - -6.3
+     - 762.2
+     - 113.6
+     - 812.6
+     - -9.0
    * - ``u_queue_manager/u_slot_links.u_macro``
-     - 119.9
-     - 94.7
+     - 124.7
+     - 92.9
      - links: read into the dequeue's ring update, and the link write
-     - 751.6
-     - 159.4
-     - 859.2
-     - -11.8
+     - 776.6
+     - 143.7
+     - 836.8
+     - 4.5
 
-No loop flop has a scheduled offset. The loops' worst paths run through the macros, whose read setup has 419 ps
-or more at SS and whose write setup has 423 ps or more, so no loop flop needs a late clock for setup. The offsets
+No loop flop has a scheduled offset. The loops' worst paths run through the macros, whose read setup has 435 ps
+or more at SS and whose write setup has 419 ps or more, so no loop flop needs a late clock for setup. The offsets
 cost hold on the macro inputs at FF instead, where the 50 ps hold of the fakeram models leaves three macros short
-by up to 15.6 ps (bank 0's upper half, the rate context and the links). The post-route ECO is there to repair
-those inputs, and it did not finish in this pass. The tree misses its insertion
-(534.7 ps) and skew (242.2 ps) targets at SS, so the offsets are taken against a register mean of 338.1 ps that
-itself must come down.
+in the final stage's report: bank 0's upper half by 14.4 ps, the rate context by 9.0 ps and bank 1's lower half
+by 2.4 ps. The post-route ECO reported hold met at both corners on its own extraction (+12.3 ps at SS, +1.0 ps
+at FF, margin 5 ps); the final stage's report, with the SDC read after the final extraction, does not agree, and
+the cause has not been found. The tree misses its insertion (482.1 ps) and skew (199.3 ps) targets at SS, so
+the offsets are taken against a register mean of 321.7 ps that itself must come down.
