@@ -49,3 +49,7 @@ signoff-2,signoff_second.rst,sign-off (full),sliced gates,-0.044,,-0.125,,0,1165
 signoff-2-gatesim,signoff_second.rst,sign-off (gatesim power ir),sliced gates,,,,,,,,corrected bench: gatesim and power pass (139.5 mW); IR VDD 7.98% in the bank 0-1 channel, VSS 1.40%
 eco-2,eco_second.rst,post-route ECO (stopped),sliced gates,0.002,,-0.086,,1130626,,,ECO on route-3 at 6 threads: 625 slew buffers and 3808 hold buffers (cap); only the 8601 changed nets rerouted; 1130626 violations at 20% of the first router pass; stopped; setup and hold are the repair's own figures
 eco-3,eco_second.rst,post-route ECO (stopped),sliced gates,0.002,,-0.086,,22198,,,same repair; every wire destroyed and the block rerouted along its guides; first router pass ended at 22198 violations; stopped for CPU
+grt-5,release_1_0.rst,global route,sliced gates,-0.019,,-0.038,0,,,,release pass: M2 37.2% M3 41.9% of adjusted tracks; 652 slew buffers; hold -51.3 ps at FF on scan paths; 1404 s
+route-4,release_1_0.rst,detailed route,sliced gates,,,,,0,,,release pass: 0 violations in 5 passes; 5226 s at 8 threads
+eco-4,release_1_0.rst,post-route ECO,sliced gates,-0.079,,0.001,,0,,,555 slew buffers and 4050 hold buffers (6% cap not reached); whole block rerouted along guides: 0 violations in 8 passes; after: 103 electrical violations; setup and hold are the ECO's own figures; 6533 s
+signoff-3,release_1_0.rst,sign-off (full),sliced gates,-0.022,,-0.055,,,111364,15742,route-4 from make signoff; SIGNOFF FAIL: 22 pass; fail routing drc lvs (patches lost in the ECO's save) and record; open slack clocks electrical; IR 1.68%/1.83% pass; power 140.5 mW

@@ -7,47 +7,49 @@ SRAM buffer and sends it on one of four 256-bit egress ports, one block every th
 own OpenROAD stages. The specification starts at `doc/specification.rst`, and the ports and registers are in
 `doc/interface.rst`.
 
-<img src="runs/route_second.png" width="420" alt="routed layout">
+<img src="runs/release_1_0.png" width="420" alt="routed layout">
 
-The picture is the routed layout of run `route-3` at the frozen outline, cells coloured by unit under the fill.
-The block is not signed off. Its layout now routes and passes DRC and LVS, but its clock tree misses insertion
-and skew, hold and the clock-pin and port-register windows miss with it, and the post-route ECO that repairs
-slew and hold did not finish in this pass.
+The picture is the routed layout of release 1.0 (run `route-4`) at the frozen outline, cells coloured by unit
+under the fill. **Release 1.0 is not signed off.** Its `signoff` verdict is SIGNOFF FAIL: the layout routes
+without violations, but the clock tree misses insertion and skew, hold misses by up to 55 ps and setup by
+22 ps, 102 pins miss the slew limit after the post-route ECO's reroute, and routing, DRC and LVS fail because
+the ECO stage saved its database after a parasitic extraction that drops the router's patches. `route-3`,
+routed without the ECO, was clean in all three.
 
 ## Targets and results
 
-The flow figures come from the runs named (`runs/runs.csv`, with a record of each run in `runs/`). The layout
-figures are those of run `route-3`: the flow of commit `8ad777b` (floorplan, placement, tree, global and detailed
-route), with fill, final and GDS from the same scripts at commit `bc1a714` and no post-route ECO. The `signoff`
-figures come from its full run on that layout (`runs/signoff_second.rst`), and the gate-level, power and IR
-figures from its rerun with the bench of commit `0cab6a3`. Bench, coverage and mutant figures are from the same
-run and from CI on a clean clone of `34c4102`.
+Every figure below comes from release 1.0, run `route-4` (`runs/release_1_0.rst`): `make signoff` in a clean
+clone with an empty build folder, from commit `f86d2dd` through global routing and commit `e73ae6f` from the
+post-route ECO on (the two differ only in `flow/eco.tcl`), with the skew table of commit `50a2fd3`. Flow figures
+are the stages' own, clock-tree figures are `scripts/check_targets.tcl` on the extracted final database, and the
+rest are `signoff` on that build.
 
-| Target | Requirement | Measured | Run |
+| Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Throughput, workload | at least 460 Gb/s | 460.8 Gb/s | bench `workload` |
-| Throughput, all traffic on two ports | at least 460 Gb/s | 460.8 Gb/s at depth 2 and at depth 6 | bench `two_ports` |
+| Throughput, workload | at least 460 Gb/s | 460.8 Gb/s | signoff bench `workload` |
+| Throughput, all traffic on two ports | at least 460 Gb/s | 460.8 Gb/s at depth 2 and at depth 6 | signoff bench `two_ports` |
 | Latency, last ingress byte to last beat in the buffer | at most 9 cycles | 4 to 6 cycles | unit bench, `doc/datapath.rst` |
 | Line and branch coverage | 90% each | 99.9% and 99.8% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff mutants |
-| Cells | about 50,000 (ceiling 100,000) | 93,325 at synthesis with the macros, 116,548 routed | `synth-slices`, `route-3` |
-| Die | the frozen outline, 97,700 to 97,760 um2 | 349.488 x 279.720 um, 97,758.8 um2 | signoff goals, `route-3` |
-| Utilization over the L at the floorplan | 53% | 53.0% (54.5% routed, not judged) | `scripts/check_targets.tcl` |
-| Global route overflow | none | none (M2 39.7%, M3 40.9% of the adjusted tracks) | `grt-4` |
-| Detailed routing | no violation | none, in 8 passes and 76.5 min at 8 threads | `route-3` |
-| DRC, LVS, antennas | clean | DRC clean but for the rules that stock blocks break; LVS clean; the kit has no antenna rules | signoff drc, lvs, `route-3` |
-| Setup and hold in every mode and corner | no violation | setup -43.9 ps at SS (`out2_ready` into its output register); hold -124.6 ps at SS, -101.4 ps at FF (scan paths); missed | signoff slack, `route-3` |
-| core_clk insertion delay at SS | at most 350 ps | 534.7 ps (370.8 ps at FF), missed | `route-3`, extracted |
-| Skew outside scheduled groups | at most 80 ps | 242.2 ps at SS, 163.7 ps at FF, missed | `route-3` |
-| Each scheduled offset at SS | at most 150 ps | 66.5 to 119.9 ps | `route-3` |
-| Port-register window and clock-pin slew | signoff clocks | 87.1 ps against 55.6 ps at SS; 71.0 ps at TT on 7 of 18,140 clock pins against 60; missed | signoff clocks, `route-3` |
-| Slew, capacitance | signoff electrical | 595 pins over the slew limit at SS, one output 1.1 fF over; missed (the ECO that repairs them did not finish) | signoff electrical, `route-3` |
-| Hold buffers at FF | under 8% of cell area | 6.27% (6,718 buffers), hold not met | `route-3` |
-| SLVT share | at most 28% of cells | 12.7% | `route-3` |
-| Gate-level simulation | every bench run on the final netlist | every run passes, four initial states each, with the bench of `0cab6a3` | signoff gatesim, `route-3` |
-| Power, workload at TT | a figure for the IR check | 139.5 mW | signoff power, `route-3` |
-| Static IR drop | at most 2% per rail | VDD 7.98% (55.8 mV) in the channel between the buffer's banks 0 and 1, at most 1.4% elsewhere; VSS 1.40%; missed | signoff ir, `route-3`, `scripts/ir_map.py` |
-| Equivalence of the final netlist to synthesis | proved | proved | signoff equiv |
+| Cells | about 50,000 (ceiling 100,000) | 93,325 at synthesis with the macros, 111,364 routed (fill and taps aside) | signoff size, `scripts/check_targets.tcl` |
+| Die | the frozen outline, 97,700 to 97,760 um2 | 349.488 x 279.720 um, 97,758.8 um2 | signoff goals |
+| Utilization over the L at the floorplan | 53% | 53.0% (54.0% routed, not judged) | `scripts/check_targets.tcl` |
+| Global route overflow | none | none (M2 37.2%, M3 41.9% of the adjusted tracks) | global route |
+| Detailed routing | no violation | the router: none, in 5 passes and 87 min at 8 threads, and none in the ECO's 8 passes; sign-off on the saved database: 39,765 Min_Area, 10,905 Corner_Spacing and 42 other markers, the patches lost; missed | detailed route, ECO, signoff routing |
+| DRC, LVS, antennas | clean | DRC: six rule classes that stock blocks do not break, 39,419 markers of V1 enclosure by M2 (V1.M2.EN.2) the most, on the 196 windows that the deck drew, missed; LVS: 20 routed shapes of the database missing from the GDS, missed; the kit has no antenna rules | signoff drc, lvs |
+| Setup and hold in every mode and corner | no violation | setup -22.2 ps at SS (13 endpoints, bank read select into port 0's landing stage); hold -50.9 ps at SS, -51.0 ps at TT, -54.6 ps at FF (418 endpoints at FF, port 1's word FIFO); missed | signoff slack |
+| core_clk insertion delay at SS | at most 350 ps | 482.1 ps (327.4 ps at FF), missed | `scripts/check_targets.tcl` |
+| Skew outside scheduled groups | at most 80 ps | 199.3 ps at SS, 128.1 ps at FF, missed | `scripts/check_targets.tcl` |
+| Each scheduled offset at SS | at most 150 ps | 14.5 to 124.7 ps, each within 15 ps of the skew table | `scripts/check_targets.tcl` |
+| Port-register window and clock-pin slew | signoff clocks | port registers within 82.6 ps of the mean at SS (638 of 1,786 outside 55.6 ps), 71.3 ps at TT, 78.5 ps at FF; clock-pin slew 75.0 ps at TT on 7 of 18,140 pins against 60; missed | signoff clocks |
+| Slew, capacitance | signoff electrical | 102 pins over the slew limit at SS (worst 0.937 ns against 0.32), one pin at 48.6 fF against 23.04; missed | signoff electrical |
+| Hold buffers | under 8% of cell area | 2.01% (4,418 at the tree, 4,050 in the ECO) | `scripts/check_targets.tcl` |
+| SLVT share | at most 28% of cells | 13.6% | `scripts/check_targets.tcl` |
+| Gate-level simulation | every bench run on the final netlist | every run passes, four initial states each | signoff gatesim |
+| Power, workload at TT | a figure for the IR check | 140.5 mW | signoff power |
+| Static IR drop | at most 2% per rail | VDD 1.68% (11.7 mV), VSS 1.83% (12.8 mV), both worst in the 50 um square at x 200, y 150 um, beside the buffer's bank 1 (7.98% on VDD in `route-3`) | signoff ir, `scripts/ir_map.py` |
+| Equivalence of the final netlist to synthesis | proved | proved, but for 8 of 57,544 compare points that rest on 20,000 random cycles | signoff equiv |
+| Own checks | pass | scan shift on the routed netlist and four-state simulation pass; `scripts/check_targets.tcl` fails on insertion and skew (the skew table matches); `scripts/check_floorplan.tcl` fails on the final database, since it counts the filler cells into utilization (94.2%), a fault of the check | `make signoff` |
 
 ## Test command
 
@@ -56,7 +58,8 @@ run and from CI on a clean clone of `34c4102`.
 It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the four-state simulation and its
 self-test, the scan shift simulation's self-test, the flow through global placement with its own constraint
 and floorplan checks, the floorplan check's self-test, and `signoff --early` on the placed database. `.ci/run`
-calls it; it took 16 min 16 s on a clean clone of `34c4102` with 8 threads, while other runs shared the machine. The flow needs OpenROAD-flow-scripts in
+calls it; it took 18 min 29 s on a clean clone of `f86d2dd` with 8 threads and an empty HOME, on a new machine
+while the release pass shared it. The flow needs OpenROAD-flow-scripts in
 `/opt/orfs/flow`, OpenROAD, Yosys, Verilator and Icarus Verilog as installed on the machine. `signoff` (the
 machine's sign-off command, version 1.6d) is required: it is the project's sign-off, and only its SIGNOFF PASS
 counts.
@@ -73,7 +76,11 @@ RTL freeze is declared on the RTL of commit `54cef6c`, unchanged since. From her
 from a report, a review or a failing test. The outline is frozen with it, from the placed cell area of run
 `place-4` (14,935 um2) and the macros (27,270 um2) at 53%: a core L of 79,620 um2 in a 348.408 x 278.640 um box
 with a 139.374 x 125.280 um notch, and a die of 349.488 x 279.720 um. `FLOORPLAN_CELL_AREA` in the Makefile holds
-it, and `route-3` is the first layout at that outline.
+it. `route-3` was the first layout at that outline and release 1.0 (`route-4`) is the second.
+
+Release 1.0 is tagged `v1.0`. It is the hand-off of a block that is not signed off: the views, the pin table,
+the skew table and the integration notes are complete and come from its final database, and every figure that
+misses is listed below and in `signoff/pending`.
 
 Closed:
 - RTL of the whole block at full size, with the specification, the interface page and the design-review table
@@ -87,28 +94,40 @@ Closed:
   flop at its end of the chain, the tester's holds during shift written in the interface and constrained, and
   the shift-mode exceptions named on the synchronizers' pins. signoff sdc, constrained and exceptions pass.
 - Floorplan at the frozen outline with channels derived from measured density, the east buffer column mirrored
-  and no fence (`runs/place_channels.rst`); detailed routing without violations, and DRC and LVS clean
-  (`runs/route_second.rst`, `runs/signoff_second.rst`).
-- Hand-off views with a read-back in fresh sessions, a generated pin table (`doc/pin_table.rst`) and the
-  integration notes; four-state simulation and the scan shift simulation on the routed netlist.
+  and no fence (`runs/place_channels.rst`); global routing without overflow and detailed routing without
+  violations in one run, before and after the ECO (`runs/release_1_0.rst`).
+- Power grid: the macro grid's halo gives the rail under bank 1 its vias back, and static IR drop passes in
+  `route-4` (7.98% on VDD in `route-3`).
+- Gate-level simulation, power, equivalence, crossings, macros and the other structural checks of `signoff`
+  pass on release 1.0.
+- Hand-off views with a read-back in fresh sessions, a generated pin table (`doc/pin_table.rst`), the skew table
+  (`doc/clocking.rst`, generated by `scripts/skew_table.py`) and the integration notes.
 
 Open (each with its figure in `signoff/pending`):
-- The clock tree of `route-3` misses insertion (534.7 ps against 350) and skew (242.2 ps against 80). Two clock
-  gates were legalized 58 um from their drivers. The flow now builds the next tree (gate feeds, buffers kept off
-  the macros, chains ordered by leaf, hold margin 5 ps), which reached 412.7 ps and 128.2 ps at SS before routing
-  with 1.56% hold buffers (`runs/cts_second.rst`), but it has not been routed or signed off.
-- Hold misses by 124.6 ps at SS and 101.4 ps at FF on scan shift paths, and 595 pins miss the slew limit at SS.
-  The post-route ECO that repairs both (on `route-3` it inserted 625 slew buffers and 3,808 hold buffers) moved
-  unchanged cells and its reroute did not converge. It now locks them, and has run to the incremental global
-  route only.
-- Setup misses by 43.9 ps at SS from `out<p>_ready` into the port's output register. A registered ready with a
-  skid entry would remove the path, and that is an RTL change that has not been made.
-- The port-register window misses by 31.5 ps at SS, at the egress output registers, which follows from the tree.
-- IR drop on VDD reaches 7.98% in the channel between the buffer's banks 0 and 1 and stays under 1.4% elsewhere
-  (`runs/signoff_second.rst`). The VDD grid over that channel is to be read back and mended.
-- Release 1.0 (a `make signoff` from a clean checkout, `signoff --release` and the tag) has not been made, since
-  the flow changed after `route-3`.
+- The clock tree of `route-4` misses insertion (482.1 ps against 350 at SS) and skew (199.3 ps against 80),
+  after three trees; the latest leaves are the egress word FIFOs and output registers.
+- Hold misses by up to 54.6 ps at FF and setup by 22.2 ps at SS, and 102 pins miss the slew limit. The post-route
+  ECO repaired hold (4,050 buffers), slew and setup on its extraction, then rerouted the whole block, clock nets
+  included, and stopped without a second repair on the extracted reroute. That second repair, and a reroute
+  that keeps the clock wires, are the next steps; neither has been run.
+- Routing, DRC and LVS: the router ended the ECO's reroute at 0 violations, but sign-off's routing check finds
+  39,765 Min_Area markers (33,437 on M2), 10,905 Corner_Spacing and 42 other markers, and notes that no wire has a
+  patch: `extract_parasitics` drops the router's patches, and the ECO stage wrote its database after its last
+  extraction (the final stage writes before it). The GDS then breaks V1.M2.EN.2 (39,419 markers, the enclosures
+  that the M2 patches supply), M3.S.6 (2,858), M2.S.6 (419), V1.S.3, M2.S.2 and M4.S.2 on the deck's 196 windows,
+  and 20 routed M2 shapes of the database are missing from it (cause not found). `route-3`, written before
+  extraction, had none of them. The fix in `flow/eco.tcl` (write the database, then extract) comes after the
+  tag and has not been run.
+- The port-register window misses by 27.1 ps at SS (82.6 ps against 55.6, at port 3's output registers), and
+  7 clock pins of port 0's landing stage reach 75.0 ps of slew at TT against 60; both follow from the tree.
+- The `out<p>_ready` path into the port's output register (setup -18.5 ps after global route, met after the
+  ECO): in valid/ready semantics the ready must reach the output register's enable in the same cycle, so a skid
+  entry does not take it off that path; the RTL was not changed.
 - The cell count is about twice the 50,000 planned, at the smallest FIFO depth the requirements allow
   (`runs/synth_fifo_depth_2.rst`).
 - One mutant survives: the APB bridge's new-request term, which only a core_clk slower than about 1.5 pclk
   periods reaches, outside the 2:1 ratio that the interface allows (`doc/verification.rst`).
+- Global routing is not repeatable: an earlier pass of the same commit at the same thread count, lost with its
+  machine, reported setup -34.1 ps and hold -23.8 ps at SS after the global-route repair, where `route-4`
+  reported -18.5 ps and -37.7 ps from a tree with the same hold-buffer count and latency report. Its logs are lost, so the cause
+  is not known.
