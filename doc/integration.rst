@@ -104,7 +104,7 @@ period.
    * - ``pclk``
      - 500 ps
      - 500 ps
-     - 12.0 ps at SS, 11.5 ps at FF
+     - 9.3 ps at SS, 9.0 ps at FF
 
 The ``route-4`` figures are sign-off's clock check on that run, whose latest core_clk port registers are the
 egress output registers of port 3.
