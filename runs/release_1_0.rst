@@ -174,8 +174,11 @@ Sign-off
 
 The cause of the routing, and likely of the DRC failures, is the ECO stage's order: it wrote ``5_3_eco.odb``
 after ``extract_parasitics``, which drops the detailed router's patch shapes, where ``flow/detail_route.tcl``
-writes without extracting and ``flow/final.tcl`` writes before it. The 33,437 M2 Min_Area markers and the V1
-enclosures are what those patches supply. The missing GDS shapes have no cause found yet.
+writes without extracting and ``flow/final.tcl`` writes before it. The DEF of the routed database before the
+ECO (``5_2_route.odb``, written by ``write_def`` in a session of its own) holds 183,281 patch rectangles in its
+wiring, mostly small M2 end extensions such as ``NEW M2 ( 135297 89253 ) RECT ( -23 -9 0 9 )``; the final DEF
+holds none. The 33,437 M2 Min_Area markers and the V1 enclosures are what those patches supply. The missing GDS
+shapes have no cause found yet.
 
 Own checks
 ----------
