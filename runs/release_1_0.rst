@@ -170,7 +170,9 @@ Sign-off
      - the same 20 shapes (M2, for example at 334.014 19.017 um) missing from the GDS; otherwise 6 of 7 items pass
    * - record
      - ``runs/signoff.csv`` still held ``route-3``'s figures (cell area 16,113 um2, hold -124.6 ps) and no power
-       figure; a ``--record`` run of the same build renewed it
+       figure; a ``--record`` run of the same build (``build/signoff_record``, started two minutes after the
+       first) renewed it with the same figures, and ended in SIGNOFF FAIL with routing, drc and lvs failed and
+       slack, clocks and electrical open
 
 The cause of the routing, and likely of the DRC failures, is the ECO stage's order: it wrote ``5_3_eco.odb``
 after ``extract_parasitics``, which drops the detailed router's patch shapes, where ``flow/detail_route.tcl``
