@@ -320,4 +320,6 @@ the sides. With the rails 0.27 um apart, every macro's top and bottom edge then 
 0.05 um clear of the halo's edge: 0.053 um under bank 0's top, 0.122 um under bank 1's bottom, 0.098 um over
 its top, 0.052 um under bank 2's bottom, 0.056 um under the contexts' top and 0.074 um over the slot links'.
 On the floorplan database with the 1.9 um halo, the thirteen M5 straps over the channel reach y 95.873 um and
-each has a via on the rail at y 95.85 um. The drop of the next full run is the check of this change.
+each has a via on the rail at y 95.85 um. The next full run, release 1.0 (``route-4``, ``runs/release_1_0.rst``),
+gave 1.68% on VDD (11.7 mV) and 1.83% on VSS at worst, both in the 50 um square at x 200, y 150 um beside bank 1,
+and sign-off's IR check passed.
