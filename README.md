@@ -10,7 +10,7 @@ own OpenROAD stages. The specification starts at `doc/specification.rst`, and th
 <img src="runs/release_1_0.png" width="420" alt="routed layout">
 
 The picture is the routed layout of release 1.0 (run `route-4`) at the frozen outline, cells coloured by unit
-under the fill. **Release 1.0 is not signed off.** Its `signoff` verdict is SIGNOFF FAIL: the layout routes
+under the fill. **Release 1.0 is not signed off.** Its `signoff` verdict is SIGNOFF FAIL: the router ends
 without violations, but the clock tree misses insertion and skew, hold misses by up to 55 ps and setup by
 22 ps, 102 pins miss the slew limit after the post-route ECO's reroute, and routing, DRC and LVS fail because
 the ECO stage saved its database after a parasitic extraction that drops the router's patches. `route-3`,
@@ -19,7 +19,7 @@ routed without the ECO, was clean in all three.
 ## Targets and results
 
 Every figure below comes from release 1.0, run `route-4` (`runs/release_1_0.rst`): `make signoff` in a clean
-clone with an empty build folder, from commit `f86d2dd` through global routing and commit `e73ae6f` from the
+clone with an empty build folder, from commit `f86d2dd` through detailed routing and commit `e73ae6f` from the
 post-route ECO on (the two differ only in `flow/eco.tcl`), with the skew table of commit `50a2fd3`. Flow figures
 are the stages' own, clock-tree figures are `scripts/check_targets.tcl` on the extracted final database, and the
 rest are `signoff` on that build.
