@@ -194,3 +194,17 @@ Own checks
 - ``make four-state``: PASS.
 
 ``make signoff`` therefore ended with an error (exit 2), as it must while any check fails.
+
+Release verdict
+---------------
+
+``signoff run signoff/osu_switch.toml --release`` ran on the same build once the ``--record`` run had renewed
+``runs/signoff.csv`` (``build/signoff_release``, eight checks in parallel, 86 minutes). The release bars leave
+nothing open, so the pending rows count as failures. Its verdict, as it came:
+
+::
+
+   SIGNOFF FAIL osu_switch (not signed off): 23 passed; failed: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check passed against the renewed figures. Release 1.0 is tagged ``v1.0`` on the commit that holds
+this record; it is a hand-off of a block that is not signed off.

@@ -54,3 +54,4 @@ route-4,release_1_0.rst,detailed route,sliced gates,,,,,0,,,release pass: 0 viol
 eco-4,release_1_0.rst,post-route ECO,sliced gates,-0.079,,0.001,,0,,,555 slew buffers and 4050 hold buffers (6% cap not reached); whole block rerouted along guides: 0 violations in 8 passes; after: 103 electrical violations; setup and hold are the ECO's own figures; 6533 s
 signoff-3,release_1_0.rst,sign-off (full),sliced gates,-0.022,,-0.055,,,111364,15742,route-4 from make signoff; SIGNOFF FAIL: 22 pass; fail routing drc lvs (patches lost in the ECO's save) and record; open slack clocks electrical; IR 1.68%/1.83% pass; power 140.5 mW
 signoff-3-record,release_1_0.rst,sign-off (full; --record),sliced gates,-0.022,,-0.055,,,111364,15742,same build as signoff-3; wrote runs/signoff.csv; SIGNOFF FAIL: fail routing drc lvs; open slack clocks electrical; same figures
+release-1.0,release_1_0.rst,sign-off (--release),sliced gates,-0.022,,-0.055,,,111364,15742,route-4; SIGNOFF FAIL: 23 pass; fail routing drc lvs slack clocks electrical; record passes against the renewed runs/signoff.csv
