@@ -168,6 +168,9 @@ if {[catch {detailed_route -output_drc $::env(BUILD_DIR)/5_3_eco_drc.rpt -droute
 file delete -force $::env(BUILD_DIR)/5_3_eco.failed
 check_antennas -report_file $::env(BUILD_DIR)/5_3_eco_antenna.rpt
 
+# The database is written before the extraction, which drops the router's
+# patch shapes: route-4 saved it after and lost 183,281 patches, so sign-off
+# found 33,437 M2 min-area markers and 39,419 V1 enclosures short of M2.
+write_db $::env(BUILD_DIR)/5_3_eco.odb
 extract 5_3_eco_after
 eco_report after
-write_db $::env(BUILD_DIR)/5_3_eco.odb

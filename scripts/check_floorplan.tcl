@@ -63,8 +63,11 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  set cell_area [expr {$cell_area + $area}]
   set name [$master getName]
+  # Filler and decap cells come with the fill stage and are no part of the
+  # utilization, which would otherwise read about 94% on a filled database.
+  if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} $name]} continue
+  set cell_area [expr {$cell_area + $area}]
   if {[string match SDFH* $name]} {
     incr scan_flops
     incr flops
@@ -127,8 +130,8 @@ puts "keep-out: $intruders cells within 1.9 um of a macro"
 
 # utilization over the L
 set utilization [expr {($cell_area + $macro_area) / $l_area}]
-puts [format "utilization: %.1f%% (%d cells and taps, %.0f um2, macros %.0f um2)" [expr {100 * $utilization}] \
-  [expr {[llength [$block getInsts]] - [llength $macros]}] $cell_area $macro_area]
+puts [format "utilization: %.1f%% (cells and taps without fill, %.0f um2, macros %.0f um2)" [expr {100 * $utilization}] \
+  $cell_area $macro_area]
 if {$utilization < 0.50 || $utilization > 0.65} {
   lappend failures [format "utilization: %.1f%% is outside 50%% to 65%%" [expr {100 * $utilization}]]
 }
