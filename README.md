@@ -116,8 +116,8 @@ Open (each with its figure in `signoff/pending`):
   extraction (the final stage writes before it). The GDS then breaks V1.M2.EN.2 (39,419 markers, the enclosures
   that the M2 patches supply), M3.S.6 (2,858), M2.S.6 (419), V1.S.3, M2.S.2 and M4.S.2 on the deck's 196 windows,
   and 20 routed M2 shapes of the database are missing from it (cause not found). `route-3`, written before
-  extraction, had none of them. The fix in `flow/eco.tcl` (write the database, then extract) comes after the
-  tag and has not been run.
+  extraction, had none of them. The fix in `flow/eco.tcl` (write the database, then extract) is committed after
+  the tag `v1.0`; no flow has run with it.
 - The port-register window misses by 27.1 ps at SS (82.6 ps against 55.6, at port 3's output registers), and
   7 clock pins of port 0's landing stage reach 75.0 ps of slew at TT against 60; both follow from the tree.
 - The `out<p>_ready` path into the port's output register (setup -18.5 ps after global route, met after the
@@ -127,6 +127,10 @@ Open (each with its figure in `signoff/pending`):
   (`runs/synth_fifo_depth_2.rst`).
 - One mutant survives: the APB bridge's new-request term, which only a core_clk slower than about 1.5 pclk
   periods reaches, outside the 2:1 ratio that the interface allows (`doc/verification.rst`).
+- `scripts/check_floorplan.tcl` counted filler and decap cells into utilization and so failed on the final
+  database of release 1.0 (94.2%). After the tag it leaves them out: on the same database it reads 54.4% and
+  passes, and CI with the change passed (21 min 50 s on a clean clone, empty HOME, while the release run shared
+  the machine).
 - Global routing is not repeatable: an earlier pass of the same commit at the same thread count, lost with its
   machine, reported setup -34.1 ps and hold -23.8 ps at SS after the global-route repair, where `route-4`
   reported -18.5 ps and -37.7 ps from a tree with the same hold-buffer count and latency report. Its logs are lost, so the cause
