@@ -323,9 +323,9 @@ interface page, and worked the valid/ready, block, reset, scan, budget and cell-
      - At the planned ``FIFO_DEPTH`` of 4 the block may pass the ceiling of 100,000 cells again, by an estimate of
        98,700 to 100,750.
      - low
-     - Not run. The block is built at depth 2, which the requirements accept; a trial synthesis at 4 and 6
-       with the new stage is left open.
-     - None run
+     - Confirmed by trial synthesis of commit 2e44f64. Depth 4 gives 105,790 cells and depth 6 gives 117,058,
+       against 94,512 at depth 2 (run ``cts-8``). The block stays at depth 2, which the requirements accept.
+     - ``synth-fifo4`` and ``synth-fifo6``
    * - E-4
      - The assertion that the pointer's copies equal the pointer fails in an RTL run that shifts the chains.
      - low

@@ -66,3 +66,5 @@ cts-7,eco_tree.rst,global route,output stage,-0.0007,,-0.0351,none,,101694,,comm
 cts-8,eco_tree.rst,global route,output stage,-0.0043,,-0.0408,none,,94512,,commit 0ce4f62 at 4 threads; gated output entries; tree before repair WNS -60.7 ps TNS -2479.7 ps; 3880 hold buffers at the tree; M2 38.0% M3 41.5%
 signoff-5,eco_tree.rst,sign-off (full),sliced gates,0.0008,,0.0033,,0,110274,15663,tree-3 with fill final GDS and views; SIGNOFF FAIL: 27 pass; electrical fails only on its stale pending row; open clocks (port skew 81.2 ps at SS and 7 clock pins at 74.3 ps of slew at TT); IR 1.82%; 57.5 min at 8 checks
 signoff-5-electrical,eco_tree.rst,sign-off (electrical),sliced gates,,,,,,110274,15663,tree-3 with the electrical pending row removed: electrical passes (13 of 13 items; 673 s at 4 checks)
+synth-fifo4,synth_fifo_depth_trial.rst,synthesis,depth 4,,,,,,105790,13973,commit 2e44f64 with EGRESS_FIFO_DEPTH 4 at 2 threads; cells with the 10 macros; 5790 over the 100000-cell ceiling (depth 2: 94512 in cts-8); 267 s
+synth-fifo6,synth_fifo_depth_trial.rst,synthesis,depth 6,,,,,,117058,15370,commit 2e44f64 with EGRESS_FIFO_DEPTH 6 at 2 threads; cells with the 10 macros; 17058 over the 100000-cell ceiling; 229 s

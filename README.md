@@ -100,8 +100,9 @@ a release: its views were written and read back in the run's build but are not t
 Closed:
 - RTL of the whole block at full size, with the specification, the interface page and the design-review table
   (DR-1 to DR-15, R2-1 to R2-5, the review of the second floorplan and clock plan, F-1 to F-9 and C-1 to
-  C-10, and the review of the egress output stage, E-1 to E-4, each with its test or run; E-3, a trial
-  synthesis at FIFO depths 4 and 6 with the new stage, has not been run).
+  C-10, and the review of the egress output stage, E-1 to E-4, each with its test or run). Trial synthesis for
+  E-3 gives 105,790 cells at FIFO depth 4 and 117,058 at depth 6 against the ceiling of 100,000, so the block
+  stays at depth 2 (runs `synth-fifo4` and `synth-fifo6`).
 - Testbench and reference model written from the interface page: twelve runs (one at the lowest core_clk to
   pclk ratio that the interface allows, 2:1), a second configuration at FIFO depth 6, coverage and mutants above
   their bars, all in CI. The order of service across ports is defined in the interface and checked by
