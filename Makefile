@@ -53,7 +53,7 @@ SYNTH_INPUTS = $(RTL) flow/config.mk flow/synth_keep.tcl
 FLOORPLAN_INPUTS = $(BUILD_DIR)/1_synth.v flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(SDC)
 GLOBAL_PLACE_INPUTS = $(BUILD_DIR)/2_floorplan.odb flow/setup.tcl flow/global_place.tcl $(SDC) flow/scan_stitch.tcl
 PLACE_INPUTS = $(BUILD_DIR)/3_1_global_place.odb flow/setup.tcl flow/place.tcl $(SDC)
-CTS_INPUTS = $(BUILD_DIR)/3_place.odb flow/setup.tcl flow/cts.tcl flow/clock_tree.tcl flow/scan_reorder.tcl $(SDC)
+CTS_INPUTS = $(BUILD_DIR)/3_place.odb flow/setup.tcl flow/cts.tcl flow/clock_tree.tcl flow/ports.tcl flow/scan_reorder.tcl $(SDC)
 GLOBAL_ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb flow/setup.tcl flow/global_route.tcl $(SDC)
 ROUTE_INPUTS = $(BUILD_DIR)/5_1_grt.odb flow/setup.tcl flow/detail_route.tcl
 ECO_INPUTS = $(BUILD_DIR)/5_2_route.odb flow/setup.tcl flow/names.tcl flow/extract.tcl flow/eco_open.tcl flow/eco_procs.tcl flow/eco.tcl $(SDC)
@@ -162,7 +162,7 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
 # layout picture, cells coloured by unit
-%.png: %.odb flow/picture.py
+%.png: %.odb flow/picture.py flow/picture_png.py
 	openroad -python -no_init flow/picture.py $< $@
 
 # ---------------------------------------------------------------------------

@@ -101,29 +101,39 @@ between regions.
 Building the tree
 -----------------
 
-``flow/clock_tree.tcl`` builds the tree in four steps, because the tree builder left alone puts the SRAMs and
+``flow/clock_tree.tcl`` builds the tree in five steps, because the tree builder left alone puts the SRAMs and
 the clock gates on a macro tree of its own and delays the registers to match, and because one tree over the L
 puts its branch points on the SRAM columns (``runs/cts_regions.rst``).
 
 1. The SRAM and clock-gate clock pins are taken off the clock net, and a BUFx24 at the pin drives the rest.
-2. The ungated registers are split by location into regions of about a thousand (k-means). Each region gets a
-   BUFx24 at its centre and a tree of its own, fed by a trunk of its own from a BUFx16f beside the pin's
-   buffer. SLVT BUFx4 delay stages in front of the early regions bring every region's mean to that of the
-   latest. We tried trunks from a hub at the registers' centre, so that their lengths would differ less (run
-   ``cts-trial-hub``). The hub stood at (143.4, 128.0) um, 222 um of wire from the pin, which put the farthest
-   region 413 um from the pin against 323 um without it, and the region means before balancing were 222 to
-   374 ps against 188 to 290 ps from the pin. The trunks start at the pin.
-3. Each clock gate keeps the ICGx1_ASAP7_75t_R that the RTL instantiates, moved to the middle of its registers.
+2. The ungated registers other than port registers are split by location into regions of about a thousand
+   (k-means). Each region gets a BUFx24 at its centre and a tree of its own, fed by a trunk of its own from a
+   BUFx16f beside the pin's buffer. We tried trunks from a hub at the registers' centre, so that their lengths
+   would differ less (run ``cts-trial-hub``). The hub stood at (143.4, 128.0) um, 222 um of wire from the pin,
+   which put the farthest region 413 um from the pin against 323 um without it, and the region means before
+   balancing were 222 to 374 ps against 188 to 290 ps from the pin. The trunks start at the pin.
+3. The port registers (the ingress capture registers, the egress output entries and the output pointer and
+   its copies) must arrive within the port window at every corner, and in the large regions they took each
+   region tree's spread. The ungated port registers are split into regions of their own, at most 120 um across
+   (half perimeter), with a trunk each like the other regions.
+4. Each clock gate keeps the ICGx1_ASAP7_75t_R that the RTL instantiates, moved to the middle of its registers.
    The gate drives one BUFx16f beside it, which drives one BUFx8 for every 16 registers, each at the centre of a
    cluster of its registers (k-means), so that no leaf wire crosses the whole register. The first tree cut the
    registers into strips along their longer side, and 257 clock pins behind those leaves had 197.9 ps of slew at
-   TT against the 60 ps limit. Driving its leaves itself, the ICGx1 left the gated registers up to 223 ps late
-   (``cts-trial-icg``). The gate hangs on its tap through a BUFx4 placed at the tap, so that the wire to the
-   gate does not load the trunk and move the registers already balanced behind it, and the tap is the one whose
-   arrival brings the gate's registers to the registers' mean, chosen again from the measured branch delay in
-   three rounds. Every buffer that the script places lies outside the macros and their keep-outs, since a gate
-   put on a macro was legalized 58 um from its driver in ``cts-4``.
-4. Each SRAM clock pin gets a BUFx4 beside it, on the tap that brings the pin about 80 ps ahead of the
+   TT against the 60 ps limit. A cluster wider than 40 um is cut in two across its longer side until none is,
+   since such a leaf of port 0's landing stage gave 7 clock pins 74.3 ps of slew at TT in run ``tree-3``.
+   Driving its leaves itself, the ICGx1 left the gated registers up to 223 ps late (``cts-trial-icg``). The
+   gates are grouped by location, at most 60 um across, and each group hangs on a gate hub: a BUFx16f among
+   its gates that drives their clock pins directly, on a trunk of its own from the pin. Until commit
+   ``2e44f64`` each gate hung instead on the tap of the register tree whose arrival brought its registers to the
+   mean, through a BUFx4 at the tap. Few taps lay near the gates, so the BUFx4 drove up to 125 um of wire, and
+   the gated output entries of run ``cts-8`` lay 2 to 65 ps late at SS against the mean of all registers
+   (``runs/cts_ports.rst``).
+
+   SLVT BUFx4 delay stages in front of the early regions and hubs then bring every group's mean to that of the
+   latest. Every buffer that the script places lies outside the macros and their keep-outs, since a gate put
+   on a macro was legalized 58 um from its driver in ``cts-4``.
+5. Each SRAM clock pin gets a BUFx4 beside it, on the tap that brings the pin about 80 ps ahead of the
    registers' mean, also in three rounds.
 
 After the tree, ``flow/scan_reorder.tcl`` orders each scan chain's flops leaf by leaf, so that nine in ten shift
@@ -132,9 +142,9 @@ paths run between flops of one leaf (``runs/cts_second.rst``).
 The route of the second pass, ``route-3``, used the tree of ``cts-4``, with neither the gate feeds nor the
 reorder. Both came after it and have been run up to the tree and global route only.
 
-A tap is the output of any buffer of the ungated tree, and a far tap costs a picosecond a micron in the choice,
-since its wire is the part of the estimate least to be trusted. The offsets are then in the routed tree and not
-only in the SDC. The skew table below is filled from the tree of the named run.
+A tap is the output of any buffer of the ungated tree, and a far tap costs a picosecond a micron in the SRAM
+branches' choice, since its wire is the part of the estimate least to be trusted. The offsets are then in the
+routed tree and not only in the SDC. The skew table below is filled from the tree of the named run.
 
 Tree ECO after routing
 ----------------------
@@ -176,11 +186,11 @@ That path is why the output registers sat late; the egress output stage of two e
 takes the ready input off the registers' enables, so that a later layout can move them.
 
 Since commit ``0ce4f62`` the output entries load through clock gates, so they are gated port registers (2,448
-of them), and the region step does not move them: their arrival is set by the gate's tap, which the tree
-chooses to bring the gate's registers to the mean of the register tree (Building the tree, step 3). On the
-placement estimate after the tree of run ``cts-8`` they lay 17.4 ps early to 81.5 ps late at SS against the mean
-of all registers; that tree has not been routed. A step that moves a gate's feed to another tap, from the
-extracted arrival, is the counterpart of the region step for them; it has not been written.
+of them). With every gate on a gate hub (Building the tree, step 4), the region step treats each hub as a
+region: a register counts with the first region or hub buffer on its clock path, through its gate, and a hub
+moves by the same steps as a region. Until then a gated register belonged to no region, and a region that moved
+also moved the gates hung on its taps without weighing their slack. The hub step has not yet run on a routed
+tree.
 
 Skew table
 ----------

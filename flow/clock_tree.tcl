@@ -173,31 +173,139 @@ proc cluster {sinks count} {
   return [list $centres $members]
 }
 
+# k-means, then every cluster wider than the limit (half perimeter, in
+# database units) cut in two across its longer side until none is
+proc width_of {group} {
+  set xs [lmap sink $group {lindex $sink 0}]
+  set ys [lmap sink $group {lindex $sink 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc cluster_within {sinks count limit} {
+  lassign [cluster $sinks $count] centres members
+  set queue [lmap centre $centres group $members {list $centre $group}]
+  set done {}
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] centre group
+    set queue [lrange $queue 1 end]
+    if {[llength $group] < 2 || [width_of $group] <= $limit} {
+      if {[llength $group]} { lappend done [list $centre $group] }
+      continue
+    }
+    set xs [lmap sink $group {lindex $sink 0}]
+    set ys [lmap sink $group {lindex $sink 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $group]
+    set middle [expr {[llength $sorted] / 2}]
+    foreach half [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]] {
+      set half_centre [list [expr {[tcl::mathop::+ {*}[lmap sink $half {lindex $sink 0}]] / [llength $half]}] \
+        [expr {[tcl::mathop::+ {*}[lmap sink $half {lindex $sink 1}]] / [llength $half]}]]
+      lappend queue [list $half_centre $half]
+    }
+  }
+  return [list [lmap item $done {lindex $item 0}] [lmap item $done {lindex $item 1}]]
+}
+
+# port registers
+# The port registers must arrive within the port window at every corner, and
+# in the regions of about a thousand they spread over each region tree's
+# skew (run cts-8: the ingress capture registers 35.3 ps early to 1.6 ps late
+# at SS, the output pointer and its copies 32.3 ps early to 77.1 ps late), so
+# the ungated ones get small regions of their own.
+source $::env(FLOW_DIR)/ports.tcl
+set port_sides [port_register_sides $block]
+
+# gated branches
+# Each gate keeps the cell that the RTL instantiates, since the gate-level
+# simulation models that cell and no other. It moves to the middle of its
+# registers and drives one BUFx16f beside it, which drives a BUFx8 for every
+# 16 registers, each at the centre of a cluster of its registers, like a leaf
+# of the tree. Driving the leaves itself, the ICGx1 left the gated registers
+# up to 223 ps behind the rest (run cts-trial-icg). A leaf whose registers
+# spread over more than 40 um is split, since such a leaf of port 0's landing
+# stage had 74.3 ps of clock-pin slew at TT in run tree-3.
+set leaf_master [$db findMaster BUFx8_ASAP7_75t_SL]
+set driver_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set leaves 0
+foreach gate $gates {
+  set gate_output [[$gate findITerm GCLK] getNet]
+  set name "clkdrv_[string map {/ _ . _ \[ _ \] _ \\ {}} [$gate getName]]"
+  set driver [odb::dbInst_create $block $driver_master $name]
+  set gated_net [odb::dbNet_create $block $name]
+  $gated_net setSigType CLOCK
+  foreach iterm [$gate_output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $gated_net
+  }
+  [$driver findITerm A] connect $gate_output
+  [$driver findITerm Y] connect $gated_net
+  set gate_sinks {}
+  set xs {}
+  set ys {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend gate_sinks [list $x $y $iterm]
+    lappend xs $x
+    lappend ys $y
+  }
+  $gate setLocation {*}[legal_point [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}] \
+    [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]]
+  $gate setPlacementStatus PLACED
+  lassign [$gate getLocation] x y
+  $driver setLocation {*}[legal_point [expr {$x + 2 * $dbu}] $y]
+  $driver setPlacementStatus PLACED
+  lassign [cluster_within $gate_sinks [expr {([llength $gate_sinks] + 15) / 16}] [expr {40 * $dbu}]] leaf_centres leaf_members
+  set group 0
+  foreach members $leaf_members centre $leaf_centres {
+    if {![llength $members]} continue
+    set name "clkleaf_[string map {/ _ . _ \[ _ \] _ \\ {}} [$gate getName]]_$group"
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $net
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation {*}[legal_point {*}[lmap value $centre {expr {round($value)}}]]
+    $buffer setPlacementStatus PLACED
+    incr leaves
+    incr group
+  }
+}
+puts "clock_tree: $leaves leaf buffers behind the clock gates"
+
 set sinks {}
+set port_sinks {}
 foreach iterm [$root_net getITerms] {
   if {[$iterm isOutputSignal]} continue
-  lassign [[$iterm getInst] getLocation] x y
-  lappend sinks [list $x $y $iterm]
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  if {[dict exists $port_sides [$inst getName]]} {
+    lappend port_sinks [list $x $y $iterm]
+  } else {
+    lappend sinks [list $x $y $iterm]
+  }
 }
-set region_count [expr {max(1, round([llength $sinks] / 1000.0))}]
-lassign [cluster $sinks $region_count] centres members
 
 set region_master [$db findMaster BUFx24_ASAP7_75t_SL]
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set region_buffers {}
 set clock_nets {}
-for {set k 0} {$k < $region_count} {incr k} {
-  if {![llength [lindex $members $k]]} continue
-  set buffer [odb::dbInst_create $block $region_master core_clk_region_$k]
-  set net [odb::dbNet_create $block core_clk_region_$k]
+proc add_region {name master members cx cy} {
+  global block root root_net trunk_master
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
-  foreach sink [lindex $members $k] {
-    set iterm [lindex $sink 2]
+  foreach iterm $members {
     $iterm disconnect
     $iterm connect $net
   }
-  set trunk [odb::dbInst_create $block $trunk_master core_clk_trunk_$k]
-  set trunk_net [odb::dbNet_create $block core_clk_trunk_$k]
+  set trunk [odb::dbInst_create $block $trunk_master [string map {_region_ _trunk_ _hub_ _trunk_hub_} $name]]
+  set trunk_net [odb::dbNet_create $block [$trunk getName]]
   $trunk_net setSigType CLOCK
   [$trunk findITerm A] connect $root_net
   [$trunk findITerm Y] connect $trunk_net
@@ -205,14 +313,47 @@ for {set k 0} {$k < $region_count} {incr k} {
   $trunk setPlacementStatus PLACED
   [$buffer findITerm A] connect $trunk_net
   [$buffer findITerm Y] connect $net
-  lassign [lindex $centres $k] cx cy
-  $buffer setLocation [expr {round($cx)}] [expr {round($cy)}]
+  $buffer setLocation {*}[legal_point [expr {round($cx)}] [expr {round($cy)}]]
   $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set region_count [expr {max(1, round([llength $sinks] / 1000.0))}]
+lassign [cluster $sinks $region_count] centres members
+set port_count [expr {max(1, ([llength $port_sinks] + 149) / 150)}]
+lassign [cluster_within $port_sinks $port_count [expr {120 * $dbu}]] port_centres port_members
+set k 0
+set index 0
+foreach group [concat $members $port_members] centre [concat $centres $port_centres] {
+  set kind [expr {[incr index] <= $region_count ? "registers" : "port registers"}]
+  if {![llength $group]} continue
+  set buffer [add_region core_clk_region_$k $region_master [lmap sink $group {lindex $sink 2}] {*}$centre]
   lappend region_buffers $buffer
-  lappend clock_nets [$net getName]
-  puts [format "clock_tree: region %d, %d registers around %.1f %.1f um" $k [llength [lindex $members $k]] [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
+  lappend clock_nets [[[$buffer findITerm Y] getNet] getName]
+  puts [format "clock_tree: region %d, %d %s around %.1f %.1f um" $k [llength $group] $kind {*}[lmap value $centre {expr {$value / $dbu}}]]
+  incr k
 }
 lappend clock_nets pclk tod_clk
+
+# gate hubs
+# Each hub is a BUFx16f among its gates with a trunk of its own, and drives
+# the gates' clock pins directly. Gates hung on taps of the register tree
+# through a BUFx4 at the tap, and few taps lay near them, so the BUFx4 drove
+# up to 125 um of wire and the gated output entries came up to 65 ps late at
+# SS in run cts-8.
+set hub_buffers {}
+set gate_points [lmap gate $gates {concat [$gate getLocation] [$gate findITerm CLK]}]
+if {[llength $gate_points]} {
+  lassign [cluster_within $gate_points [expr {([llength $gate_points] + 7) / 8}] [expr {60 * $dbu}]] hub_centres hub_members
+  set k 0
+  foreach group $hub_members centre $hub_centres {
+    if {![llength $group]} continue
+    set buffer [add_region core_clk_hub_$k $trunk_master [lmap point $group {lindex $point 2}] {*}$centre]
+    lappend hub_buffers $buffer
+    puts [format "clock_tree: hub %d, %d gates around %.1f %.1f um" $k [llength $group] {*}[lmap value $centre {expr {$value / $dbu}}]]
+    incr k
+  }
+}
 
 # region trees
 clock_tree_synthesis -clk_nets [join $clock_nets " "] \
@@ -226,8 +367,8 @@ set ::clock_tree_built 1
 read_constraints $sdc
 
 # region balance
-# Each region whose registers are ahead of the latest region gets BUFx4 delay
-# stages in front of its buffer, one at a time, until it is within 10 ps.
+# Each region or hub whose registers are ahead of the latest gets BUFx4 delay
+# stages in front of its buffer, until it is within 10 ps.
 proc region_mean_ps {buffer} {
   set times {}
   set nets [list [[$buffer findITerm Y] getNet]]
@@ -238,7 +379,9 @@ proc region_mean_ps {buffer} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[[$inst getMaster] isSequential]} {
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[[$inst getMaster] isSequential]} {
         set arrival [clock_arrival_ps [$inst getName]/[[$iterm getMTerm] getName]]
         if {$arrival ne ""} { lappend times $arrival }
       } else {
@@ -269,12 +412,13 @@ proc add_stage {buffer} {
   incr delays
 }
 sta::worst_slack_cmd max
-set means [lmap buffer $region_buffers {region_mean_ps $buffer}]
+set balanced [concat $region_buffers $hub_buffers]
+set means [lmap buffer $balanced {region_mean_ps $buffer}]
 set target [tcl::mathfunc::max {*}$means]
 for {set pass 0} {$pass < 3} {incr pass} {
-  puts [format "clock_tree: balance pass %d, region means %s ps, target %.0f ps" $pass [join [lmap mean $means {format %.0f $mean}] " "] $target]
+  puts [format "clock_tree: balance pass %d, region and hub means %s ps, target %.0f ps" $pass [join [lmap mean $means {format %.0f $mean}] " "] $target]
   set added 0
-  foreach buffer $region_buffers mean $means {
+  foreach buffer $balanced mean $means {
     set count [expr {round(($target - $mean) / $stage_ps)}]
     for {set stage 0} {$stage < $count} {incr stage} {
       add_stage $buffer
@@ -284,100 +428,17 @@ for {set pass 0} {$pass < 3} {incr pass} {
   if {!$added} break
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  set means [lmap buffer $region_buffers {region_mean_ps $buffer}]
+  set means [lmap buffer $balanced {region_mean_ps $buffer}]
 }
-puts [format "clock_tree: region means %s ps" [join [lmap mean $means {format %.0f $mean}] " "]]
-puts "clock_tree: $delays delay stages in front of region buffers"
+puts [format "clock_tree: region and hub means %s ps" [join [lmap mean $means {format %.0f $mean}] " "]]
+puts "clock_tree: $delays delay stages in front of region and hub buffers"
 
-# gated branches
-# Each gate keeps the cell that the RTL instantiates, since the gate-level
-# simulation models that cell and no other. It moves to the middle of its
-# registers and drives one BUFx16f beside it, which drives a BUFx8 for every
-# 16 registers, each at the centre of a cluster of its registers, like a leaf
-# of the tree. Driving the leaves itself, the ICGx1 left the gated registers
-# up to 223 ps behind the rest (run cts-trial-icg).
-set leaf_master [$db findMaster BUFx8_ASAP7_75t_SL]
-set driver_master [$db findMaster BUFx16f_ASAP7_75t_SL]
-set leaves 0
-foreach gate $gates {
-  set gate_output [[$gate findITerm GCLK] getNet]
-  set name "clkdrv_[string map {/ _ . _ \[ _ \] _ \\ {}} [$gate getName]]"
-  set driver [odb::dbInst_create $block $driver_master $name]
-  set gated_net [odb::dbNet_create $block $name]
-  $gated_net setSigType CLOCK
-  foreach iterm [$gate_output getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    $iterm disconnect
-    $iterm connect $gated_net
-  }
-  [$driver findITerm A] connect $gate_output
-  [$driver findITerm Y] connect $gated_net
-  set sinks {}
-  set xs {}
-  set ys {}
-  foreach iterm [$gated_net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    lappend sinks [list $x $y $iterm]
-    lappend xs $x
-    lappend ys $y
-  }
-  $gate setLocation {*}[legal_point [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}] \
-    [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]]
-  $gate setPlacementStatus PLACED
-  lassign [$gate getLocation] x y
-  $driver setLocation {*}[legal_point [expr {$x + 2 * $dbu}] $y]
-  $driver setPlacementStatus PLACED
-  lassign [cluster $sinks [expr {([llength $sinks] + 15) / 16}]] leaf_centres leaf_members
-  set group 0
-  foreach members $leaf_members centre $leaf_centres {
-    if {![llength $members]} continue
-    set name "clkleaf_[string map {/ _ . _ \[ _ \] _ \\ {}} [$gate getName]]_$group"
-    set buffer [odb::dbInst_create $block $leaf_master $name]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $gated_net
-    [$buffer findITerm Y] connect $net
-    foreach member $members {
-      set iterm [lindex $member 2]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    $buffer setLocation {*}[legal_point {*}[lmap value $centre {expr {round($value)}}]]
-    $buffer setPlacementStatus PLACED
-    incr leaves
-    incr group
-  }
-}
-puts "clock_tree: $leaves leaf buffers behind the clock gates"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $sdc
 set flop_mean [mean_clock_arrival core_clk slow]
 puts [format "clock_tree: register tree mean arrival at SS %.1f ps" $flop_mean]
-
-# Each gate is fed by a BUFx4 at its tap, so that the wire to the gate does
-# not load the tap and delay the registers already behind it. It goes first on
-# a tap about 160 ps ahead of the mean.
-set feed_master [$db findMaster BUFx4_ASAP7_75t_SL]
-set feeds [dict create]
-set taps [tree_taps]
-foreach gate $gates {
-  set name "clkfeed_[string map {/ _ . _ \[ _ \] _ \\ {}} [$gate getName]]"
-  set feed [odb::dbInst_create $block $feed_master $name]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$feed findITerm Y] connect $net
-  [$gate findITerm CLK] connect $net
-  dict set feeds $gate $feed
-  lassign [$gate getLocation] x y
-  set tap [nearest_tap $taps [expr {$flop_mean - 160.0}] $x $y]
-  [$feed findITerm A] connect [lindex $tap 3]
-  $feed setLocation {*}[legal_point [lindex $tap 1] [lindex $tap 2]]
-  $feed setPlacementStatus PLACED
-}
-estimate_parasitics -placement
 
 proc gate_branch_ps {gate} {
   set loads {}
@@ -406,46 +467,12 @@ proc gate_branch_ps {gate} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-set kept [dict create]
-for {set round 0} {$round < 3} {incr round} {
-  sta::worst_slack_cmd max
-  set flop_mean [mean_clock_arrival core_clk slow]
-  set taps [tree_taps]
-  set worst 0.0
-  foreach gate $gates {
-    set error [expr {[gate_branch_ps $gate] - $flop_mean}]
-    set worst [expr {max($worst, abs($error))}]
-    set feed [dict get $feeds $gate]
-    set pin [$feed findITerm A]
-    set tap_arrival [clock_arrival_ps [$feed getName]/A]
-    if {![dict exists $kept $gate] || abs($error) < abs([lindex [dict get $kept $gate] 0])} {
-      dict set kept $gate [list $error [$pin getNet] [$feed getLocation]]
-    }
-    lassign [$gate getLocation] x y
-    set tap [nearest_tap $taps [expr {$tap_arrival - $error}] $x $y]
-    $pin disconnect
-    $pin connect [lindex $tap 3]
-    $feed setLocation {*}[legal_point [lindex $tap 1] [lindex $tap 2]]
-  }
-  puts [format "clock_tree: round %d, register mean %.1f ps, gated branches up to %.1f ps off it" $round $flop_mean $worst]
-  estimate_parasitics -placement
-}
-foreach gate $gates {
-  set feed [dict get $feeds $gate]
-  set pin [$feed findITerm A]
-  $pin disconnect
-  $pin connect [lindex [dict get $kept $gate] 1]
-  $feed setLocation {*}[lindex [dict get $kept $gate] 2]
-}
-
-estimate_parasitics -placement
 sta::worst_slack_cmd max
-set flop_mean [mean_clock_arrival core_clk slow]
 set worst 0.0
 foreach gate $gates {
   set worst [expr {max($worst, abs([gate_branch_ps $gate] - $flop_mean))}]
 }
-puts [format "clock_tree: gated branches kept, up to %.1f ps off the register mean of %.1f ps" $worst $flop_mean]
+puts [format "clock_tree: gated branches up to %.1f ps off the register mean" $worst]
 
 # SRAM branches
 # Each SRAM clock pin gets a BUFx4 of its own beside the pin, on the tap that

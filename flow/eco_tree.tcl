@@ -78,15 +78,16 @@ proc input_of {inst} {
   }
   return "NULL"
 }
-# First region buffer on the clock path of a register, or "".
+# First region or hub buffer on the clock path of a register, or "". The
+# walk goes through clock gates, so that a gated register counts with the
+# region or hub that moves it.
 proc region_of {inst} {
   set iterm [$inst findITerm CLK]
   for {set step 0} {$step < 60 && $iterm ne "NULL"} {incr step} {
     set driver [driver_of $iterm]
     if {$driver eq ""} { return "" }
     set cell [$driver getInst]
-    if {[string match ICG* [[$cell getMaster] getName]]} { return "" }
-    if {[regexp {^core_clk_region_\d+$} [$cell getName]]} { return [$cell getName] }
+    if {[regexp {^core_clk_(region|hub)_\d+$} [$cell getName]]} { return [$cell getName] }
     set iterm [input_of $cell]
   }
   return ""

@@ -1,9 +1,11 @@
 """Layout picture of a database, cells coloured by unit: openroad -python flow/picture.py DB PNG"""
-import struct
+import os
 import sys
-import zlib
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from picture_png import write_png  # noqa: E402
 
 PIXELS_PER_UM = 4
 UNIT_COLOURS = {
@@ -22,20 +24,6 @@ PIN_EDGE_COLOUR = (255, 60, 60)
 PORT_COLOUR = (255, 255, 255)
 CORE_COLOUR = (35, 35, 45)
 FENCE_COLOUR = (0, 255, 255)
-
-
-def write_png(path, width, height, pixels):
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    rows = b"".join(b"\x00" + bytes(pixels[(height - 1 - y) * width * 3:(height - y) * width * 3])
-                    for y in range(height))
-    with open(path, "wb") as file:
-        file.write(b"\x89PNG\r\n\x1a\n")
-        file.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        file.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-        file.write(chunk(b"IEND", b""))
 
 
 def main():

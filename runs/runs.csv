@@ -68,3 +68,5 @@ signoff-5,eco_tree.rst,sign-off (full),sliced gates,0.0008,,0.0033,,0,110274,156
 signoff-5-electrical,eco_tree.rst,sign-off (electrical),sliced gates,,,,,,110274,15663,tree-3 with the electrical pending row removed: electrical passes (13 of 13 items; 673 s at 4 checks)
 synth-fifo4,synth_fifo_depth_trial.rst,synthesis,depth 4,,,,,,105790,13973,commit 2e44f64 with EGRESS_FIFO_DEPTH 4 at 2 threads; cells with the 10 macros; 5790 over the 100000-cell ceiling (depth 2: 94512 in cts-8); 267 s
 synth-fifo6,synth_fifo_depth_trial.rst,synthesis,depth 6,,,,,,117058,15370,commit 2e44f64 with EGRESS_FIFO_DEPTH 6 at 2 threads; cells with the 10 macros; 17058 over the 100000-cell ceiling; 229 s
+cts-9,cts_ports.rst,global route,output stage,0.0075,,-0.0852,none,,94512,,commit 2e44f64 with port regions and hubs for the 40 output-entry gates at 4 threads from cts-8's placement; port registers -19.2 to +32.0 ps at SS on the estimate; 193 delay stages; 4213 hold buffers at the tree
+cts-10,cts_ports.rst,global route,output stage,-0.0038,,-0.0402,none,,94512,,as cts-9 with all 136 gates on 18 hubs; port registers -19.7 to +30.7 ps at SS and -26.8 to +22.9 at FF on the estimate; all registers 52.7 ps spread at SS; 179 delay stages; 4391 hold buffers at the tree; detailed route started at 6 threads

@@ -3,8 +3,9 @@
 # that reaches an output port so. The scan, test-mode and reset ports are left
 # out: the functional mode holds the first two, and the resets are asynchronous.
 # Writes one line per core_clk register to PORT_LIST: name, side (in, out or
-# both) and the first region buffer (core_clk_region_N) on its clock path, or
-# "gated" behind a clock gate, or "root" if neither. Registers of the other
+# both) and the first region buffer (core_clk_region_N) or gate hub
+# (core_clk_hub_N) on its clock path, or "gated" behind a clock gate fed from
+# a region's tree or a trunk, or "root" if none. Registers of the other
 # clocks are counted and left out.
 source $::env(FLOW_DIR)/setup.tcl
 read_db $::env(CHECK_DB)
@@ -20,6 +21,7 @@ dict for {name where} $side {
   set inst [$block findInst $name]
   set iterm [$inst findITerm CLK]
   set region ""
+  set gated 0
   set clock ""
   for {set step 0} {$step < 60 && $iterm ne "NULL"} {incr step} {
     set net [$iterm getNet]
@@ -31,8 +33,9 @@ dict for {name where} $side {
       break
     }
     set cell [$driver getInst]
-    if {$region eq "" && [string match ICG* [[$cell getMaster] getName]]} { set region gated }
-    if {$region eq "" && [regexp {^core_clk_region_\d+$} [$cell getName]]} { set region [$cell getName] }
+    if {[string match ICG* [[$cell getMaster] getName]]} { set gated 1 }
+    if {$region eq "" && [regexp {^core_clk_hub_\d+$} [$cell getName]]} { set region [$cell getName] }
+    if {$region eq "" && [regexp {^core_clk_region_\d+$} [$cell getName]]} { set region [expr {$gated ? "gated" : [$cell getName]}] }
     set iterm [$cell findITerm A]
     if {$iterm eq "NULL"} { set iterm [$cell findITerm CLK] }
   }
@@ -40,7 +43,7 @@ dict for {name where} $side {
     incr other
     continue
   }
-  if {$region eq ""} { set region root }
+  if {$region eq ""} { set region [expr {$gated ? "gated" : "root"}] }
   puts $out "$name $where $region"
   incr kept
 }

@@ -64,7 +64,10 @@ def main():
         print(f"     - {corner} (mean {means[corner]:.1f} ps)")
     def order(item):
         key = item[0]
-        return (0, int(key.rsplit("_", 1)[1])) if key.startswith("core_clk_region_") else (1, key)
+        for rank, prefix in enumerate(("core_clk_region_", "core_clk_hub_")):
+            if key.startswith(prefix):
+                return (rank, int(key.rsplit("_", 1)[1]), "")
+        return (2, 0, key)
     for region, offsets in sorted(regions.items(), key=order):
         print(f"   * - ``{region}``")
         print(f"     - {len(offsets[corners[0]])}")
