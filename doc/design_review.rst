@@ -332,3 +332,112 @@ interface page, and worked the valid/ready, block, reset, scan, budget and cell-
      - It is checked only out of reset, like the port's other assertions, and no RTL bench shifts: the chains
        are shifted on the routed netlist, which has no assertions. Left as it is.
      - ``scan_shift`` on the routed netlist
+
+Review of the gate hubs and port regions
+----------------------------------------
+
+Runs ``cts-9`` and ``cts-10`` changed the clock tree after the egress output stage. The port registers got small
+regions of their own, and every clock gate now hangs on a gate hub with its own trunk from the clock pin. A
+reviewer who had no part in it read only the requirements, the clocking page's sections on targets, scheduled
+groups, the latency budget, building the tree and the tree ECO, the floorplan page and the run record of
+``cts-9`` and ``cts-10``. The insertion, skew, port-window, hold, scan, routing and power cases were worked
+through at SS and FF from the figures in those pages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - C2-1
+     - A gated path now runs through the pin's buffer, a full trunk, the hub, the ICGx1, its BUFx16f and a leaf.
+       By the latency budget's levels, with about 20 ps for each BUFx16f, that is some 300 ps against 270 ps
+       for an ungated path, and the balancing brings every group up to the latest, while the budget section
+       still hangs each gate on an early tap. The latest register of ``cts-10`` is already 359.8 ps at SS on the
+       placement estimate, and the far ends of the ingress and egress pin rows lie about 389 um from the pin
+       where the budget allows a 320 um trunk.
+     - high
+     - Open.
+     - Insertion at SS with the late derate on the routed, extracted tree, with the latest gated and ungated
+       clock paths split level by level against the budget table
+   * - C2-2
+     - Every region and hub has its own trunk, so the clocks of two groups part at the pin's BUFx24. With 5% OCV
+       a path between groups then carries about 30 ps of derate in setup at SS (a tenth of some 295 ps of
+       uncommon clock) and about 19 ps in hold at FF. The enables into all 136 gates and the loads of the output
+       entries are such paths, and ``cts-10`` ends global route at -3.8 ps of setup where ``cts-9`` had +7.5 ps.
+     - high
+     - Open.
+     - Sign-off slack with 5% OCV and common-path credit on the routed, extracted database, listing the worst
+       setup at SS and hold at FF of paths whose clocks part at the pin's buffer
+   * - C2-3
+     - Groups near the pin are balanced with BUFx4 stages, which shrink from 26.5 ps at SS to 16.8 ps at FF,
+       while far groups are balanced by trunk wire, whose delay changes much less between corners. A near group
+       with five stages then arrives about 48 ps earlier at FF, relative to a far port region, than at SS, which
+       nearly uses the 55.6 ps port window and shows up as hold on every path between them. The RVT gate in
+       every gated branch adds to the drift, and ``cts-10`` still has -40.2 ps of hold at FF after repair at
+       global route against -27.4 ps at SS.
+     - high
+     - Open.
+     - Mean arrival of each region and hub at SS and at FF on the routed, extracted tree, set against its count
+       of delay stages and its trunk length, and hold at FF on paths between near and far groups
+   * - C2-4
+     - The SRAM branches still hang on taps of the ungated tree, so a tree ECO step on a port region moves every
+       macro clock on its taps by 26.5 ps at SS or 16.8 ps at FF, and the step limit weighs only the registers'
+       slack. The east column's macros face the egress strip and its port regions. One later step leaves the
+       lower halves of banks 1 and 2 about 9 ps of their 26 ps of write hold at FF, and any step moves a macro
+       further from the skew table than its 15 ps tolerance.
+     - medium
+     - Open.
+     - The region of each SRAM branch's tap on the routed tree, then the macro report (write hold at FF) and
+       ``check_targets``' skew-table comparison after a tree ECO that moves port regions
+   * - C2-5
+     - A hub step also moves the clock pins of the hub's gates, and the tree ECO counts only the registers
+       behind them, so the gating checks on the ICG enables are not weighed. The gate's clock already runs about
+       120 ps ahead of its registers (the gate, its BUFx16f and the leaf in the latency budget), and a hub made
+       one stage earlier takes another 26.5 ps off the enable's setup at SS.
+     - medium
+     - Open.
+     - Clock-gating setup at SS and hold at FF on every ICG enable, before and after the tree ECO's hub step, on
+       the new extraction
+   * - C2-6
+     - The 10 regions, 28 port regions and 18 hubs give 56 trunks, each driven by a BUFx16f beside the pin's
+       buffer in the 14 um of rows between the enqueue context's keep-out and bank 0's. The floorplan page puts
+       the densest bins on that pin edge. In the run record's picture the western trunks leave along the south
+       edge and climb the loop channel, where the context loops sit and the APB pins enter, and the record gives
+       global-route use only for M2 and M3.
+     - medium
+     - Open.
+     - Count of trunks and stage nets leaving the pin's buffer, global-route congestion on M4 to M7 within 40 um
+       of the pin and along the loop channel, and detailed-route violations there
+   * - C2-7
+     - The scan reorder keeps nine in ten shift paths inside a leaf but does not order the leaves by region or
+       hub, so the rest can cross between groups whose clocks part at the pin, with no logic on the path to
+       absorb the difference at FF. The shift path from a gated output entry into a landing register at
+       -39.3 ps in ``cts-9`` is this case. Hold buffers at the tree rose from 3,880 to 4,391, and the record
+       gives no area share against the 8% limit.
+     - medium
+     - Open.
+     - Hold at FF in shift mode on the routed, extracted database, the number of shift paths per chain that
+       cross from one region or hub to another, and the hold-buffer area share after the post-route ECO
+   * - C2-8
+     - The ASAP7 cell models have zero delay, and the ICGx1 model is a latch that is open while its clock is
+       low. In a netlist run without SDF the events of one edge follow the number of buffers from the pin, so a
+       gate on a hub with more delay stages than the region of its enable flops lets the new enable through on
+       the same edge. A shift path whose capture flop has more buffer levels than its launch flop likewise
+       shifts two places.
+     - medium
+     - Open.
+     - ``workload`` and ``scan_shift`` on the routed netlist with the extracted tree's SDF, and from the netlist
+       the buffer levels from the pin to each ICG clock pin against those to its enable flops
+   * - C2-9
+     - The 179 stages, the 56 trunk drivers with their repeaters and the hub and gate buffers switch every
+       cycle, and the record gives no clock power for them. Release 1.0 left 1.83% of drop on VSS against 2% in
+       the square at x 200, y 150 um, where the picture shows the western trunks and their repeaters climbing the
+       loop channel.
+     - low
+     - Open.
+     - Clock network power from the workload's activity on ``cts-10`` against ``cts-8``, and sign-off's IR check
+       on the routed database of the new tree
