@@ -360,7 +360,8 @@ through at SS and FF from the figures in those pages.
        placement estimate, and the far ends of the ingress and egress pin rows lie about 389 um from the pin
        where the budget allows a 320 um trunk.
      - high
-     - Open.
+     - Confirmed. Routed and extracted before the post-route ECO (run ``route-cts10``), ``cts-10``'s tree has
+       408.7 ps of insertion at SS against 350, down from 476.2 ps in ``tree-3``. Open.
      - Insertion at SS with the late derate on the routed, extracted tree, with the latest gated and ungated
        clock paths split level by level against the budget table
    * - C2-2
@@ -380,7 +381,9 @@ through at SS and FF from the figures in those pages.
        every gated branch adds to the drift, and ``cts-10`` still has -40.2 ps of hold at FF after repair at
        global route against -27.4 ps at SS.
      - high
-     - Open.
+     - Not seen yet. On the same routed tree the port registers lie -34.6 to +47.3 ps from the mean at SS and
+       -29.3 to +47.0 ps at FF, both inside 55.6 ps, and the skew is 81.9 ps at SS and 85.2 ps at FF. Open
+       until the ECO and sign-off.
      - Mean arrival of each region and hub at SS and at FF on the routed, extracted tree, set against its count
        of delay stages and its trunk length, and hold at FF on paths between near and far groups
    * - C2-4
@@ -429,7 +432,8 @@ through at SS and FF from the figures in those pages.
        the same edge. A shift path whose capture flop has more buffer levels than its launch flop likewise
        shifts two places.
      - medium
-     - Open.
+     - ``signoff --only gatesim`` on ``cts-10``'s tree netlist (``4_cts.odb``) passed, 24 of 24 items. The
+       final netlist of this tree has not been simulated. Open.
      - ``workload`` and ``scan_shift`` on the routed netlist with the extracted tree's SDF, and from the netlist
        the buffer levels from the pin to each ICG clock pin against those to its enable flops
    * - C2-9

@@ -121,13 +121,69 @@ share scan chains, sat apart at FF.
 buffer at the south edge (white), region trunks and buffers (blue), hub trunks and hubs (red), trunk repeaters
 (green), delay stages (yellow), gates (orange) and the gated branches' drivers and leaves (pink).
 
+Routed tree of cts-10
+---------------------
+
+``cts-10``'s global route went on to detailed routing in the same clone at 6 threads: 9 passes, 30,608
+violations after the first and none after the last, 107.9 min of routing (7,406 s for the stage). The
+post-route ECO was then stopped, since it would not have ended within the working day. We extracted the routed
+database (``flow/extract.tcl``, after the flow's SPEF-safe renaming) and read it in an OpenROAD session with the
+flow's constraints, and ran ``scripts/check_targets.tcl`` on it (``make check-targets`` with the database and
+SPEF named). The same session on ``tree-3``'s final database and SPEF gives the port-register window that
+sign-off reported for it at SS (81.2 ps), so the two columns compare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tree-3 (final, after both ECOs)
+     - cts-10 (routed, before the ECO)
+   * - port registers at SS (ps)
+     - -68.9 to +81.2
+     - -34.6 to +47.3
+   * - port registers at FF (ps)
+     - -36.4 to +74.4
+     - -29.3 to +47.0
+   * - insertion at SS, check_targets (ps)
+     - 476.2
+     - 408.7
+   * - skew at SS and FF, check_targets (ps)
+     - 194.6, 129.0
+     - 81.9, 85.2
+   * - setup at SS, hold at SS and FF (ps)
+     - +0.8, +6.7, +3.3 (sign-off)
+     - -45.3, -31.2, -38.7
+   * - pins over the slew, capacitance or fanout limits
+     - 0
+     - 765 (738 in ``route-5`` and 535 in ``route-4`` before their ECOs)
+
+On the routed tree the port registers stay inside the 55.6 ps window at SS and at FF, before any tree ECO. The
+latest is region 28 (11 output pointer copies, +47.3 ps at SS) and the earliest hub 2's output entries
+(-34.6 ps). The worst setup path is a port budget, ``out1_data[4]`` from ``present_copy[3]`` of port 1 in port
+region 21, which arrives 35 ps after the mean. The post-route ECO repairs setup and hold on such a database, and
+the tree ECO would move region 21 earlier by taking out one of its seven delay stages. ``check_targets`` also
+fails the skew table, since the SRAM branches of this tree lead by other amounts than those of ``eco-5`` that
+the table holds (bank 1 lower half 88.1 ps against 17.0 ps). Hold buffers are 1.89% of the cell area and SLVT
+cells 16.9%.
+
+The slowest clock pin of the routed tree, over both corners of the session (sign-off judges clock-pin slew at
+TT, which this session does not load), is ``present_copy[3]`` of port 1 in port region 21 at 76.2 ps. The next
+is 59.6 ps, and 10 pins are over 50 ps. In ``tree-3`` sign-off found 7 pins over 60 ps at TT, all in port 0's
+landing stage, which the 40 um leaf limit now splits.
+
+The gate-level simulation was run on ``cts-10``'s tree (its ``4_cts.odb`` after the SPEF-safe renaming) with
+``signoff --only gatesim`` and a copy of the configuration that names that database, since a zero-delay run
+could race at a gate whose hub has more buffers than the clock of its enable: it passed, 24 of 24 items, in
+4,468 s at one check at a time. The final netlist of such a tree has not been simulated.
+
 Open
 ----
 
-- Both runs are placement estimates, and neither tree has been routed and extracted yet. The routed trees of
-  earlier runs put port registers up to 81.2 ps from the mean at SS (``eco-5``).
+- ``cts-10`` has been routed and extracted but not taken through the post-route ECO, the tree ECO or sign-off.
+  The ECO reroutes every net, clock nets included, so the window will move again.
 - The balance now leans on delay stages: 179 BUFx4 stages, most in front of the small port regions and hubs
   near the pin, against 21 before. They add insertion delay and clock power. Feeding those groups from a later point of an existing trunk instead would need fewer.
 - The tree ECO (``flow/eco_tree.tcl``) now counts a gated register with the region or hub above its gate and
   can move a hub like a region. That step has not run on a routed tree.
-- Whether the 40 um leaf limit clears the clock-pin slew at TT is known only after routing and extraction.
+- Clock-pin slew at TT has not been measured on the routed tree. One pin of a small port region has 76.2 ps at
+  the slower corner, which the region's own tree gives it, not a gated leaf.

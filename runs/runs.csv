@@ -70,3 +70,4 @@ synth-fifo4,synth_fifo_depth_trial.rst,synthesis,depth 4,,,,,,105790,13973,commi
 synth-fifo6,synth_fifo_depth_trial.rst,synthesis,depth 6,,,,,,117058,15370,commit 2e44f64 with EGRESS_FIFO_DEPTH 6 at 2 threads; cells with the 10 macros; 17058 over the 100000-cell ceiling; 229 s
 cts-9,cts_ports.rst,global route,output stage,0.0075,,-0.0852,none,,94512,,commit 2e44f64 with port regions and hubs for the 40 output-entry gates at 4 threads from cts-8's placement; port registers -19.2 to +32.0 ps at SS on the estimate; 193 delay stages; 4213 hold buffers at the tree
 cts-10,cts_ports.rst,global route,output stage,-0.0038,,-0.0402,none,,94512,,as cts-9 with all 136 gates on 18 hubs; port registers -19.7 to +30.7 ps at SS and -26.8 to +22.9 at FF on the estimate; all registers 52.7 ps spread at SS; 179 delay stages; 4391 hold buffers at the tree; detailed route started at 6 threads
+route-cts10,cts_ports.rst,detailed route,output stage,-0.0453,-0.1319,-0.0387,none,0,,,cts-10 routed in the scratch clone at 6 threads (9 passes; 7406 s); extracted before the post-route ECO (stopped): port registers -34.6 to +47.3 ps at SS and -29.3 to +47.0 at FF; check_targets insertion 408.7 ps and skew 81.9 ps at SS (85.2 at FF); 765 electrical violations; gatesim on its tree netlist passed 24 of 24

@@ -20,11 +20,12 @@ hand-off of record; `tree-3` is not a release.
 The RTL has changed since those layouts (the egress output stage, commits `e69b8ba` to `0ce4f62`), so that
 the output registers can sit at the clock's mean: their captures from `out<p>_ready` held them late in `eco-5`.
 The new RTL has run through global route (`cts-8`: no overflow, setup -4.3 ps at SS after the global-route
-repair against `route-4`'s -18.5 ps) and has no routed layout yet (`runs/eco_tree.rst`). The clock tree now
+repair against `route-4`'s -18.5 ps, `runs/eco_tree.rst`). The clock tree now
 gives the port registers regions of their own and hangs every clock gate on a gate hub with a trunk of its own
-(`cts-10`, `runs/cts_ports.rst`). On that tree's placement estimate the port registers lie within 30.7 ps of
-the mean at SS and 26.8 ps at FF against sign-off's 55.6 ps (`cts-8`: 77.1 and 59.5), and all registers
-within a spread of 52.7 ps at SS; it has run through global route only.
+(`cts-10`, `runs/cts_ports.rst`). Routed (0 violations) and extracted, before the post-route ECO, that tree holds
+the port registers within 47.3 ps of the mean at SS and 47.0 ps at FF against sign-off's 55.6 ps (`tree-3`:
+81.2 and 79.9 from sign-off), with insertion 408.7 ps and skew 81.9 ps at SS from `scripts/check_targets.tcl`
+(`tree-3`: 476.2 and 194.6). It has not been through the post-route ECO or sign-off.
 
 ## Targets and results
 
@@ -90,7 +91,8 @@ RTL freeze was declared on the RTL of commit `54cef6c`. It has changed once sinc
 (commits `e69b8ba`, `f16a73e`, `0ce4f62`), for the reason that run `eco-5`'s timing gave: the output registers'
 captures from `out<p>_ready` held their clock late, outside the port-register window (`runs/eco_tree.rst`). Every
 layout run in the table, and release 1.0, has the RTL from before that change; the new RTL has run through
-global route only (`cts-7` to `cts-10`). An RTL change needs a reason from a report, a review or a failing test. The outline is frozen with it, from the placed cell area of run
+detailed routing, without the post-route ECO, in the scratch run `route-cts10`, and `make signoff` on a clean
+checkout of commit `2e44f64` was started on it. An RTL change needs a reason from a report, a review or a failing test. The outline is frozen with it, from the placed cell area of run
 `place-4` (14,935 um2) and the macros (27,270 um2) at 53%: a core L of 79,620 um2 in a 348.408 x 278.640 um box
 with a 139.374 x 125.280 um notch, and a die of 349.488 x 279.720 um. `FLOORPLAN_CELL_AREA` in the Makefile holds
 it. `route-3` was the first layout at that outline and release 1.0 (`route-4`) is the second; `eco-5` is
@@ -136,20 +138,21 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 - The clock tree misses insertion (476.2 ps against 350 at SS in `tree-3`) and skew (194.6 ps against 80), after
-  three trees; the latest leaves are the egress word FIFOs and output registers. The tree of `cts-10` estimates
-  its latest register at 359.8 ps and a spread of 52.7 ps at SS before routing, with 179 delay stages in its
-  balance (`runs/cts_ports.rst`).
+  three trees; the latest leaves are the egress word FIFOs and output registers. The tree of `cts-10`, routed
+  and extracted before the post-route ECO, gives 408.7 ps and 81.9 ps at SS (85.2 ps at FF), with 179 delay
+  stages in its balance (`runs/cts_ports.rst`).
 - signoff clocks: the port registers reach 81.2 ps from the mean at SS against 55.6 (TT 72.9, FF 79.9 in
   `tree-3`). The egress output registers of regions 10 and 11 are late and the ingress capture registers of
   region 9 early (`scripts/port_window.py` on `eco-5`). The tree ECO (`flow/eco_tree.tcl`) moves a region towards
   the mean only within its slack, and region 11's captures from `out<p>_ready` had 3.1 ps: that input path held
   the output registers late. The egress output stage (commits `e69b8ba` to `0ce4f62`) takes the ready input off
   them. Its output entries are gated registers; the tree of `cts-10` hangs every gate on a gate hub, which the
-  tree ECO now moves like a region, and holds the port registers within 30.7 ps of the mean at SS on its
-  placement estimate (`runs/cts_ports.rst`). That tree has not been routed. 7 clock pins of port 0's landing
+  tree ECO now moves like a region, and on its routed and extracted layout before the post-route ECO holds the
+  port registers within 47.3 ps of the mean at SS and 47.0 ps at FF (`runs/cts_ports.rst`). 7 clock pins of port 0's landing
   stage reach 74.3 ps of slew at TT against 60; a leaf split in the tree ECO broke hold (-51.5 ps, `tree-1`) and
   was taken out (`runs/eco_tree.rst`), and the tree now cuts every gated leaf wider than 40 um at the clock
-  tree stage instead, not yet routed either.
+  tree stage instead. On `cts-10`'s routed tree one clock pin of a small port region has 76.2 ps at the slower
+  corner and the next 59.6 ps; TT was not measured.
 - The new RTL has no routed layout and no full sign-off; `make signoff` on a clean checkout (about 5.5 hours plus
   the tree ECO's hour) is the next layout run.
 - The cell count is about twice the 50,000 planned, at the smallest FIFO depth the requirements allow
