@@ -71,3 +71,5 @@ synth-fifo6,synth_fifo_depth_trial.rst,synthesis,depth 6,,,,,,117058,15370,commi
 cts-9,cts_ports.rst,global route,output stage,0.0075,,-0.0852,none,,94512,,commit 2e44f64 with port regions and hubs for the 40 output-entry gates at 4 threads from cts-8's placement; port registers -19.2 to +32.0 ps at SS on the estimate; 193 delay stages; 4213 hold buffers at the tree
 cts-10,cts_ports.rst,global route,output stage,-0.0038,,-0.0402,none,,94512,,as cts-9 with all 136 gates on 18 hubs; port registers -19.7 to +30.7 ps at SS and -26.8 to +22.9 at FF on the estimate; all registers 52.7 ps spread at SS; 179 delay stages; 4391 hold buffers at the tree; detailed route started at 6 threads
 route-cts10,cts_ports.rst,detailed route,output stage,-0.0453,-0.1319,-0.0387,none,0,,,cts-10 routed in the scratch clone at 6 threads (9 passes; 7406 s); extracted before the post-route ECO (stopped): port registers -34.6 to +47.3 ps at SS and -29.3 to +47.0 at FF; check_targets insertion 408.7 ps and skew 81.9 ps at SS (85.2 at FF); 765 electrical violations; gatesim on its tree netlist passed 24 of 24
+route-5,route_fifth.rst,detailed route,output stage,,,,none,0,94512,,make signoff in a clean clone of commit 2e44f64 at 8 threads (tree before port regions and hubs); global route setup -11.9 ps at SS and hold -46.2 ps at FF after repair; 10 passes to 0 violations; 5636 s
+eco-6,route_fifth.rst,post-route ECO,output stage,0.0011,,0.0038,,0,,,route-5 ECO in 10491 s: round 1 setup -98.7 ps (hold buffers on out2_ready); after setup +1.1 ps at SS and hold +13.4 ps at SS and +3.8 ps at FF; 25 electrical violations; port registers -60.4 to +108.7 ps at SS and -39.1 to +82.3 at FF; tree ECO and later stages not finished

@@ -25,7 +25,11 @@ gives the port registers regions of their own and hangs every clock gate on a ga
 (`cts-10`, `runs/cts_ports.rst`). Routed (0 violations) and extracted, before the post-route ECO, that tree holds
 the port registers within 47.3 ps of the mean at SS and 47.0 ps at FF against sign-off's 55.6 ps (`tree-3`:
 81.2 and 79.9 from sign-off), with insertion 408.7 ps and skew 81.9 ps at SS from `scripts/check_targets.tcl`
-(`tree-3`: 476.2 and 194.6). It has not been through the post-route ECO or sign-off.
+(`tree-3`: 476.2 and 194.6). It has not been through the post-route ECO or sign-off. `make signoff` on a clean
+checkout of commit `2e44f64`, with the tree from before that change, routed the new RTL without violations and
+ended its post-route ECO at setup +1.1 ps at SS and hold +3.8 ps at FF, with 25 electrical violations and the
+port registers 60.4 ps early to 108.7 ps late at SS (`route-5`, `eco-6`, `runs/route_fifth.rst`); its tree ECO,
+GDS and sign-off did not finish.
 
 ## Targets and results
 
@@ -153,8 +157,9 @@ Open (each with its figure in `signoff/pending`):
   was taken out (`runs/eco_tree.rst`), and the tree now cuts every gated leaf wider than 40 um at the clock
   tree stage instead. On `cts-10`'s routed tree one clock pin of a small port region has 76.2 ps at the slower
   corner and the next 59.6 ps; TT was not measured.
-- The new RTL has no routed layout and no full sign-off; `make signoff` on a clean checkout (about 5.5 hours plus
-  the tree ECO's hour) is the next layout run.
+- The new RTL has no full sign-off. `route-5` (clean checkout of `2e44f64`) reached the post-route ECO with the
+  earlier tree; `make signoff` on a clean checkout with the tree of `cts-10` (about 6.5 hours with the tree
+  ECO) is the next layout run.
 - The cell count is about twice the 50,000 planned, at the smallest FIFO depth the requirements allow
   (`runs/synth_fifo_depth_2.rst`).
 - One mutant survives: the APB bridge's new-request term, which only a core_clk slower than about 1.5 pclk
