@@ -126,7 +126,7 @@ Routed tree of cts-10
 
 ``cts-10``'s global route went on to detailed routing in the same clone at 6 threads: 9 passes, 30,608
 violations after the first and none after the last, 107.9 min of routing (7,406 s for the stage). The
-post-route ECO was then stopped, since it would not have ended within the working day. We extracted the routed
+post-route ECO was then stopped for time. We extracted the routed
 database (``flow/extract.tcl``, after the flow's SPEF-safe renaming) and read it in an OpenROAD session with the
 flow's constraints, and ran ``scripts/check_targets.tcl`` on it (``make check-targets`` with the database and
 SPEF named). The same session on ``tree-3``'s final database and SPEF gives the port-register window that

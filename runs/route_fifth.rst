@@ -3,7 +3,7 @@ First layout of the egress output stage: runs route-5 and eco-6
 
 ``make signoff`` was started in a clean clone of commit ``2e44f64`` at the Makefile's 8 threads: the RTL of the
 egress output stage (commit ``0ce4f62``) with the clock tree from before the port regions and gate hubs. This
-record covers the stages that finished in the working day, through the post-route ECO. The tree ECO was
+record covers the stages that had finished when it was written, through the post-route ECO. The tree ECO was
 running when the record was written, and fill, final, GDS, views and sign-off had not started.
 
 Stages
@@ -89,5 +89,5 @@ Not run
 -------
 
 The tree ECO, fill, final, GDS, views, sign-off and the own checks of this ``make signoff`` had not finished
-when the record was written, and the run ends with the working day. ``scripts/check_targets.tcl`` was not run
+when the record was written. ``scripts/check_targets.tcl`` was not run
 on this database.
