@@ -9,6 +9,13 @@
 #    registers of region 9 early. Each region moves by whole steps measured on
 #    this database: a delay stage taken out from in front of its buffer, a
 #    repeater on a long trunk wire, or a delay stage put in.
+#    The same steps take the whole register tree towards the clock targets
+#    (doc/clocking.rst) at once: insertion at most 350 ps at SS and skew at
+#    most 80 ps among the registers, both on the extracted tree. Run cts-14's
+#    routed tree had the trunks to the north-east corner 40 to 53 ps later
+#    than their global routes, since their extracted wire capacitance is 1.6
+#    times the estimate that balanced them, and every one of those late groups
+#    has delay stages in front of it that the balance put there.
 # 2. Signal nets over the slew limit lose their wires and are routed again,
 #    with a stronger driver: eco-5's five slew misses were detoured routes
 #    across bank 1 (about 250 um of wire and 128 vias for 77 um between the
@@ -110,10 +117,36 @@ set setup_ps [dict create]
 set hold_ps [dict create]
 # get_property reports time in the session's unit
 set time_unit_ps [expr {[sta::time_ui_sta 1.0] * 1e12}]
+# Each group's earliest and latest mean arrival and latest late arrival at
+# each corner, in ps, as scripts/check_targets.tcl reads skew and insertion;
+# the registers of no region or hub are the group "".
+set group_of [dict create]
+set arrivals [dict create]
+proc late_ps {vertex} {
+  set found [dict create]
+  dict for {key seconds} [::clock_arrival::edges $vertex rise max] {
+    lassign $key clock corner edge
+    if {$clock ne "core_clk" || $edge ne "rise"} continue
+    dict set found $corner [expr {$seconds * 1e12}]
+  }
+  return $found
+}
 dict for {pin times} $sink_pins {
   set inst [sta::sta_to_db_inst [$pin instance]]
   if {$inst eq "NULL" || $inst eq ""} continue
   set region [region_of $inst]
+  dict set group_of [$inst getName] $region
+  set late [late_ps [lindex [$pin vertices] 0]]
+  dict for {corner seconds} $times {
+    if {![dict exists $late $corner]} continue
+    set mean [expr {$seconds * 1e12}]
+    set value [list $mean $mean [dict get $late $corner]]
+    if {[dict exists $arrivals $region $corner]} {
+      lassign [dict get $arrivals $region $corner] low high latest
+      set value [list [expr {min($low, $mean)}] [expr {max($high, $mean)}] [expr {max($latest, [dict get $late $corner])}]]
+    }
+    dict set arrivals $region $corner $value
+  }
   if {$region eq ""} continue
   dict incr members $region
   # the worst setup slack into and out of the region's registers, in ps
@@ -163,8 +196,13 @@ foreach inst [$block getInsts] {
 foreach corner $corners { dict set stage_ps $corner [expr {[dict get $stage_ps $corner] / max(1, $stage_count)}] }
 puts "tree_eco: a delay stage takes [join [lmap corner $corners {format "%.1f ps at %s" [dict get $stage_ps $corner] $corner}] {, }] ($stage_count stages measured)"
 
+# Steps for every region and hub. A step moves every group below the cell it
+# changes, so a group takes only steps on cells that lie on its own path
+# alone (in cts-14 each group has a trunk buffer of its own below the
+# splitters, and its delay stages and repeaters lie below that).
 set steps [dict create]
-dict for {region offsets} $port_offsets {
+set path_users [dict create]
+foreach region [dict keys $members] {
   set earlier {}
   set buffer [$block findInst $region]
   set load [$buffer findITerm A]
@@ -198,11 +236,25 @@ dict for {region offsets} $port_offsets {
         lappend earlier [list remove $cell $shift]
       }
     }
+    dict lappend path_users [$cell getName] $region
     if {[string match core_clk_root* [$cell getName]]} break
     set load [input_of $cell]
     if {$load eq "NULL"} break
   }
+  dict lappend path_users $region $region
   dict set steps $region [list $earlier 0]
+}
+proc step_cell {step} {
+  lassign $step kind object
+  return [expr {$kind eq "remove" ? [$object getName] : [[$object getInst] getName]}]
+}
+dict for {region entry} $steps {
+  set own {}
+  foreach step [lindex $entry 0] {
+    set cell [step_cell $step]
+    if {[llength [lsort -unique [dict get $path_users $cell]]] == 1} { lappend own $step }
+  }
+  dict set steps $region [list $own 0]
 }
 
 # The worst port-register offset, in ps, after the chosen steps: a region
@@ -255,58 +307,146 @@ proc worst_offset {chosen} {
   }
   return [list $worst $where $side]
 }
-# A region moves only as far as its registers' slack allows, less 5 ps,
-# since the repair after the moves has a small buffer budget: earlier by the
-# setup slack at slow of the paths it captures and the hold slack of those it
-# launches, later by the setup slack of the paths it launches and the hold
-# slack of those it captures.
-proc setup_allows {chosen region} {
-  global setup_ps hold_ps
-  set shifts [dict get [shifts_of $chosen] $region]
-  set early [expr {[dict get $shifts slow] < 0}]
-  foreach {table key corner} [expr {$early ? {setup_ps capture slow hold_ps launch fast} : {setup_ps launch slow hold_ps capture fast}}] {
-    if {![dict exists [set $table] $region $key]} continue
-    if {abs([dict get $shifts $corner]) > [dict get [set $table] $region $key] - 5.0} { return 0 }
-  }
-  return 1
-}
 dict for {region values} $setup_ps {
   set holds [expr {[dict exists $hold_ps $region] ? [dict get $hold_ps $region] : {}}]
   puts [format "tree_eco: %s: worst slack, setup %.1f ps captured and %.1f ps launched, hold %.1f ps captured and %.1f ps launched" $region \
     [expr {[dict exists $values capture] ? [dict get $values capture] : 1e9}] [expr {[dict exists $values launch] ? [dict get $values launch] : 1e9}] \
     [expr {[dict exists $holds capture] ? [dict get $holds capture] : 1e9}] [expr {[dict exists $holds launch] ? [dict get $holds launch] : 1e9}]]
 }
-# Each move takes the region of the worst port register one step towards
-# the mean, as far as its slack allows; the moves stop when the worst is
-# within the aim or its region can go no further.
 set chosen [dict map {region step} $steps { expr 0 }]
 lassign [worst_offset $chosen] worst region side
 puts [format "tree_eco: port registers within %.1f ps of the mean before (window %.1f, aim %.1f)" $worst $window_ps $aim_ps]
-for {set move 0} {$move < 8 && $worst > $aim_ps} {incr move} {
-  set count [dict get $chosen $region]
-  set option ""
-  if {$side > 0 && $count > 0} { set option [expr {$count - 1}] }
-  if {$side > 0 && $count <= 0 && -$count < [llength [lindex [dict get $steps $region] 0]]} { set option [expr {$count - 1}] }
-  if {$side < 0 && $count >= 0 && $count < 3} { set option [expr {$count + 1}] }
-  if {$side < 0 && $count < 0} { set option [expr {$count + 1}] }
-  if {$option eq ""} {
-    puts "tree_eco: $region has no step left towards the mean"
-    break
+
+# ---- 1b. Skew and insertion
+# The skew and latest arrival at each corner after the chosen steps.
+proc tree_figures {chosen} {
+  global arrivals corners
+  set shifts [shifts_of $chosen]
+  set figures [dict create]
+  foreach corner $corners {
+    set low 1e9
+    set high -1e9
+    set latest -1e9
+    dict for {region values} $arrivals {
+      if {![dict exists $values $corner]} continue
+      set shift [expr {[dict exists $shifts $region $corner] ? [dict get $shifts $region $corner] : 0.0}]
+      lassign [dict get $values $corner] group_low group_high group_late
+      set low [expr {min($low, $group_low + $shift)}]
+      set high [expr {max($high, $group_high + $shift)}]
+      set latest [expr {max($latest, $group_late + $shift)}]
+    }
+    dict set figures $corner [list [expr {$high - $low}] $latest]
   }
-  set trial [dict replace $chosen $region $option]
-  if {![setup_allows $trial $region]} {
-    puts "tree_eco: $region cannot move a step towards the mean within its slack"
-    break
-  }
-  lassign [worst_offset $trial] value next_region next_side
-  if {$value > $worst - 1.0} {
-    puts [format "tree_eco: a step of %s leaves the worst at %.1f ps" $region $value]
-    break
-  }
-  set chosen $trial
-  lassign [list $value $next_region $next_side] worst region side
+  return $figures
 }
-puts [format "tree_eco: port registers within %.1f ps of the mean expected after the moves" $worst]
+# What the moves minimise: the worse skew of the two corners, plus twice what
+# the latest arrival at the slow corner stands over its aim, plus four times
+# what the worst port register stands outside its aim. The aims stand 10 ps
+# inside the targets, for the repair and the reroute after the moves.
+set insertion_aim_ps 340.0
+proc tree_cost {chosen} {
+  global insertion_aim_ps aim_ps
+  set figures [tree_figures $chosen]
+  set skew [tcl::mathfunc::max {*}[lmap {corner values} $figures { lindex $values 0 }]]
+  set late [lindex [dict get $figures slow] 1]
+  set port [lindex [worst_offset $chosen] 0]
+  return [expr {$skew + 2.0 * max(0.0, $late - $insertion_aim_ps) + 4.0 * max(0.0, $port - $aim_ps)}]
+}
+proc figures_text {chosen} {
+  join [lmap {corner values} [tree_figures $chosen] {format "%s skew %.1f ps, latest %.1f ps" $corner {*}$values}] {, }
+}
+# A group's worst setup slack at the slow corner over paths to or from
+# registers of other groups, in ps: a shift of the whole group leaves its
+# paths inside the group as they are. The worst 40 paths (3 an endpoint) are
+# read; where all of them stay inside the group, the 40th slack bounds the
+# rest.
+proc cross_setup_ps {region side} {
+  global block group_of time_unit_ps
+  set pins {}
+  dict for {name group} $group_of {
+    if {$group ne $region} continue
+    if {$side eq "capture"} {
+      foreach pin [get_pins -quiet $name/D] { lappend pins $pin }
+    } else {
+      foreach pin [get_pins -quiet $name/CLK] { lappend pins $pin }
+    }
+  }
+  if {![llength $pins]} { return 1e9 }
+  set direction [expr {$side eq "capture" ? "-to" : "-from"}]
+  set paths [find_timing_paths $direction $pins -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 3]
+  set bound 1e9
+  set last 1e9
+  foreach path $paths {
+    set slack [expr {[get_property $path slack] * $time_unit_ps}]
+    set last $slack
+    set other [get_property $path [expr {$side eq "capture" ? "startpoint" : "endpoint"}]]
+    set other_inst [get_full_name [get_cells -of_objects $other]]
+    if {[dict exists $group_of $other_inst] && [dict get $group_of $other_inst] eq $region} continue
+    set bound [expr {min($bound, $slack)}]
+  }
+  if {[llength $paths] >= 40} { set bound [expr {min($bound, $last)}] }
+  return $bound
+}
+# A step earlier costs setup on the paths that the group captures from other
+# groups, a step later on those that it launches into them; either may take
+# at most that slack less 5 ps. Hold is left to the repair below: its slack
+# per group comes mostly from paths inside the group, which the shift leaves
+# as they are, and the stage keeps the earlier database if hold or setup ends
+# worse than before.
+set cross_slack [dict create]
+proc cross_allows {chosen region} {
+  global cross_slack
+  set shift [dict get [shifts_of $chosen] $region slow]
+  if {abs($shift) < 0.1} { return 1 }
+  set side [expr {$shift < 0 ? "capture" : "launch"}]
+  if {![dict exists $cross_slack $region $side]} {
+    dict set cross_slack $region $side [cross_setup_ps $region $side]
+    puts [format "tree_eco: %s: worst setup slack %s other groups %.1f ps" $region       [expr {$side eq "capture" ? "from" : "into"}] [dict get $cross_slack $region $side]]
+  }
+  return [expr {abs($shift) <= [dict get $cross_slack $region $side] - 5.0}]
+}
+# The moves: at each turn, the one step of one group that lowers the cost
+# most, by 1 ps at least (2 ps for a repeater). On cts-14's routed database
+# before its ECOs, the moves took out the delay stages in front of seven late
+# groups, put one in front of two early ones, and expected the skew to fall
+# from 101.0 to 63.0 ps at SS and the latest arrival from 366.3 to 341.3 ps.
+set cost [tree_cost $chosen]
+puts "tree_eco: before the tree moves: [figures_text $chosen]"
+for {set move 0} {$move < 30} {incr move} {
+  set best ""
+  set best_cost $cost
+  dict for {region count} $chosen {
+    set options {}
+    if {$count <= 0 && -$count < [llength [lindex [dict get $steps $region] 0]]} { lappend options [expr {$count - 1}] }
+    if {$count > 0} { lappend options [expr {$count - 1}] }
+    if {$count < 0 || ($count >= 0 && $count < 3)} { lappend options [expr {$count + 1}] }
+    foreach option $options {
+      set trial [dict replace $chosen $region $option]
+      set trial_cost [tree_cost $trial]
+      # A new repeater cuts into a routed trunk and must gain 2 ps.
+      set gain 1.0
+      if {$option < min(0, $count)} {
+        set step [lindex [dict get $steps $region] 0 [expr {-$option - 1}]]
+        if {[lindex $step 0] eq "repeater"} { set gain 2.0 }
+      }
+      if {$trial_cost > $best_cost - $gain} continue
+      if {![cross_allows $trial $region]} continue
+      set best $trial
+      set best_cost $trial_cost
+      set best_region $region
+    }
+  }
+  if {$best eq ""} break
+  puts [format "tree_eco: %s to step %d: %s" $best_region [dict get $best $best_region] [figures_text $best]]
+  set chosen $best
+  set cost $best_cost
+}
+puts "tree_eco: after the tree moves (expected): [figures_text $chosen]"
+puts [format "tree_eco: port registers within %.1f ps of the mean expected after all moves" [lindex [worst_offset $chosen] 0]]
+if {[info exists ::env(TREE_ECO_PLAN_ONLY)] && $::env(TREE_ECO_PLAN_ONLY) eq "1"} {
+  puts "tree_eco: TREE_ECO_PLAN_ONLY set: the stage stops after its plan and writes no database"
+  exit 0
+}
 
 # apply
 set delay_master [$db findMaster BUFx4_ASAP7_75t_SL]
