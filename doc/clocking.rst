@@ -193,14 +193,30 @@ port-register window of 5% of the period (55.6 ps) that sign-off holds at every 
 runs after the post-route ECO, on its routed database and a fresh extraction, and changes the tree from the
 measured delays:
 
-1. Port window. For each region that clocks port registers, the steps towards the mean are measured on the
-   database: a delay stage in front of the region buffer that drives only the next buffer can go (the region
-   gains what the stage and its wire took), a clock wire on the region's trunk that takes more than 25 ps at
-   the fast corner can take a repeater, and a BUFx4 delay stage can be added (26.5 ps at SS, 16.8 ps at FF, the
-   mean of the 17 single-load stages of ``eco-5``). Each move takes the region of the worst port register one
-   step towards the mean, with the mean moved by the registers that move, until the worst is 10 ps inside the
-   window. A region moves only as far as its registers' slack allows, less 5 ps: earlier by the setup slack
-   at SS of the paths it captures and the hold slack of those it launches, later the other way round.
+1. Port window, skew and insertion (since commit ``07bf21d``). For every region and hub the steps are measured
+   on the database: a delay stage in front of the group's buffer that drives only the next buffer can go (the
+   group gains what the stage and its wire took), a clock wire on the group's trunk that takes more than 25 ps
+   at the fast corner can take a repeater, and up to three BUFx4 delay stages can be added (the mean of the
+   database's single-load stages: 24.8 ps at SS and 15.9 ps at FF on ``cts-14``'s routed tree). A group takes
+   only steps on cells that lie on its own path alone, since a step moves every group below its cell. At each
+   turn the one step of one group that lowers the cost most, by 1 ps at least (2 ps for a repeater, which cuts
+   into a routed trunk), is taken. The cost is the worse skew of the two corners, plus twice what the latest
+   register arrival at SS stands over 340 ps, plus four times what the worst port register stands outside 10 ps
+   inside the window; skew and latest arrival are read as ``scripts/check_targets.tcl`` reads them, from the
+   mean and late arrival of every register. A step earlier may take at most the worst setup slack at SS of
+   the paths that the group captures from other groups, less 5 ps, and a step later that of the paths it
+   launches into them: a shift of the whole group leaves its paths inside the group as they are. The worst 40
+   such paths (3 an endpoint) are read for each group. Hold is left to the repair after the moves, since a
+   group's worst hold slack comes mostly from paths inside it. Until commit ``07bf21d`` the step served the port
+   window alone, moved only the region of the worst port register, and took each group's worst setup and hold
+   slack over all its paths, inside the group too; on ``cts-14``'s routed tree that stopped it at once (region
+   27, late, had 11.9 ps of hold slack on the paths it launches). With ``TREE_ECO_PLAN_ONLY=1`` the stage stops
+   after printing its plan.
+   Clock pins over 62 ps of slew at SS then get a BUFx8 beside them on their leaf's net (step 1c). On
+   ``cts-14``'s routed tree one register of port 1's output pointer, placed some 80 um from the other three
+   registers of its leaf, read 66.6 ps at SS and 62.9 ps at TT (sign-off's limit is 60 ps at TT); its slew comes
+   from the leaf's wire and hardly changes with the corner, and the next pins read 60.6 and 56.3 ps. The new
+   buffer hangs on the leaf's output, not on the leaf's parent as the step taken out below did.
 2. Signal nets over the slew limit get a BUFx12f driver and are routed again. The five slew misses of
    ``eco-5`` were on four nets across bank 1 whose routes had detoured (one had about 250 um of wire and 128
    vias for 77 um between its pins).

@@ -507,6 +507,45 @@ dict for {region count} $chosen {
   }
 }
 
+# ---- 1c. Clock pins over the slew limit
+# Sign-off holds every register clock pin to 60 ps of slew at TT. On cts-14's
+# routed database one register of port 1's output pointer, placed 80 um from
+# the other three registers of its leaf, read 66.6 ps at SS and 62.9 ps at
+# TT: the slew comes from the leaf's wire, so it hardly changes with the
+# corner, and the next pins read 60.6 ps at SS and 56.3 ps at TT. The
+# registers of a leaf net over 62 ps at the slow corner get a BUFx8 of their
+# own beside them, on the leaf net.
+set slew_limit_ps 62.0
+set far_pins [dict create]
+foreach pin [dict keys $sink_pins] {
+  set slew [get_property $pin slew_max_rise]
+  if {![string is double -strict $slew]} continue
+  set slew [expr {$slew * $time_unit_ps}]
+  if {$slew <= $slew_limit_ps} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} continue
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [driver_of $iterm] eq ""} continue
+  puts [format "tree_eco: clock pin %s at %.1f ps of slew on %s" [get_full_name $pin] $slew [$net getName]]
+  dict lappend far_pins [$net getName] $iterm
+}
+set far_master [$db findMaster BUFx8_ASAP7_75t_SL]
+dict for {net_name iterms} $far_pins {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set net [$block findNet $net_name]
+  set name "[[[driver_of [lindex $iterms 0]] getInst] getName]_eco_far_$added_cells"
+  new_buffer $far_master $name $net $iterms [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] + 2 * $dbu}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  incr added_cells
+  puts "tree_eco: $name drives [llength $iterms] clock pins of $net_name"
+}
+
 # ---- 2. Nets over the slew limit
 set slew_nets [dict create]
 set file [open $::env(BUILD_DIR)/5_3_tree_electrical_before.rpt]
