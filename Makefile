@@ -5,7 +5,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 BUILD_DIR ?= build/flow
 NUM_CORES ?= 8
 
-.PHONY: synth floorplan global-place place cts global-route route eco tree-eco final gds views ci-flow check-floorplan check-floorplan-selftest check-targets check-targets-selftest signoff clean-flow FORCE
+.PHONY: synth floorplan global-place place cts global-route route eco tree-eco final gds views ci-flow check-floorplan check-floorplan-selftest check-targets check-targets-selftest signoff signoff-build clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # ---------------------------------------------------------------------------
@@ -230,6 +230,11 @@ check-targets-selftest: $(BUILD_DIR)/4_cts.odb
 # earlier one fails, and the target fails if any did.
 signoff:
 	rm -rf $(BUILD_DIR)
+	$(MAKE) signoff-build
+
+# The same on the build folder as it stands: a stage whose inputs changed is
+# made again, and so are the stages after it (a run restarted from a stage).
+signoff-build:
 	$(MAKE) gds
 	$(MAKE) -j4 NUM_CORES=2 views
 	status=0; \
