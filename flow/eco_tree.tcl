@@ -620,7 +620,43 @@ if {[catch {global_route -end_incremental -congestion_report_file $::env(BUILD_D
 }
 puts "tree_eco: $added_cells clock cells added, $changed nets routed again"
 
-route_changed 5_3_tree_drc.rpt fallback
+# The router can stop on DRT-1231 (a pin without an access point) on a net
+# that the stage did not touch: the first full trial of this stage, on
+# cts-14's routed database before its ECOs, stopped so on the scan-enable pin
+# of an egress landing register, after 3,694 nets had lost their wires. The
+# net of each pin that the router names loses its wire too, and the router
+# runs again, up to three more times. (The post-route ECO's own route keeps
+# the earlier behaviour: its procedures are inputs of that stage.)
+proc route_changed_again {drc_report fallback} {
+  global block
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(BUILD_DIR)/$drc_report -droute_end_iter $::end_iteration -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt >= 4} {
+      $fallback "detailed route stopped: $message"
+    }
+    foreach {line pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} { $fallback "detailed route stopped on $pin, which is not in the database" }
+      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      if {$net eq "NULL"} { $fallback "detailed route stopped on $pin, which has no net" }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      puts "tree_eco: route attempt $attempt stopped on DRT-1231 at $pin; [$net getName] loses its wire"
+    }
+  }
+  set violations [detailed_route_num_drvs]
+  puts "tree_eco: $violations routing violations"
+  if {$violations > 0} {
+    $fallback "the router ended at $violations violations"
+  }
+}
+route_changed_again 5_3_tree_drc.rpt fallback
 check_antennas -report_file $::env(BUILD_DIR)/5_3_tree_antenna.rpt
 write_db $::env(BUILD_DIR)/5_3_tree.odb
 extract 5_3_tree_after
