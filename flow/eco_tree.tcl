@@ -650,13 +650,38 @@ proc route_changed_again {drc_report fallback} {
       puts "tree_eco: route attempt $attempt stopped on DRT-1231 at $pin; [$net getName] loses its wire"
     }
   }
-  set violations [detailed_route_num_drvs]
-  puts "tree_eco: $violations routing violations"
-  if {$violations > 0} {
-    $fallback "the router ended at $violations violations"
-  }
+  return [detailed_route_num_drvs]
 }
-route_changed_again 5_3_tree_drc.rpt fallback
+# Only the changed nets are routed, around the wires of the rest, and a
+# router that meets an old wire in its way does not move it: the first run
+# of this stage on route-8's database ended at 171 violations after 64
+# passes (M2 shorts, spacing and end-of-line keep-outs between old nets and
+# the nets of new hold buffers, in the egress rows at y 188 to 194 um), the
+# last 60 passes without progress. So each net named in the violations loses
+# its wire and the router runs again, up to two more times.
+set violations [route_changed_again 5_3_tree_drc.rpt fallback]
+for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
+  set file [open $::env(BUILD_DIR)/5_3_tree_drc.rpt]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+  close $file
+  set ripped 0
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr ripped
+    }
+  }
+  puts "tree_eco: $violations routing violations; $ripped nets named in them lose their wires (round $round)"
+  if {$ripped == 0} break
+  set violations [route_changed_again 5_3_tree_drc.rpt fallback]
+}
+puts "tree_eco: $violations routing violations"
+if {$violations > 0} {
+  fallback "the router ended at $violations violations"
+}
 check_antennas -report_file $::env(BUILD_DIR)/5_3_tree_antenna.rpt
 write_db $::env(BUILD_DIR)/5_3_tree.odb
 extract 5_3_tree_after
