@@ -73,31 +73,54 @@ were 12.5% of the cells against a limit of 28% when this budget was drawn up (16
      - Cell
      - Wire
      - Budget at SS (ps)
+     - Routed, ``route-8`` (ps)
    * - port to the pin's buffer
      - BUFx24 (SLVT)
      - pin
      - 35
-   * - trunk from the pin to a region
-     - BUFx16f and repeaters (SLVT)
-     - up to 320 um on M6 and M7
+     - 8 to its input
+   * - pin's buffer to the splitters
+     - BUFx24 (SLVT), one of 7 splitters
+     - 10 um from the pin's buffer
+     - (none planned)
+     - 31 to 34
+   * - splitter to the trunk buffers
+     - BUFx16f (SLVT), one trunk buffer per group
+     - 15 to 35 um out
+     - (none planned)
+     - 33 to 37
+   * - trunk from its buffer to a group
+     - BUFx16f and 0 to 2 repeaters (BUFx12f, BUFx16f, SLVT)
+     - up to 320 um on M6 and M7 (about 360 um to the north-east hubs)
      - 125
-   * - region buffer and its tree, two levels
-     - BUFx24, BUFx4 to BUFx16f (SLVT)
+     - 34 to 51 for the first segment, 33 to 68 for each further one; 34 to 170 in all
+   * - delay stages
+     - 0 to 3 BUFx4 (SLVT)
+     - beside the group buffer
+     - (none planned)
+     - 22 to 42 each
+   * - region buffer and its tree, two levels, then the leaf
+     - BUFx24, BUFx4 to BUFx16f, BUFx8 (SLVT)
      - within the region
-     - 80
-   * - clock gate (gated registers only)
-     - ICGx1 (SLVT), the wrapper's cell
-     - to its leaves
-     - 45
-   * - leaf
-     - BUFx8 (SLVT), 16 registers
-     - within 20 um or so
-     - 30
+     - 80 + 30
+     - 117 to 140 (regions of 500 registers and more), 58 to 103 (the small port regions)
+   * - hub buffer, clock gate, the gate's BUFx16f and the leaf
+     - BUFx16f, ICGx1 (SLVT), BUFx16f, BUFx8 (SLVT)
+     - within the hub's registers
+     - 45 + 30
+     - 103 to 158
 
-The ungated path sums to 270 ps, and the gated path would sum to 315 ps if the gate hung at the end of a region
-tree. It hangs on an earlier tap instead, chosen so that its registers arrive with the rest, so the gate's delay
-is taken from the tree's upper levels and not added to them. The remaining 10 to 80 ps are for the spread
-between regions.
+The budget column is the plan of ``route-2``'s time; the last column is measured level by level on the
+routed, extracted final database of run ``route-8`` (``runs/route_eighth.rst``), as late arrivals at SS at the
+input of each cell on the clock paths of hubs 9, 12 and 13 and regions 0, 21 and 27, and from each group
+buffer's input to its latest register for every group. Summed, the latest group (region 27) comes to 8.3 +
+32.4 + 36.0 + 47.0 + 50.1 + 60.8 (the trunk in three segments) + 62.5 (two delay stages) + 60.2 = 357.3 ps, and
+hub 12 to 8.3 + 32.3 + 37.2 + 50.6 + 67.8 (two segments) + 41.7 (one delay stage) + 117.5 = 355.5 ps. Three levels that the plan did not have (the splitters, the
+trunk buffers and, on gated registers, the hub with its gate and gate driver) take about 70 ps and 100 ps,
+and the trunk to the north-east corner takes 110 to 170 ps against its budget of 125, so the fastest path to a
+north-east group leaves no room for a delay stage. The delay stages in front of those groups came from a balance
+on the global routes, whose trunks were faster than the extracted ones (``runs/cts_clock_routes.rst``); the
+tree ECO's step 1 takes them out on the routed database.
 
 The routed tree of ``route-cts10`` overran this budget where the plan changed (``runs/cts_root.rst``): from the
 port through the pin's buffer to a trunk buffer's output took 82 to 102 ps against 35 ps for the pin's buffer,
@@ -274,85 +297,85 @@ that either lacks.
      - Write setup, SS (ps)
      - Write hold, FF (ps)
    * - ``u_block_buffer/g_bank\[0\].u_lower.u_macro``
-     - 71.4
-     - 48.8
+     - 59.5
+     - 45.5
      - bank 0 read into the egress landing stages
-     - 372.4
-     - 162.9
-     - 161.4
-     - 124.3
+     - 355.0
+     - 174.0
+     - 160.2
+     - 125.3
    * - ``u_block_buffer/g_bank\[0\].u_upper.u_macro``
-     - 80.0
-     - 64.6
+     - 79.7
+     - 66.3
      - bank 0 read into the egress landing stages
-     - 392.9
-     - 121.4
-     - 234.5
-     - 104.7
+     - 396.9
+     - 125.8
+     - 224.1
+     - 112.6
    * - ``u_block_buffer/g_bank\[1\].u_lower.u_macro``
-     - 62.1
-     - 43.6
+     - 30.5
+     - 22.4
      - bank 1 read into the egress landing stages
-     - 526.7
-     - 126.4
-     - 228.5
-     - 77.0
+     - 465.7
+     - 153.5
+     - 313.2
+     - 62.5
    * - ``u_block_buffer/g_bank\[1\].u_upper.u_macro``
-     - 70.1
-     - 50.8
+     - 59.5
+     - 47.0
      - bank 1 read into the egress landing stages
-     - 504.4
-     - 118.9
-     - 281.6
-     - 52.6
+     - 508.1
+     - 122.4
+     - 295.6
+     - 53.9
    * - ``u_block_buffer/g_bank\[2\].u_lower.u_macro``
-     - 1.3
-     - -12.4
+     - -22.8
+     - -24.4
      - bank 2 read into the egress landing stages
-     - 289.2
-     - 230.1
-     - 179.8
-     - 9.4
+     - 227.9
+     - 250.5
+     - 194.8
+     - -4.4
    * - ``u_block_buffer/g_bank\[2\].u_upper.u_macro``
-     - 39.4
-     - 24.3
+     - 18.8
+     - 15.7
      - bank 2 read into the egress landing stages
-     - 327.0
-     - 195.4
-     - 193.3
-     - 13.4
+     - 306.5
+     - 201.6
+     - 209.5
+     - 12.1
    * - ``u_queue_manager/u_dequeue_context.u_macro``
-     - 83.9
-     - 59.0
+     - 64.9
+     - 47.0
      - dequeue context: read into the update cycle, and the write back
-     - 412.2
-     - 137.7
-     - 713.8
-     - 28.7
+     - 393.5
+     - 153.4
+     - 728.3
+     - 12.4
    * - ``u_queue_manager/u_enqueue_context.u_macro``
-     - 75.4
-     - 55.2
+     - 69.6
+     - 47.9
      - enqueue context: read into the update cycle, and the write back
-     - 382.9
-     - 153.9
-     - 684.8
-     - 34.9
+     - 369.8
+     - 163.1
+     - 716.7
+     - 21.2
    * - ``u_queue_manager/u_rate_context.u_macro``
-     - 54.4
-     - 34.8
+     - 46.4
+     - 34.1
      - rate context: read into the egress rate word, and its count update
-     - 696.7
-     - 153.7
-     - 756.8
-     - 5.5
+     - 687.3
+     - 158.0
+     - 764.3
+     - 5.3
    * - ``u_queue_manager/u_slot_links.u_macro``
-     - 96.8
-     - 71.3
+     - 76.0
+     - 59.4
      - links: read into the dequeue's ring update, and the link write
-     - 793.6
-     - 125.7
-     - 710.8
-     - 51.1
+     - 772.6
+     - 141.1
+     - 732.0
+     - 39.6
 
 No loop flop has a scheduled offset. The loops' worst paths run through the context macros, whose read setup
 has 382 ps or more at SS and whose write setup has 684 ps or more, so no loop flop needs a late clock for setup.

@@ -497,8 +497,13 @@ worked the cases from the Liberty views and the figures in those pages.
        gate on an early tap. Summed from measured levels, a port 3 output entry comes to 320 to 347 ps with the
        late derate, which leaves 3 to 30 ps for the spread between groups rather than 10 to 80 ps.
      - low
-     - Confirmed. Open: the table is to be rewritten level by level from the routed tree of ``cts-14``.
-     - The latest register's clock path stage by stage on the routed tree
+     - Confirmed, and answered: the latency budget (doc/clocking.rst) now gives each level as measured on
+       ``route-8``'s routed, extracted final database (``cts-14``'s tree after the post-route ECO) beside the
+       old budget, with rows for the splitters, the trunk buffers, the delay stages and the hub with its gate
+       and gate driver. The latest group, region 27, sums to 357.3 ps at SS and hub 12 to 355.5 ps; the trunk
+       to the north-east corner takes 110 to 170 ps against 125.
+     - The clock paths of hubs 9, 12 and 13 and regions 0, 21 and 27 stage by stage on ``route-8``'s final
+       database (``runs/route_eighth.rst``)
    * - C3-4
      - The text after the skew table gave figures of ``tree-3`` (476.2 ps, 194.7 ps, a mean of 321.8 ps, slack
        +0.7 and +3.0 ps, 10.1 ps of hold to spare) beside a table of ``tree-5``, and the budget section gave an
