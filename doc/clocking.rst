@@ -271,10 +271,10 @@ tree.
 Skew table
 ----------
 
-Each SRAM clock pin is a scheduled group of its own. The figures below come from the routed tree of run
-``tree-5`` (``runs/route_sixth.rst``): ``make signoff`` on a clean clone of commit ``532168f``, after the post-route
-ECO and the tree ECO, with parasitics extracted from the layout (offsets from ``5_3_tree.odb``, slacks from the
-final database of the same build; they were filled by ``scripts/skew_table.py``). The offset is the pin's lead on the registers' mean, from ``scripts/check_targets.tcl`` at SS
+Each SRAM clock pin is a scheduled group of its own. The figures below come from the final database of run
+``route-8`` (``runs/route_eighth.rst``): ``cts-14``'s build after the post-route ECO (its tree ECO fell back to the
+ECO's database), with parasitics extracted from the layout (offsets from ``scripts/check_targets.tcl`` and
+slacks from the macro report of the same final database; they were filled by ``scripts/skew_table.py``). The offset is the pin's lead on the registers' mean, from ``scripts/check_targets.tcl`` at SS
 and at FF. The slacks are from the macro report of ``flow/final.tcl`` with the flow's constraints: the read
 data out of the macro, which the offset helps, and the write, address and enable paths into it, which the
 offset costs, each as setup at SS and hold at FF, with the SPEF read back at each corner as in sign-off (the

@@ -7,32 +7,40 @@ SRAM buffer and sends it on one of four 256-bit egress ports, one block every th
 own OpenROAD stages. The specification starts at `doc/specification.rst`, and the ports and registers are in
 `doc/interface.rst`.
 
-<img src="runs/route_sixth.png" width="420" alt="routed layout">
+<img src="runs/route_eighth.png" width="420" alt="routed layout">
 
-The picture is the final layout of run `route-6`: `make signoff` on a clean clone of commit `532168f` (8
-threads, 6 h 33 min), cells coloured by unit. **The block is not signed off.** Sign-off on that build
-(`signoff-6`, `runs/route_sixth.rst`) gives SIGNOFF FAIL with 25 checks passing, among them routing, DRC, LVS,
-slack (setup +9.7 ps at SS, hold +4.9 ps at FF), electrical and gatesim. Open or failing:
+The picture is the final layout of run `route-8` (`runs/route_eighth.rst`), cells coloured by unit. **The
+block is not signed off.** `route-8` is not a clean-checkout run: it is run `cts-14`'s build (synthesis to
+detailed route with the RTL and flow of commit `066baf3`), restarted at the post-route ECO with the flow of
+commits `b9dee30` (ECO) and `16b2b23` (tree ECO, fill, final, GDS), then `signoff run ... -j 8 --record` and
+the own checks of `make signoff` (`make signoff-build`, commit `0a678ff`, runs those steps on a build as it
+stands). Its tree ECO ended at 171 routing violations and kept the post-route ECO's database, so the final
+database has no tree moves. Sign-off on it (`signoff-8`):
 
-- clocks (open): the port-register window now passes; one clock pin has 64.5 ps of slew at TT against 60.
-- ir (fails): 2.09% on VDD and 2.01% on VSS against 2%, at the trunk buffers and splitters beside the clock pin.
-- record (fails): `runs/signoff.csv` holds release 1.0's cell area and timed endpoints; not renewed.
-- Own check `scripts/check_targets.tcl` (fails): insertion 372.6 ps at SS against 350 and skew 86.0 ps at SS
-  against 80, from the gated branches behind the gate hubs; the floorplan check, scan shift and four-state
-  simulation pass.
+- ir passes: 1.28% on VDD and 1.44% on VSS (2.09% and 2.01% in `signoff-6`), since the splitters and trunk
+  buffers of `cts-14` stand 10 to 35 um apart instead of together beside the clock pin.
+- gatesim passes on the final netlist with the SLVT clock gate (24 of 24).
+- clocks (open): the port-register window passes; one clock pin, a far register of port 1's output pointer,
+  has 63.0 ps of slew at TT against 60. The tree ECO's step 1c, which gives it a buffer of its own, is in the
+  stage that fell back.
+- slack (fails): hold -4.4 ps at FF on one endpoint, the write data into bank 2's lower macro, whose clock pin
+  comes 22.8 ps behind the register mean at SS (design review C3-5); setup passes. electrical (fails): 5 pins
+  over the slew limit at SS (worst 351.5 ps against 320). Both are what the post-route ECO left; the tree ECO
+  repairs both and fell back.
+- Own check `scripts/check_targets.tcl` (fails): insertion 358.9 ps at SS against 350, skew 96.9 ps at SS and
+  82.6 ps at FF against 80; the floorplan check, scan shift on the final database and four-state simulation
+  pass.
 
-The tree that follows `route-6` (run `cts-14` with the RTL and flow of commit `066baf3`, `runs/cts_clock_routes.rst`) has been taken to detailed route
-only. It uses the SLVT clock gate, spreads the splitters and trunk buffers away from the pin for the IR drop,
-balances on a global route of the clock nets alone, and gives the clock nets above the leaves the guides of
-that route, since routed with the signals the trunks left M6 and M7. With the global router's parasitics
-`scripts/check_targets.tcl` gives 333.3 ps of insertion and 62.7 ps of skew at SS (376.1 ps and 65.2 ps for
-`route-6`'s flow on the same reading). Routed and extracted before the ECOs, it gives 366.3 ps and 101.0 ps
-(`route-6`'s flow: 376.2 ps and 88.9 ps), since the long trunks to the north-east corner run a third to a half
-slower extracted than the estimate that balances them. Its ECOs, sign-off and IR drop have not been run.
+The tree ECO now moves every region and hub towards the insertion and skew targets on the extracted tree
+(commits `07bf21d` to `a5f7240`). On `route-8`'s ECO database it planned 11 moves that take out the delay
+stages in front of five late groups and expected skew 63.1 ps at SS and 58.7 ps at FF and the latest register
+at 340.1 ps; the change was not judged, since routing the changed nets ended at 171 violations. Commit
+`a5f7240` takes the wires off the nets named in such violations and routes again; that run (`tree-8b`) had not
+ended when these figures were written.
 
 Release 1.0 (tag `v1.0`, `route-4`) stays the hand-off of record. The table below still gives run `tree-3`'s
-figures (the RTL before the egress output stage) where no row names `route-6`; `runs/route_sixth.rst` has
-the new build's figures in full.
+figures (the RTL before the egress output stage) where no row names a later run; `runs/route_sixth.rst` and
+`runs/route_eighth.rst` have the later builds' figures in full.
 
 ## Targets and results
 
@@ -137,23 +145,26 @@ Closed:
   them, because the tree names a net like its driver, and repaired hold on that view. A second ECO round repairs
   what the reroute changed and routes only those nets. Hold buffers are 1.94% of the cell area.
 - Power grid: the macro grid's halo gives the rail under bank 1 its vias back, and static IR drop passes
-  (`eco-5`: VDD 1.66%, VSS 1.82%; 7.98% on VDD in `route-3`).
+  (`eco-5`: VDD 1.66%, VSS 1.82%; 7.98% on VDD in `route-3`). With the clock root spread out (`cts-14`) it
+  passes again on the current RTL: `signoff-8` VDD 1.28%, VSS 1.44%, where `signoff-6` failed at 2.09%.
 - Gate-level simulation, power, equivalence, crossings, macros and the other structural checks of `signoff`
   pass on release 1.0, on `eco-5` and on `tree-3`.
 - Hand-off views with a read-back in fresh sessions, a generated pin table (`doc/pin_table.rst`), the skew table
-  (`doc/clocking.rst`, generated by `scripts/skew_table.py` from `eco-5`, whose tree `tree-3` kept) and the integration notes
-  (release 1.0's figures).
+  (`doc/clocking.rst`, generated by `scripts/skew_table.py`, now from `route-8`'s final database; release 1.0's
+  table came from `eco-5`) and the integration notes (release 1.0's figures). The latency budget in
+  `doc/clocking.rst` gives every level as measured on `route-8`'s routed tree beside the old budget.
 
 Open (each with its figure in `signoff/pending`):
 - The clock tree misses insertion and skew on its routed tree: 372.6 ps and 86.0 ps at SS in `tree-5`
-  (`route-6`, against 350 and 80). The tree of `cts-14` meets both at global route (333.3 ps, 62.7 ps) but not
-  routed and extracted (366.3 ps, 101.0 ps before its ECOs), because the balance underestimates the long M6
-  and M7 trunks (`runs/cts_clock_routes.rst`).
-- signoff clocks: the port-register window passes since `route-6`; one clock pin of port 1's output pointer
-  copies has 64.5 ps of slew at TT against 60.
-- signoff ir: 2.09% on VDD at the trunk buffers beside the clock pin in `signoff-6`. `cts-14` spreads them;
-  its drop has not been measured.
-- signoff record: `runs/signoff.csv` holds release 1.0's figures and has not been renewed for the new RTL.
+  (`route-6`), 358.9 ps and 96.9 ps in `route-8` (against 350 and 80). The tree of `cts-14` meets both at global
+  route (333.3 ps, 62.7 ps) but not routed, because its balance underestimates the long M6 and M7 trunks
+  (`runs/cts_clock_routes.rst`). The tree ECO's new moves are planned but not yet routed (`runs/route_eighth.rst`).
+- signoff clocks: the port-register window passes; one clock pin of port 1's output pointer has 63.0 ps of
+  slew at TT against 60 in `signoff-8` (64.5 ps in `signoff-6`).
+- signoff slack and electrical in `signoff-8`: one hold miss of 4.4 ps at FF into bank 2's lower macro and five
+  slew misses, left by the post-route ECO, since the tree ECO fell back.
+- signoff record: renewed with `--record` on `route-8` only if `runs/signoff.csv` names that run's figures
+  (see the record); release 1.0's figures were the record before.
 - No build of the current RTL has passed sign-off. `make signoff` on a clean checkout takes about 6.5 hours at
   8 threads, 2.6 of them in the post-route ECO's reroute of the whole block.
 - The cell count is about twice the 50,000 planned, at the smallest FIFO depth the requirements allow
