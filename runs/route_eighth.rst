@@ -106,3 +106,61 @@ final database and ``four-state``, as ``make signoff`` runs them:
 The skew table is to be filled again from the final database; bank 2's lower half comes 22.8 ps behind the
 register mean at SS and 24.4 ps behind it at FF (design review C3-5), where the table, from ``route-6``, has it
 1.3 ps ahead.
+
+Sign-off: signoff-8
+-------------------
+
+``signoff run signoff/osu_switch.toml -j 8 --record --out build/signoff8`` on the final database (the ECO's,
+since the tree ECO fell back), started at 04:10 UTC. The check lines as the run printed them:
+
+::
+
+   PASS  size, design, structure, placement, bench, coverage, grid, crossings, equiv, lvs, power
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 5 pins over; worst wire11537/A 0.3515 ns (at most 0.32), u_block_buffer/_2688_/B 0.3259 ns
+   PASS  parasitics, corners
+   FAIL  slack        37 of 39 items passed
+         fail hold/func/FF: -0.004379 ns, u_ingress_pipeline/u_bank_aligner.write_data[169]$_DFFE_PP_/QN to
+              u_block_buffer/g_bank[2].u_lower.u_macro/wd_in[169]; 1 of 40795 endpoints miss (shift/FF the same)
+   PASS  macros
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  rtl, exceptions
+   OPEN  clocks       20 of 22 items passed
+         fail slew/func/TT: 63.049 ps (at most 60), u_egress_switch/g_port[1].u_egress_port.present_copy[3]$_SDFF_PN0_/CLK;
+              1 of 19468 pins over (shift/TT the same)
+   PASS  constrained, sdc, routing, mutants
+
+- ir: the worst drop is 9.0 mV (1.28%) on VDD in the 50 um square at x 100, y 150 um and 10.1 mV (1.44%) on
+  VSS at x 250, y 50 um (``scripts/ir_map.py`` on ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``). The
+  square beside bank 1 (x 200, y 150 um) reads 7.1 mV (1.01%) on VDD and 6.1 mV on VSS. In ``signoff-6`` the
+  worst was 2.09% at the trunk buffers beside the clock pin; the spread root of ``cts-14`` has taken it away.
+
+  ::
+
+     worst drop in each 50 um square, mV, VDD
+     y \ x      0     50    100    150    200    250    300
+       250                  3.9    3.2    5.7           3.6
+       200                  6.4    6.2    6.0    6.8    6.3
+       150    4.6    7.8    9.0    6.1    7.1    6.0    5.4
+       100    3.3    4.7    5.5    5.3    7.0    6.8    6.4
+        50    3.2    3.6    5.5    4.9    5.7    7.5    4.8
+         0    2.8    5.8    7.4    3.9    8.2    7.1    6.4
+
+- slack: the one hold miss is the write data into bank 2's lower macro, whose clock pin comes 22.8 ps behind
+  the register mean at SS and 24.4 ps behind it at FF, where the tree aims it some 80 ps ahead (design review
+  C3-5). The ECO's round 2 repaired hold to +5.0 ps on round 1's extraction, and its own reroute left this
+  path at -4.4 ps. The tree ECO repairs hold to zero on a fresh extraction; it fell back.
+- electrical: five pins over the slew limit at SS, the ECO's leftovers; the tree ECO's step 2 gives such nets a
+  stronger driver and a fresh route, and fell back with the rest.
+- clocks: the same far register of port 1's output pointer as in ``signoff-6`` (63.0 ps at TT); the tree ECO's
+  step 1c would give it a BUFx8 beside it.
+- The check lines of drc and record are given below if the run had printed them when this record was written.
+
+tree-8b
+-------
+
+The tree ECO of commit ``a5f7240`` (rip-up of the nets named in violations) was started at 04:10 UTC at 7
+threads on the same ECO database, in a scratch build folder. It made the same plan and the same 1,537 changes
+and was in its first route (1,445 violations after the first pass) when this record was written; its result
+is not known.

@@ -85,3 +85,6 @@ cts-14-shared,cts_clock_routes.rst,global route,output stage,,,,none,,,,SLVT clo
 cts-14,cts_clock_routes.rst,global route,output stage,0.0035,,,none,,107586,15980,cts-14-shared with the clock nets above the leaves on the guides of their own route (654 nets; 1.8 mm below M6 against 4.5 mm); check_targets on the global routes: insertion 333.3 ps SS and 229.3 ps FF; skew 62.7 ps SS and 44.8 ps FF; hold buffers 1.43%; SLVT 17.1%
 route-7-drt,cts_clock_routes.rst,detailed route,output stage,,,,,0,107833,16004,route-7's detailed route at 8 threads in 4776 s (12 passes to 0 violations; route-6 took 11 from the same global route); extracted before the ECO: insertion 376.2 ps SS and 267.1 ps FF; skew 88.9 ps SS and 72.4 ps FF
 cts-14-route,cts_clock_routes.rst,detailed route,output stage,,,,,0,107586,15980,cts-14 detailed route at 6 threads in 6215 s (14 passes to 0 violations); extracted before any ECO: insertion 366.3 ps SS and 261.9 ps FF; skew 101.0 ps SS and 83.9 ps FF; the trunks to the north-east corner 40 to 53 ps later than on the global routes (M6 and M7 wire a third to a half slower extracted than estimated)
+route-8-eco,route_eighth.rst,post-route ECO,output stage,0.0236,,-0.0044,,0,,,cts-14's routed database through flow/eco.tcl at 8 threads (9282 s): setup +23.6 ps SS; hold -4.4 ps FF (bank 2 lower macro write data); 5 electrical violations
+route-8-tree,route_eighth.rst,tree ECO,output stage,,,,,171,,,tree ECO of 16b2b23: 11 moves planned (skew 96.9 -> 63.1 ps SS and 82.6 -> 58.7 ps FF; latest 358.9 -> 340.1 ps); 790 hold buffers; routing of 1537 changed nets ended at 171 M2 violations after a DRT-1231 restart; stage kept the ECO database
+route-8,route_eighth.rst,sign-off,output stage,,,-0.0044,,,109358,16110,final of the ECO database; check_targets insertion 358.9 ps SS and 259.9 ps FF; skew 96.9 ps SS and 82.6 ps FF; hold buffers 1.61%; SLVT 17.1%; signoff-8: ir 1.28%/1.44% passes; gatesim passes; clocks open on one 63.0 ps pin; slack fails hold -4.4 ps FF; electrical fails 5 slew pins
