@@ -518,6 +518,10 @@ worked the cases from the Liberty views and the figures in those pages.
        path with 9.4 ps to spare, and a shift of that size at FF fails it. The SRAM branches take no
        correction from the clock routes.
      - low
-     - Confirmed. In ``cts-14`` that pin came out 9.5 ps ahead at the tree. Open: the macro report at FF on the
-       routed tree, and hold repair on the macro inputs, decide it.
-     - Macro report at FF on ``cts-14``'s routed, extracted tree
+     - Confirmed. In ``cts-14`` that pin came out 9.5 ps ahead at the tree. On ``route-8``'s routed, extracted
+       final database it comes 22.8 ps behind the register mean at SS and 24.4 ps behind it at FF, and
+       sign-off's slack check (``signoff-8``) fails hold at FF by 4.4 ps on its write data (``wd_in[169]``), the
+       one endpoint that misses. Open: the SRAM branches need the correction from the clock routes that the
+       register groups take, or the tree ECO's hold repair on a fresh extraction (which fell back in
+       ``route-8``).
+     - Macro report and sign-off's slack at FF on ``route-8``'s final database (``runs/route_eighth.rst``)
