@@ -155,7 +155,20 @@ since the tree ECO fell back), started at 04:10 UTC. The check lines as the run 
   stronger driver and a fresh route, and fell back with the rest.
 - clocks: the same far register of port 1's output pointer as in ``signoff-6`` (63.0 ps at TT); the tree ECO's
   step 1c would give it a BUFx8 beside it.
-- The check lines of drc and record are given below if the run had printed them when this record was written.
+- The run ended at 05:13 UTC (3,786 s):
+
+  ::
+
+     PASS  drc          3 of 3 items passed, 3767 s
+     PASS  goals        3 of 3 items passed
+     N/A   record       15 figures were written to runs/signoff.csv, not compared
+     SIGNOFF FAIL osu_switch (not signed off): 24 passed; failed: slack, electrical; open: clocks;
+       not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+  ``runs/signoff.csv`` is the file that this run's ``--record`` wrote (cell area 16,109.9 um2, 84,200 timed
+  endpoints, 94,502 cells at synthesis, power 141.2 mW, setup +23.7 ps, hold -4.4 ps), in place of release
+  1.0's figures. The record check was not applicable in the recording run itself; it compares the next run
+  against these figures.
 
 tree-8b
 -------

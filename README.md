@@ -15,7 +15,8 @@ detailed route with the RTL and flow of commit `066baf3`), restarted at the post
 commits `b9dee30` (ECO) and `16b2b23` (tree ECO, fill, final, GDS), then `signoff run ... -j 8 --record` and
 the own checks of `make signoff` (`make signoff-build`, commit `0a678ff`, runs those steps on a build as it
 stands). Its tree ECO ended at 171 routing violations and kept the post-route ECO's database, so the final
-database has no tree moves. Sign-off on it (`signoff-8`):
+database has no tree moves. Sign-off on it (`signoff-8`) gives SIGNOFF FAIL: 24 checks pass, among them
+drc, lvs, routing, sdc and constrained; slack and electrical fail and clocks is open:
 
 - ir passes: 1.28% on VDD and 1.44% on VSS (2.09% and 2.01% in `signoff-6`), since the splitters and trunk
   buffers of `cts-14` stand 10 to 35 um apart instead of together beside the clock pin.
@@ -163,8 +164,9 @@ Open (each with its figure in `signoff/pending`):
   slew at TT against 60 in `signoff-8` (64.5 ps in `signoff-6`).
 - signoff slack and electrical in `signoff-8`: one hold miss of 4.4 ps at FF into bank 2's lower macro and five
   slew misses, left by the post-route ECO, since the tree ECO fell back.
-- signoff record: renewed with `--record` on `route-8` only if `runs/signoff.csv` names that run's figures
-  (see the record); release 1.0's figures were the record before.
+- Sign-off verdict of `signoff-8`: SIGNOFF FAIL, 24 checks passed (drc, lvs, routing, ir, gatesim, sdc,
+  constrained, exceptions among them); slack and electrical fail, clocks open. `runs/signoff.csv` now holds
+  `signoff-8`'s figures (written by its `--record`), in place of release 1.0's.
 - No build of the current RTL has passed sign-off. `make signoff` on a clean checkout takes about 6.5 hours at
   8 threads, 2.6 of them in the post-route ECO's reroute of the whole block.
 - The cell count is about twice the 50,000 planned, at the smallest FIFO depth the requirements allow
