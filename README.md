@@ -36,8 +36,8 @@ The tree ECO now moves every region and hub towards the insertion and skew targe
 (commits `07bf21d` to `a5f7240`). On `route-8`'s ECO database it planned 11 moves that take out the delay
 stages in front of five late groups and expected skew 63.1 ps at SS and 58.7 ps at FF and the latest register
 at 340.1 ps; the change was not judged, since routing the changed nets ended at 171 violations. Commit
-`a5f7240` takes the wires off the nets named in such violations and routes again; that run (`tree-8b`) had not
-ended when these figures were written.
+`a5f7240` takes the wires off the nets named in such violations and routes again; its trial (`tree-8b`) was
+stopped before it reached that step, so it has not run.
 
 Release 1.0 (tag `v1.0`, `route-4`) stays the hand-off of record. The table below still gives run `tree-3`'s
 figures (the RTL before the egress output stage) where no row names a later run; `runs/route_sixth.rst` and
