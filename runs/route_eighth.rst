@@ -176,5 +176,5 @@ tree-8b
 The tree ECO of commit ``a5f7240`` (rip-up of the nets named in violations) was started at 04:10 UTC at 7
 threads on the same ECO database, in a scratch build folder. It made the same plan and the same 1,537 changes
 and its first route stopped again on DRT-1231 after two passes (1,445 and 211 violations) at the same SI pin
-as in ``route-8``, after which the run was stopped at 05:18 UTC, before its second attempt had ended, so that
-the session could close. Its result is not known: the rip-up of commit ``a5f7240`` has not run.
+as in ``route-8``, after which the run was stopped at 05:18 UTC, before its second attempt had ended, to free
+the machine for the CI run. Its result is not known: the rip-up of commit ``a5f7240`` has not run.
