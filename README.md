@@ -89,8 +89,8 @@ own, clock-tree figures are `scripts/check_targets.tcl` on the extracted final d
 It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the four-state simulation and its
 self-test, the scan shift simulation's self-test, the flow through global placement with its own constraint
 and floorplan checks, the floorplan check's self-test, and `signoff --early` on the placed database. `.ci/run`
-calls it; it took 18 min 34 s on a clean clone of `16b2b23` with 8 threads and an empty HOME, run at lower
-priority while a layout run (8 threads) shared the machine. The flow needs OpenROAD-flow-scripts in
+calls it; it took 14 min 0 s on a clean clone of `75d0d78` with 8 threads and an empty HOME (18 min 34 s on
+`16b2b23` at lower priority while a layout run of 8 threads shared the machine). The flow needs OpenROAD-flow-scripts in
 `/opt/orfs/flow`, OpenROAD, Yosys, Verilator and Icarus Verilog as installed on the machine. `signoff` (the
 machine's sign-off command, version 1.6d) is required: it is the project's sign-off, and only its SIGNOFF PASS
 counts.
