@@ -20,10 +20,13 @@
 #    with a stronger driver: eco-5's five slew misses were detoured routes
 #    across bank 1 (about 250 um of wire and 128 vias for 77 um between the
 #    pins of one of them), and a stronger driver alone left four.
-# Then hold, setup and slew are repaired on the new extraction, and only the
-# nets that changed are routed again. A router that does not end clean, or an
-# extraction afterwards with setup or hold worse than before (and below zero),
-# leaves 5_3_eco.odb as the stage's database and says so in 5_3_tree.failed.
+# Then hold, setup and slew are repaired on the new extraction, and the whole
+# block is routed again along its guides (round 1), as in the post-route ECO.
+# Round 2 repairs again on round 1's extraction and routes only the nets that
+# it touches. A round 1 router that does not end clean, or an extraction with
+# setup or hold worse than before (and below zero), leaves 5_3_eco.odb as the
+# stage's database and says so in 5_3_tree.failed; a round 2 router that does
+# not end clean leaves round 1's database (5_3_tree_round2.failed).
 #
 # A third step, splitting clock leaves whose registers lie more than 60 um
 # apart, was taken out after its one trial on eco-5's database: the new leaf
@@ -590,7 +593,7 @@ dict for {name net} $slew_nets {
 }
 puts "tree_eco: $rerouted nets over the slew limit routed again"
 
-# ---- repair on the changed tree, then the changed nets routed again
+# ---- repair on the changed tree, then the block routed again (round 1)
 # The repair works on the extraction as the ECO's second round does: a
 # placement estimate here put 2,091 endpoints short of hold in this stage's
 # second trial, on eco-5's database, whose worst hold is +3.0 ps.
@@ -618,7 +621,7 @@ if {[catch {global_route -end_incremental -congestion_report_file $::env(BUILD_D
     fallback "global route stopped: $message"
   }
 }
-puts "tree_eco: $added_cells clock cells added, $changed nets routed again"
+puts "tree_eco: $added_cells clock cells added, $changed nets changed"
 
 # The router can stop on DRT-1231 (a pin without an access point) on a net
 # that the stage did not touch: the first full trial of this stage, on
@@ -652,47 +655,89 @@ proc route_changed_again {drc_report fallback} {
   }
   return [detailed_route_num_drvs]
 }
-# Only the changed nets are routed, around the wires of the rest, and a
-# router that meets an old wire in its way does not move it: the first run
-# of this stage on route-8's database ended at 171 violations after 64
-# passes (M2 shorts, spacing and end-of-line keep-outs between old nets and
-# the nets of new hold buffers, in the egress rows at y 188 to 194 um), the
-# last 60 passes without progress. So each net named in the violations loses
-# its wire and the router runs again, up to two more times.
+
+# ---- Round 1 route: the whole block again along its guides
+# Routing only the changed nets around the old wires did not converge: on
+# route-8's database the router met 1,445 violations in its first pass over
+# the 1,537 changed nets and ended after 64 passes at 171 (M2 shorts, spacing
+# and end-of-line keep-outs between old nets and the nets of new hold
+# buffers, in the egress rows at y 188 to 194 um), the last 60 passes without
+# progress. Each of those passes took 18 to 20 minutes, as long as a pass over
+# the whole block, since the router works on every window. The post-route
+# ECO's round 1 routes the whole block again along its guides (every signal
+# and clock wire goes, the guides stay, those of the changed nets new from the
+# incremental global route), and that ended with 0 violations in route-6 and
+# in route-8 after 1,550 new cells. So this stage does the same.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "tree_eco: round 1: $destroyed nets routed again along their guides"
 set violations [route_changed_again 5_3_tree_drc.rpt fallback]
-for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
-  set file [open $::env(BUILD_DIR)/5_3_tree_drc.rpt]
-  set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
-  close $file
-  set ripped 0
-  foreach name $names {
-    set net [$block findNet [string range $name 4 end]]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr ripped
+puts "tree_eco: round 1: $violations routing violations"
+if {$violations > 0} {
+  fallback "round 1: the router ended at $violations violations"
+}
+
+# ---- Round 2: the reroute changed every wire, the clock's too, so slew, hold
+# and setup are repaired again on its extraction, and only the nets that this
+# touches are routed again around the others. In the post-route ECO of
+# route-8, round 2 routed 428 such nets to 0 violations in 5 passes. Hold is
+# repaired to the ECO's 5 ps margin here, since every path has a new route:
+# in route-8 the ECO's round 2 repaired hold at FF from -12.0 ps to +5.0 ps on
+# round 1's extraction, and the extraction after its route read -4.4 ps.
+# A round 2 that does not end clean leaves round 1's database (written by its
+# extraction) as the stage's result, and says so in 5_3_tree_round2.failed,
+# unless round 1's setup or hold is worse than before the stage (and below
+# zero), when 5_3_eco.odb stays, as after the last extraction below.
+extract 5_3_tree_round1
+eco_report round1
+proc worse_than_before {} {
+  foreach corner $::corners {
+    lassign [dict get $::slack_before $corner] setup_before hold_before
+    set setup_after [worst_slack -corner $corner -max]
+    set hold_after [worst_slack -corner $corner -min]
+    if {$setup_after < min($setup_before, 0.0) - 1.0 || $hold_after < min($hold_before, 0.0) - 1.0} {
+      return [format "at %s, setup %.1f ps and hold %.1f ps after against %.1f and %.1f before" \
+        $corner $setup_after $hold_after $setup_before $hold_before]
     }
   }
-  puts "tree_eco: $violations routing violations; $ripped nets named in them lose their wires (round $round)"
-  if {$ripped == 0} break
-  set violations [route_changed_again 5_3_tree_drc.rpt fallback]
+  return ""
 }
-puts "tree_eco: $violations routing violations"
-if {$violations > 0} {
-  fallback "the router ended at $violations violations"
+set round1_worse [worse_than_before]
+set pins_before [net_pins]
+set masters_before [masters]
+global_route -start_incremental
+repair_all 5 2 "round 2"
+legalize_new $masters_before
+set changed [destroy_changed $pins_before]
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_3_tree_round2_congestion.rpt
+puts "tree_eco: round 2: $changed nets changed and routed again"
+proc keep_round1 {reason} {
+  if {$::round1_worse ne ""} {
+    fallback "round 2: $reason; round 1 $::round1_worse"
+  }
+  keep_earlier "round 2: $reason" 5_3_tree.odb 5_3_tree_round1.odb 5_3_tree_round2.failed
+}
+file delete -force $::env(BUILD_DIR)/5_3_tree_round2.failed
+if {$changed > 0} {
+  set violations [route_changed_again 5_3_tree_round2_drc.rpt keep_round1]
+  puts "tree_eco: round 2: $violations routing violations"
+  if {$violations > 0} {
+    keep_round1 "the router ended at $violations violations"
+  }
 }
 check_antennas -report_file $::env(BUILD_DIR)/5_3_tree_antenna.rpt
 write_db $::env(BUILD_DIR)/5_3_tree.odb
 extract 5_3_tree_after
 eco_report after
-foreach corner $corners {
-  lassign [dict get $slack_before $corner] setup_before hold_before
-  set setup_after [worst_slack -corner $corner -max]
-  set hold_after [worst_slack -corner $corner -min]
-  if {$setup_after < min($setup_before, 0.0) - 1.0 || $hold_after < min($hold_before, 0.0) - 1.0} {
-    fallback [format "at %s, setup %.1f ps and hold %.1f ps after against %.1f and %.1f before" \
-      $corner $setup_after $hold_after $setup_before $hold_before]
-  }
+set after_worse [worse_than_before]
+if {$after_worse ne ""} {
+  fallback $after_worse
 }
 file delete -force $::env(BUILD_DIR)/5_3_tree_before.odb $::env(BUILD_DIR)/5_3_tree_after.odb
