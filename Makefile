@@ -5,7 +5,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 BUILD_DIR ?= build/flow
 NUM_CORES ?= 8
 
-.PHONY: synth floorplan global-place place cts global-route route eco tree-eco final gds views ci-flow check-floorplan check-floorplan-selftest check-targets check-targets-selftest signoff signoff-build clean-flow FORCE
+.PHONY: synth floorplan global-place place cts global-route route eco tree-eco swap-eco final gds views ci-flow check-floorplan check-floorplan-selftest check-targets check-targets-selftest signoff signoff-build clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # ---------------------------------------------------------------------------
@@ -58,7 +58,8 @@ GLOBAL_ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb flow/setup.tcl flow/clock_route.tcl
 ROUTE_INPUTS = $(BUILD_DIR)/5_1_grt.odb flow/setup.tcl flow/detail_route.tcl
 ECO_INPUTS = $(BUILD_DIR)/5_2_route.odb flow/setup.tcl flow/names.tcl flow/extract.tcl flow/eco_open.tcl flow/eco_procs.tcl flow/eco.tcl $(SDC)
 TREE_ECO_INPUTS = $(BUILD_DIR)/5_3_eco.odb flow/setup.tcl flow/names.tcl flow/extract.tcl flow/eco_open.tcl flow/eco_procs.tcl flow/ports.tcl flow/eco_tree.tcl $(SDC)
-FILL_INPUTS = $(BUILD_DIR)/5_3_tree.odb flow/setup.tcl flow/fill.tcl
+SWAP_ECO_INPUTS = $(BUILD_DIR)/5_3_tree.odb flow/setup.tcl flow/names.tcl flow/extract.tcl flow/eco_open.tcl flow/eco_procs.tcl flow/eco_swap.tcl $(SDC)
+FILL_INPUTS = $(BUILD_DIR)/5_3_swap.odb flow/setup.tcl flow/fill.tcl
 FINAL_INPUTS = $(BUILD_DIR)/5_4_fill.odb flow/setup.tcl flow/names.tcl flow/final.tcl $(SDC)
 
 $(BUILD_DIR)/synth.stamp: FORCE
@@ -89,7 +90,10 @@ $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/5_2_route.odb FORCE
 $(BUILD_DIR)/tree_eco.stamp: $(BUILD_DIR)/5_3_eco.odb FORCE
 	@{ echo '$(DROUTE_END_ITER)'; sha256sum $(TREE_ECO_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(BUILD_DIR)/fill.stamp: $(BUILD_DIR)/5_3_tree.odb FORCE
+$(BUILD_DIR)/swap_eco.stamp: $(BUILD_DIR)/5_3_tree.odb FORCE
+	@sha256sum $(SWAP_ECO_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(BUILD_DIR)/fill.stamp: $(BUILD_DIR)/5_3_swap.odb FORCE
 	@sha256sum $(FILL_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_4_fill.odb FORCE
@@ -147,6 +151,11 @@ tree-eco: $(BUILD_DIR)/5_3_tree.odb
 $(BUILD_DIR)/5_3_tree.odb: $(BUILD_DIR)/tree_eco.stamp
 	@echo "openroad flow/eco_tree.tcl > $(BUILD_DIR)/5_3_tree.log"
 	@$(STAGE_ENV) $(OPENROAD) flow/eco_tree.tcl > $(BUILD_DIR)/5_3_tree.log 2>&1
+
+swap-eco: $(BUILD_DIR)/5_3_swap.odb
+$(BUILD_DIR)/5_3_swap.odb: $(BUILD_DIR)/swap_eco.stamp
+	@echo "openroad flow/eco_swap.tcl > $(BUILD_DIR)/5_3_swap.log"
+	@$(STAGE_ENV) $(OPENROAD) flow/eco_swap.tcl > $(BUILD_DIR)/5_3_swap.log 2>&1
 
 $(BUILD_DIR)/5_4_fill.odb: $(BUILD_DIR)/fill.stamp
 	@echo "openroad flow/fill.tcl > $(BUILD_DIR)/5_4_fill.log"

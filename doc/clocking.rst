@@ -245,9 +245,28 @@ measured delays:
    vias for 77 um between its pins).
 
 Hold, setup and slew are then repaired on the extraction (hold to zero, not to the post-route ECO's 5 ps
-margin), and only the nets that changed are routed again. A router that does not end clean, or a new
-extraction with setup or hold worse than before and below zero at either corner, leaves the post-route ECO's
-database as the stage's result.
+margin). Until commit ``36552dc`` only the nets that changed were then routed again; on ``route-8``'s
+database that stuck at 171 violations for 60 passes (``runs/route_eighth.rst``), each pass as long as one over
+the whole block. Since that commit the stage routes as the post-route ECO does: round 1 routes the whole block
+again along its guides, round 2 repairs on round 1's extraction (hold to the ECO's 5 ps margin) and routes
+only the nets it touches. A round 1 router that does not end clean, or an extraction with setup or hold worse
+than before and below zero at either corner, leaves the post-route ECO's database as the stage's result; a
+round 2 router that does not end clean leaves round 1's database.
+
+Threshold swap after the tree ECO
+---------------------------------
+
+``flow/eco_swap.tcl`` runs on the tree ECO's database and mends the last hold and slew misses without
+moving a cell or a wire. In the kit's LEF the three threshold flavours of a cell (``_SL``, ``_L``, ``_R``) have
+the same size, pins and obstructions and differ only in the implant layer, so a swap keeps every route and the
+extraction stays valid. Each endpoint under 2 ps of hold at a corner has the cells of its data path, from the
+endpoint back to the launching register, taken one flavour slower one at a time until it meets 2 ps; the
+driver of each pin over the slew limit is taken one flavour faster. A swap stays only if it improves its
+endpoint or pin and no corner's worst setup or hold falls below the smaller of its value before and the
+margin (5 ps setup, 2 ps hold). Its trial on ``route-8``'s ECO database (run ``swap-1``): the write data into
+bank 2's lower macro went from -4.4 ps to +10.8 ps of hold at FF (its ``BUFx2`` and its launching register from
+``_L`` to ``_R``), setup stayed at +23.6 ps at SS, and three of the five slew pins met the limit (two drivers from
+``_R`` to ``_L``); the other two have ``_SL`` drivers already and are left to the tree ECO.
 
 A step that split clock leaves whose registers lie more than 60 um apart, for the clock-pin slew of
 ``eco-5``'s port 0 landing leaf, was tried once on ``eco-5``'s database (run ``tree-1``) and taken out: each new leaf buffer hung

@@ -1,0 +1,170 @@
+# Threshold-swap ECO on the routed database (5_3_tree.odb): the last hold and
+# slew misses, mended without moving a cell or a wire.
+#
+# The kit's cells come in three threshold flavours, _SL, _L and _R, fastest
+# first. In its LEF the three flavours of a cell have the same size, pins and
+# obstructions and differ only in the implant layer, so a swap keeps every
+# route and the extraction of the database stays valid for it.
+#
+# - Hold: each endpoint under the hold margin at a corner has the cells of its
+#   data path (the launching register included, the clock tree and the macros
+#   not) taken one flavour slower, one cell at a time from the endpoint back,
+#   until it meets the margin. In route-8 the post-route ECO left one such
+#   endpoint, the write data into bank 2's lower macro, at -4.4 ps at FF, after
+#   the ECO's second round had repaired it to +5 ps with hold buffers and its
+#   route had moved it again.
+# - Slew: the driver of each pin over the slew limit is taken one flavour
+#   faster.
+# A swap stays only if it improves what it is for and no corner's worst setup
+# or hold slack falls below the smaller of its value before the swap and the
+# margin; otherwise the cell goes back. Every swap kept is logged, and the
+# stage ends with the figures after it.
+set eco_prefix 5_3_swap
+set eco_tag swap_eco
+set eco_input 5_3_tree.odb
+source $::env(FLOW_DIR)/eco_open.tcl
+set db [ord::get_db]
+
+extract 5_3_swap_before
+eco_report before
+
+set time_unit_ps [expr {[sta::time_ui_sta 1.0] * 1e12}]
+set hold_margin_ps 2.0
+set setup_margin_ps 5.0
+set flavours {SL L R}
+
+proc worst_ps {} {
+  set figures {}
+  foreach corner $::corners {
+    lappend figures [expr {[worst_slack -corner $corner -max] * $::time_unit_ps}] \
+      [expr {[worst_slack -corner $corner -min] * $::time_unit_ps}]
+  }
+  return $figures
+}
+# True when no corner's setup or hold falls below the smaller of its value in
+# before and the margin.
+proc keeps_figures {before} {
+  foreach {setup hold} [worst_ps] {setup_before hold_before} $before {
+    if {$setup < min($setup_before, $::setup_margin_ps) - 1e-3} { return 0 }
+    if {$hold < min($hold_before, $::hold_margin_ps) - 1e-3} { return 0 }
+  }
+  return 1
+}
+# The same cell one flavour slower (step 1) or faster (step -1), or "".
+proc flavour_master {inst step} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> base flavour]} { return "" }
+  set index [expr {[lsearch -exact $::flavours $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $::flavours]} { return "" }
+  set master [$::db findMaster $base[lindex $::flavours $index]]
+  return [expr {$master eq "NULL" ? "" : $master}]
+}
+proc swap {inst master} {
+  set old [$inst getMaster]
+  if {![$inst swapMaster $master]} { return "" }
+  return $old
+}
+
+# ---- Hold
+set swapped 0
+set endpoints 0
+set unmet {}
+foreach corner $corners {
+  set paths [find_timing_paths -path_delay min -corner $corner \
+    -slack_max [expr {$hold_margin_ps / $time_unit_ps}] -group_path_count 1000 -endpoint_path_count 1]
+  foreach path $paths {
+    set endpoint_pin [get_property $path endpoint]
+    set endpoint [get_full_name $endpoint_pin]
+    set start_inst [sta::sta_to_db_inst [[get_property $path startpoint] instance]]
+    # the data path's cells from the endpoint back to the launching register;
+    # the endpoint's own cell (the capturing register or macro) stays, and so
+    # do macros and the clock tree in front of the launching register
+    set insts {}
+    foreach point [lreverse [get_property $path points]] {
+      set pin [get_property $point pin]
+      if {[get_full_name $pin] eq $endpoint} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || $inst eq ""} continue
+      if {![[$inst getMaster] isBlock] && [lsearch -exact $insts $inst] < 0} { lappend insts $inst }
+      if {$inst eq $start_inst} break
+    }
+    incr endpoints
+    # the slack now, after the swaps for the endpoints before it
+    set slack_ps [expr {[get_property [lindex [find_timing_paths -path_delay min -corner $corner -to $endpoint_pin] 0] slack] * $time_unit_ps}]
+    set start_ps $slack_ps
+    foreach inst $insts {
+      while {$slack_ps < $hold_margin_ps} {
+        set master [flavour_master $inst 1]
+        if {$master eq ""} break
+        set before [worst_ps]
+        set old [swap $inst $master]
+        if {$old eq ""} break
+        set new_ps [expr {[get_property [lindex [find_timing_paths -path_delay min -corner $corner -to $endpoint_pin] 0] slack] * $time_unit_ps}]
+        if {$new_ps <= $slack_ps || ![keeps_figures $before]} {
+          swap $inst $old
+          break
+        }
+        puts [format "swap_eco: hold %s at %s: %s %s to %s, %.1f to %.1f ps" $endpoint $corner \
+          [$inst getName] [$old getName] [$master getName] $slack_ps $new_ps]
+        set slack_ps $new_ps
+        incr swapped
+      }
+      if {$slack_ps >= $hold_margin_ps} break
+    }
+    if {$slack_ps < $hold_margin_ps} {
+      lappend unmet [format "%s at %s (%.1f ps, %.1f before)" $endpoint $corner $slack_ps $start_ps]
+    }
+  }
+}
+puts "swap_eco: hold: $endpoints endpoints under $hold_margin_ps ps, $swapped swaps"
+foreach line $unmet {
+  puts "swap_eco: hold still under the margin: $line"
+}
+
+# ---- Slew
+report_check_types -max_slew -violators > $::env(BUILD_DIR)/5_3_swap_slew.rpt
+set file [open $::env(BUILD_DIR)/5_3_swap_slew.rpt]
+set slew_limits [dict create]
+foreach line [split [read $file] \n] {
+  if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+    dict set slew_limits $pin $limit
+  }
+}
+close $file
+# a pin's worst slew over corners and edges, in the report's unit
+proc slew_of {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+set slew_swaps 0
+dict for {name limit} $slew_limits {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} continue
+  set driver ""
+  foreach driver_pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set driver [sta::sta_to_db_inst [$driver_pin instance]]
+  }
+  if {$driver eq "" || $driver eq "NULL" || [[$driver getMaster] isBlock]} continue
+  while 1 {
+    set slew [slew_of $pin]
+    if {$slew <= $limit} break
+    set master [flavour_master $driver -1]
+    if {$master eq ""} break
+    set before [worst_ps]
+    set old [swap $driver $master]
+    if {$old eq ""} break
+    set new_slew [slew_of $pin]
+    if {$new_slew >= $slew || ![keeps_figures $before]} {
+      swap $driver $old
+      break
+    }
+    puts [format "swap_eco: slew %s (limit %s): %s %s to %s, %.1f to %.1f" $name $limit [$driver getName] \
+      [$old getName] [$master getName] $slew $new_slew]
+    incr slew_swaps
+  }
+}
+puts "swap_eco: slew: [dict size $slew_limits] pins over the limit, $slew_swaps swaps"
+
+write_db $::env(BUILD_DIR)/5_3_swap.odb
+eco_report after
