@@ -397,13 +397,14 @@ that either lacks.
      - 39.6
 
 No loop flop has a scheduled offset. The loops' worst paths run through the context macros, whose read setup
-has 382 ps or more at SS and whose write setup has 684 ps or more, so no loop flop needs a late clock for setup.
-The offsets cost hold on the macro inputs at FF instead, against the 50 ps hold of the fakeram models. Every
-macro input meets it, the rate context's write with the least to spare (5.5 ps), then bank 2's lower half
-(9.4 ps), whose clock pin came out only 1.3 ps ahead of the mean at SS and 12.4 ps behind it at FF, far from
-the 80 ps that the tree aims at. Sign-off's slack check passes on this database at every corner in both modes
-(setup +9.7 ps at SS, hold +4.9 ps at FF, run ``signoff-6``). Release 1.0's table (``route-4``) showed three
-macros short of hold at FF in the final stage's report; that report timed the extraction in memory, which left
-the flow's view apart from sign-off's, and its slack columns are superseded by these. The tree misses its
-insertion (372.6 ps) and skew (86.0 ps) targets at SS, so the offsets are taken against a register mean of
-297.9 ps that itself must come down.
+has 369.8 ps or more at SS and whose write setup has 716.7 ps or more (``route-8``), so no loop flop needs a late
+clock for setup. The offsets cost hold on the macro inputs at FF instead, against the 50 ps hold of the fakeram
+models. In ``route-8`` one macro input misses it: bank 2's lower half, whose clock pin came out 22.8 ps behind
+the register mean at SS and 24.4 ps behind it at FF (design review C3-5), has -4.4 ps on its write data, and
+sign-off's slack check fails on that one endpoint (run ``signoff-8``). The rate context's write follows with
+5.3 ps, then bank 2's upper half (12.1 ps) and the dequeue context (12.4 ps). The threshold-swap stage took the
+miss to +10.8 ps in its trial on the same database (run ``swap-1``); that database has not been through
+sign-off. Release 1.0's table (``route-4``) showed three macros short of hold at FF in the final stage's
+report; that report timed the extraction in memory, which left the flow's view apart from sign-off's, and its
+slack columns are superseded by these. The tree misses its insertion (358.9 ps) and skew (96.9 ps) targets at
+SS, so the offsets are taken against a register mean of 284.1 ps that itself must come down.
