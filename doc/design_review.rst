@@ -523,5 +523,7 @@ worked the cases from the Liberty views and the figures in those pages.
        sign-off's slack check (``signoff-8``) fails hold at FF by 4.4 ps on its write data (``wd_in[169]``), the
        one endpoint that misses. Open: the SRAM branches need the correction from the clock routes that the
        register groups take, or the tree ECO's hold repair on a fresh extraction (which fell back in
-       ``route-8``).
+       ``route-8``). The threshold-swap stage (commit ``93c9395``) took that endpoint to +10.8 ps at FF in its
+       trial on ``route-8``'s ECO database (run ``swap-1``: the launching register and its buffer from ``_L``
+       to ``_R``); that mends the path, not the pin's late clock.
      - Macro report and sign-off's slack at FF on ``route-8``'s final database (``runs/route_eighth.rst``)
