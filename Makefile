@@ -5,7 +5,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 BUILD_DIR ?= build/flow
 NUM_CORES ?= 8
 
-.PHONY: synth floorplan global-place place cts global-route route eco tree-eco swap-eco final gds views ci-flow check-floorplan check-floorplan-selftest check-targets check-targets-selftest signoff signoff-build clean-flow FORCE
+.PHONY: synth floorplan global-place place cts global-route route eco swap-eco final gds views ci-flow check-floorplan check-floorplan-selftest check-targets check-targets-selftest signoff signoff-build clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # ---------------------------------------------------------------------------
@@ -56,9 +56,8 @@ PLACE_INPUTS = $(BUILD_DIR)/3_1_global_place.odb flow/setup.tcl flow/place.tcl $
 CTS_INPUTS = $(BUILD_DIR)/3_place.odb flow/setup.tcl flow/cts.tcl flow/clock_tree.tcl flow/ports.tcl flow/scan_reorder.tcl $(SDC)
 GLOBAL_ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb flow/setup.tcl flow/clock_route.tcl flow/global_route.tcl $(SDC)
 ROUTE_INPUTS = $(BUILD_DIR)/5_1_grt.odb flow/setup.tcl flow/detail_route.tcl
-ECO_INPUTS = $(BUILD_DIR)/5_2_route.odb flow/setup.tcl flow/names.tcl flow/extract.tcl flow/eco_open.tcl flow/eco_procs.tcl flow/eco.tcl $(SDC)
-TREE_ECO_INPUTS = $(BUILD_DIR)/5_3_eco.odb flow/setup.tcl flow/names.tcl flow/extract.tcl flow/eco_open.tcl flow/eco_procs.tcl flow/ports.tcl flow/eco_tree.tcl $(SDC)
-SWAP_ECO_INPUTS = $(BUILD_DIR)/5_3_tree.odb flow/setup.tcl flow/names.tcl flow/extract.tcl flow/eco_open.tcl flow/eco_procs.tcl flow/eco_swap.tcl $(SDC)
+ECO_INPUTS = $(BUILD_DIR)/5_2_route.odb flow/setup.tcl flow/names.tcl flow/extract.tcl flow/eco_open.tcl flow/eco_procs.tcl flow/ports.tcl flow/tree_moves.tcl flow/eco.tcl $(SDC)
+SWAP_ECO_INPUTS = $(BUILD_DIR)/5_3_eco.odb flow/setup.tcl flow/names.tcl flow/extract.tcl flow/eco_open.tcl flow/eco_procs.tcl flow/eco_swap.tcl $(SDC)
 FILL_INPUTS = $(BUILD_DIR)/5_3_swap.odb flow/setup.tcl flow/fill.tcl
 FINAL_INPUTS = $(BUILD_DIR)/5_4_fill.odb flow/setup.tcl flow/names.tcl flow/final.tcl $(SDC)
 
@@ -87,10 +86,7 @@ $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/5_1_grt.odb FORCE
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/5_2_route.odb FORCE
 	@{ echo '$(DROUTE_END_ITER)'; sha256sum $(ECO_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(BUILD_DIR)/tree_eco.stamp: $(BUILD_DIR)/5_3_eco.odb FORCE
-	@{ echo '$(DROUTE_END_ITER)'; sha256sum $(TREE_ECO_INPUTS); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(BUILD_DIR)/swap_eco.stamp: $(BUILD_DIR)/5_3_tree.odb FORCE
+$(BUILD_DIR)/swap_eco.stamp: $(BUILD_DIR)/5_3_eco.odb FORCE
 	@sha256sum $(SWAP_ECO_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(BUILD_DIR)/fill.stamp: $(BUILD_DIR)/5_3_swap.odb FORCE
@@ -146,11 +142,6 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/route.stamp
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco.stamp
 	@echo "openroad flow/eco.tcl > $(BUILD_DIR)/5_3_eco.log"
 	@$(STAGE_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD_DIR)/5_3_eco.log 2>&1
-
-tree-eco: $(BUILD_DIR)/5_3_tree.odb
-$(BUILD_DIR)/5_3_tree.odb: $(BUILD_DIR)/tree_eco.stamp
-	@echo "openroad flow/eco_tree.tcl > $(BUILD_DIR)/5_3_tree.log"
-	@$(STAGE_ENV) $(OPENROAD) flow/eco_tree.tcl > $(BUILD_DIR)/5_3_tree.log 2>&1
 
 swap-eco: $(BUILD_DIR)/5_3_swap.odb
 $(BUILD_DIR)/5_3_swap.odb: $(BUILD_DIR)/swap_eco.stamp

@@ -1,6 +1,7 @@
-# Post-route ECO in two rounds on extracted parasitics. Round 1 repairs slew,
-# capacitance, hold and setup on the routed database and routes the whole
-# block again along its guides; round 2 repairs what that reroute changed and
+# Post-route ECO in two rounds on extracted parasitics. Round 1 moves the
+# clock tree's regions and hubs on the extracted delays (flow/tree_moves.tcl),
+# repairs slew, capacitance, hold and setup on the routed database and routes
+# the whole block again along its guides; round 2 repairs what that reroute changed and
 # routes only the nets that round 2 touches.
 set eco_prefix 5_3_eco
 set eco_tag eco
@@ -16,9 +17,22 @@ set pins_before [net_pins]
 set insts_before [llength [$block getInsts]]
 set masters_before [masters]
 
-# Clock nets keep their routing until the reroute: the tree's buffers are not
-# touched.
 global_route -start_incremental
+
+# The tree moves of doc/clocking.rst (Tree ECO after routing) on this
+# extraction: region and hub steps towards the port window and the clock
+# targets, and a buffer for each far clock pin. The reroute below routes their
+# nets with the rest, and the repair sees the moved tree. Until commit
+# 36552dc they ran as a stage of their own after this one, whose reroute of
+# the whole block took as long again (on route-8's database, routing only its
+# 1,537 changed nets stuck at 171 violations).
+source $::env(FLOW_DIR)/ports.tcl
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set eco_tag tree_eco
+source $::env(FLOW_DIR)/tree_moves.tcl
+set eco_tag eco
+puts "eco: round 1: $added_cells clock cells added by the tree moves"
 # The buffer cap is 6% of the instances: at 3%, the ECO of route-4's first
 # pass stopped (RSZ-0060) with hold still 13.5 ps short, margin included.
 repair_all 5 6 "round 1"
@@ -81,15 +95,18 @@ foreach net [$block getNets] {
 }
 puts "eco: round 1: [expr {[llength [$block getInsts]] - $insts_before}] instances added, $changed nets changed, $destroyed nets routed again along their guides"
 
-# A router that stops with an error (DRT-1231 on a pin without an access point
-# has been seen in ECOs of routed blocks) leaves a partly routed database. The
-# stage then passes the routed database through unrepaired, says so in its log
+# A router that stops with an error leaves a partly routed database. On
+# DRT-1231 (a pin without an access point, seen in ECOs of routed blocks) the
+# named pins' nets lose their wires and the router runs again (up to four
+# attempts, route_changed_again); on any other error, or a fourth DRT-1231,
+# the stage passes the routed database through unrepaired, says so in its log
 # and in 5_3_eco.failed, and the sign-off judges the design without the ECO.
-if {[catch {detailed_route -output_drc $::env(BUILD_DIR)/5_3_eco_drc.rpt -droute_end_iter $end_iteration -verbose 1} message]} {
-  keep_earlier "detailed route stopped: $message" 5_3_eco.odb 5_2_route.odb 5_3_eco.failed
+proc keep_route {reason} {
+  keep_earlier $reason 5_3_eco.odb 5_2_route.odb 5_3_eco.failed
 }
 file delete -force $::env(BUILD_DIR)/5_3_eco.failed
-puts "eco: round 1: [detailed_route_num_drvs] routing violations"
+set violations [route_changed_again 5_3_eco_drc.rpt keep_route]
+puts "eco: round 1: $violations routing violations"
 
 # Round 1's database (written by the extraction) is the fallback of round 2.
 extract 5_3_eco_round1
@@ -114,7 +131,11 @@ proc keep_round1 {reason} {
 }
 file delete -force $::env(BUILD_DIR)/5_3_eco_round2.failed
 if {$changed > 0} {
-  route_changed 5_3_eco_round2_drc.rpt keep_round1
+  set violations [route_changed_again 5_3_eco_round2_drc.rpt keep_round1]
+  puts "eco: round 2: $violations routing violations"
+  if {$violations > 0} {
+    keep_round1 "the router ended at $violations violations"
+  }
 }
 check_antennas -report_file $::env(BUILD_DIR)/5_3_eco_antenna.rpt
 

@@ -1,4 +1,4 @@
-# Opening of a post-route ECO stage (flow/eco.tcl, flow/eco_tree.tcl): the
+# Opening of a post-route ECO stage (flow/eco.tcl, flow/eco_swap.tcl): the
 # database named by eco_input with both corners, SPEF-safe names, the flow's
 # constraints and routing layers, the shared procedures and the router's pass
 # limit. A stage sets eco_prefix, eco_tag and eco_input first.

@@ -1,4 +1,4 @@
-# Procedures of the post-route ECO stages (flow/eco.tcl, flow/eco_tree.tcl).
+# Procedures of the post-route ECO stages (flow/eco.tcl, flow/eco_swap.tcl).
 # A stage sets ::eco_prefix, the first part of its report and log names, and
 # ::eco_tag, the first word of its messages.
 
@@ -125,6 +125,39 @@ proc route_changed {drc_report fallback} {
     $fallback "the router ended at $violations violations"
   }
   return $violations
+}
+
+# Routes the nets without wire, as route_changed, but a router that stops on
+# DRT-1231 (a pin without an access point) does not end the round: the net of
+# each pin that it names loses its wire too, and the router runs again, up to
+# three more times. The first full trial of the tree ECO, on cts-14's routed
+# database, stopped so on the scan-enable pin of an egress landing register
+# that it had not touched, and went on at the second attempt. Returns the
+# number of violations; the caller judges them.
+proc route_changed_again {drc_report fallback} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(BUILD_DIR)/$drc_report -droute_end_iter $::end_iteration -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt >= 4} {
+      $fallback "detailed route stopped: $message"
+    }
+    foreach {line pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} { $fallback "detailed route stopped on $pin, which is not in the database" }
+      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      if {$net eq "NULL"} { $fallback "detailed route stopped on $pin, which has no net" }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      puts "$::eco_tag: route attempt $attempt stopped on DRT-1231 at $pin; [$net getName] loses its wire"
+    }
+  }
+  return [detailed_route_num_drvs]
 }
 
 # Slew and capacitance, then hold to the margin with at most buffer_percent

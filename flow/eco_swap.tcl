@@ -1,4 +1,4 @@
-# Threshold-swap ECO on the routed database (5_3_tree.odb): the last hold and
+# Threshold-swap ECO on the routed database (5_3_eco.odb): the last hold and
 # slew misses, mended without moving a cell or a wire.
 #
 # The kit's cells come in three threshold flavours, _SL, _L and _R, fastest
@@ -21,7 +21,7 @@
 # stage ends with the figures after it.
 set eco_prefix 5_3_swap
 set eco_tag swap_eco
-set eco_input 5_3_tree.odb
+set eco_input 5_3_eco.odb
 source $::env(FLOW_DIR)/eco_open.tcl
 set db [ord::get_db]
 

@@ -1,60 +1,30 @@
-# Tree ECO on the routed and repaired database (5_3_eco.odb): the clock tree
-# and the long nets, changed from their extracted delays.
+# Tree moves on the routed and extracted database, sourced by the post-route
+# ECO (flow/eco.tcl) in its round 1, before its repair and its reroute of the
+# whole block (doc/clocking.rst, Tree ECO after routing).
 #
-# 1. Port window. Sign-off holds every port register within 5% of the period
-#    of the mean clock arrival of all registers, at every corner
-#    (doc/clocking.rst, port-register window). The region trees were balanced
-#    on placement estimates, and routed they miss the window: run eco-5 had the
-#    egress output registers of regions 10 and 11 late and the ingress capture
-#    registers of region 9 early. Each region moves by whole steps measured on
-#    this database: a delay stage taken out from in front of its buffer, a
-#    repeater on a long trunk wire, or a delay stage put in.
-#    The same steps take the whole register tree towards the clock targets
-#    (doc/clocking.rst) at once: insertion at most 350 ps at SS and skew at
-#    most 80 ps among the registers, both on the extracted tree. Run cts-14's
-#    routed tree had the trunks to the north-east corner 40 to 53 ps later
-#    than their global routes, since their extracted wire capacitance is 1.6
-#    times the estimate that balanced them, and every one of those late groups
-#    has delay stages in front of it that the balance put there.
-# 2. Signal nets over the slew limit lose their wires and are routed again,
-#    with a stronger driver: eco-5's five slew misses were detoured routes
-#    across bank 1 (about 250 um of wire and 128 vias for 77 um between the
-#    pins of one of them), and a stronger driver alone left four.
-# Then hold, setup and slew are repaired on the new extraction, and the whole
-# block is routed again along its guides (round 1), as in the post-route ECO.
-# Round 2 repairs again on round 1's extraction and routes only the nets that
-# it touches. A round 1 router that does not end clean, or an extraction with
-# setup or hold worse than before (and below zero), leaves 5_3_eco.odb as the
-# stage's database and says so in 5_3_tree.failed; a round 2 router that does
-# not end clean leaves round 1's database (5_3_tree_round2.failed).
+# 1. Port window, skew and insertion. Sign-off holds every port register
+#    within 5% of the period of the mean clock arrival of all registers, at
+#    every corner (doc/clocking.rst, port-register window), and the clock
+#    targets are insertion at most 350 ps at SS and skew at most 80 ps among
+#    the registers, on the extracted tree. The region trees were balanced on
+#    placement estimates, and routed they miss: run cts-14's routed tree had
+#    the trunks to the north-east corner 40 to 53 ps later than their global
+#    routes, since their extracted wire capacitance is 1.6 times the estimate
+#    that balanced them, and every one of those late groups has delay stages
+#    in front of it that the balance put there. Each region and hub moves by
+#    whole steps measured on this database: a delay stage taken out from in
+#    front of its buffer, a repeater on a long trunk wire, or a delay stage
+#    put in.
+# 1c. A register clock pin over 62 ps of slew at SS gets a BUFx8 beside it on
+#    its leaf's net.
+# The caller has opened the database with both corners and its extraction,
+# sourced flow/ports.tcl, set db, dbu and block, and started the incremental
+# global route. With TREE_ECO_PLAN_ONLY=1 the stage stops after the plan.
 #
-# A third step, splitting clock leaves whose registers lie more than 60 um
-# apart, was taken out after its one trial on eco-5's database: the new leaf
-# buffers hung on their parents' nets, whose wire then grew, and a leaf of
-# region 11 behind such a parent came 80 ps late at FF, for hold -51.5 ps.
-set eco_prefix 5_3_tree
-set eco_tag tree_eco
-set eco_input 5_3_eco.odb
-source $::env(FLOW_DIR)/eco_open.tcl
-source $::env(FLOW_DIR)/ports.tcl
-set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
-
-proc fallback {reason} {
-  keep_earlier $reason 5_3_tree.odb 5_3_eco.odb 5_3_tree.failed
-}
-file delete -force $::env(BUILD_DIR)/5_3_tree.failed
-
-extract 5_3_tree_before
-eco_report before
-set slack_before [dict create]
-foreach corner $corners {
-  dict set slack_before $corner [list [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
-}
-
-set pins_before [net_pins]
-set masters_before [masters]
-global_route -start_incremental
+# A step splitting clock leaves whose registers lie more than 60 um apart was
+# taken out after its one trial on eco-5's database: the new leaf buffers hung
+# on their parents' nets, whose wire then grew, and a leaf of region 11 behind
+# such a parent came 80 ps late at FF, for hold -51.5 ps.
 
 # ---- 1. Port window
 # Latency of a pin in ps at each corner, midway between early and late, as
@@ -548,196 +518,3 @@ dict for {net_name iterms} $far_pins {
   incr added_cells
   puts "tree_eco: $name drives [llength $iterms] clock pins of $net_name"
 }
-
-# ---- 2. Nets over the slew limit
-set slew_nets [dict create]
-set file [open $::env(BUILD_DIR)/5_3_tree_electrical_before.rpt]
-set in_slew 0
-foreach line [split [read $file] \n] {
-  if {[regexp {^max slew} $line]} { set in_slew 1; continue }
-  if {[regexp {^max (capacitance|fanout)} $line]} { set in_slew 0; continue }
-  if {$in_slew && [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-    set pin_object [get_pins -quiet $pin]
-    if {![llength $pin_object]} continue
-    set net [$block findNet [get_full_name [get_nets -of_objects $pin_object]]]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set slew_nets [$net getName] $net }
-  }
-}
-close $file
-set rerouted 0
-set strong_master [$db findMaster BUFx12f_ASAP7_75t_SL]
-dict for {name net} $slew_nets {
-  set xs {}
-  set ys {}
-  set driver ""
-  foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  sta::redirect_string_begin
-  report_net $name
-  set wire_report [sta::redirect_string_end]
-  set wire_ff ?
-  regexp {Wire capacitance: ([0-9.]+)} $wire_report -> wire_ff
-  puts [format "tree_eco: %s over the slew limit, %s fF of wire for %.1f um between its pins" $name $wire_ff $span]
-  if {$driver eq ""} continue
-  if {[string match BUF* [[$driver getMaster] getName]] && [[$driver getMaster] getName] ne [$strong_master getName]} {
-    $driver swapMaster $strong_master
-  }
-  # the net's wire goes below, after the repair
-  dict set detoured $name 1
-  incr rerouted
-}
-puts "tree_eco: $rerouted nets over the slew limit routed again"
-
-# ---- repair on the changed tree, then the block routed again (round 1)
-# The repair works on the extraction as the ECO's second round does: a
-# placement estimate here put 2,091 endpoints short of hold in this stage's
-# second trial, on eco-5's database, whose worst hold is +3.0 ps.
-# Hold is repaired to zero here, not to the ECO's 5 ps margin, so that the
-# stage repairs what its own changes break and does not take up again every
-# endpoint that the ECO left between 0 and 5 ps.
-repair_all 0 2 repair
-legalize_new $masters_before
-set changed [destroy_changed $pins_before]
-if {[info exists detoured]} {
-  foreach name [dict keys $detoured] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr changed
-    }
-  }
-}
-# The first trial of this stage stopped here on GRT-0703 (no segment of the
-# old route reaches a pin). Should that recur, the block is routed globally
-# again from scratch; the nets that keep their wires keep them.
-if {[catch {global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_3_tree_congestion.rpt} message]} {
-  puts "tree_eco: incremental global route stopped: $message; global route of the whole block"
-  if {[catch {global_route -congestion_report_file $::env(BUILD_DIR)/5_3_tree_congestion.rpt} message]} {
-    fallback "global route stopped: $message"
-  }
-}
-puts "tree_eco: $added_cells clock cells added, $changed nets changed"
-
-# The router can stop on DRT-1231 (a pin without an access point) on a net
-# that the stage did not touch: the first full trial of this stage, on
-# cts-14's routed database before its ECOs, stopped so on the scan-enable pin
-# of an egress landing register, after 3,694 nets had lost their wires. The
-# net of each pin that the router names loses its wire too, and the router
-# runs again, up to three more times. (The post-route ECO's own route keeps
-# the earlier behaviour: its procedures are inputs of that stage.)
-proc route_changed_again {drc_report fallback} {
-  global block
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(BUILD_DIR)/$drc_report -droute_end_iter $::end_iteration -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt >= 4} {
-      $fallback "detailed route stopped: $message"
-    }
-    foreach {line pin} $pins {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} { $fallback "detailed route stopped on $pin, which is not in the database" }
-      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-      if {$net eq "NULL"} { $fallback "detailed route stopped on $pin, which has no net" }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-      puts "tree_eco: route attempt $attempt stopped on DRT-1231 at $pin; [$net getName] loses its wire"
-    }
-  }
-  return [detailed_route_num_drvs]
-}
-
-# ---- Round 1 route: the whole block again along its guides
-# Routing only the changed nets around the old wires did not converge: on
-# route-8's database the router met 1,445 violations in its first pass over
-# the 1,537 changed nets and ended after 64 passes at 171 (M2 shorts, spacing
-# and end-of-line keep-outs between old nets and the nets of new hold
-# buffers, in the egress rows at y 188 to 194 um), the last 60 passes without
-# progress. Each of those passes took 18 to 20 minutes, as long as a pass over
-# the whole block, since the router works on every window. The post-route
-# ECO's round 1 routes the whole block again along its guides (every signal
-# and clock wire goes, the guides stay, those of the changed nets new from the
-# incremental global route), and that ended with 0 violations in route-6 and
-# in route-8 after 1,550 new cells. So this stage does the same.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "tree_eco: round 1: $destroyed nets routed again along their guides"
-set violations [route_changed_again 5_3_tree_drc.rpt fallback]
-puts "tree_eco: round 1: $violations routing violations"
-if {$violations > 0} {
-  fallback "round 1: the router ended at $violations violations"
-}
-
-# ---- Round 2: the reroute changed every wire, the clock's too, so slew, hold
-# and setup are repaired again on its extraction, and only the nets that this
-# touches are routed again around the others. In the post-route ECO of
-# route-8, round 2 routed 428 such nets to 0 violations in 5 passes. Hold is
-# repaired to the ECO's 5 ps margin here, since every path has a new route:
-# in route-8 the ECO's round 2 repaired hold at FF from -12.0 ps to +5.0 ps on
-# round 1's extraction, and the extraction after its route read -4.4 ps.
-# A round 2 that does not end clean leaves round 1's database (written by its
-# extraction) as the stage's result, and says so in 5_3_tree_round2.failed,
-# unless round 1's setup or hold is worse than before the stage (and below
-# zero), when 5_3_eco.odb stays, as after the last extraction below.
-extract 5_3_tree_round1
-eco_report round1
-proc worse_than_before {} {
-  foreach corner $::corners {
-    lassign [dict get $::slack_before $corner] setup_before hold_before
-    set setup_after [worst_slack -corner $corner -max]
-    set hold_after [worst_slack -corner $corner -min]
-    if {$setup_after < min($setup_before, 0.0) - 1.0 || $hold_after < min($hold_before, 0.0) - 1.0} {
-      return [format "at %s, setup %.1f ps and hold %.1f ps after against %.1f and %.1f before" \
-        $corner $setup_after $hold_after $setup_before $hold_before]
-    }
-  }
-  return ""
-}
-set round1_worse [worse_than_before]
-set pins_before [net_pins]
-set masters_before [masters]
-global_route -start_incremental
-repair_all 5 2 "round 2"
-legalize_new $masters_before
-set changed [destroy_changed $pins_before]
-global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_3_tree_round2_congestion.rpt
-puts "tree_eco: round 2: $changed nets changed and routed again"
-proc keep_round1 {reason} {
-  if {$::round1_worse ne ""} {
-    fallback "round 2: $reason; round 1 $::round1_worse"
-  }
-  keep_earlier "round 2: $reason" 5_3_tree.odb 5_3_tree_round1.odb 5_3_tree_round2.failed
-}
-file delete -force $::env(BUILD_DIR)/5_3_tree_round2.failed
-if {$changed > 0} {
-  set violations [route_changed_again 5_3_tree_round2_drc.rpt keep_round1]
-  puts "tree_eco: round 2: $violations routing violations"
-  if {$violations > 0} {
-    keep_round1 "the router ended at $violations violations"
-  }
-}
-check_antennas -report_file $::env(BUILD_DIR)/5_3_tree_antenna.rpt
-write_db $::env(BUILD_DIR)/5_3_tree.odb
-extract 5_3_tree_after
-eco_report after
-set after_worse [worse_than_before]
-if {$after_worse ne ""} {
-  fallback $after_worse
-}
-file delete -force $::env(BUILD_DIR)/5_3_tree_before.odb $::env(BUILD_DIR)/5_3_tree_after.odb
