@@ -120,7 +120,7 @@ trunk buffers and, on gated registers, the hub with its gate and gate driver) ta
 and the trunk to the north-east corner takes 110 to 170 ps against its budget of 125, so the fastest path to a
 north-east group leaves no room for a delay stage. The delay stages in front of those groups came from a balance
 on the global routes, whose trunks were faster than the extracted ones (``runs/cts_clock_routes.rst``); the
-tree ECO's step 1 takes them out on the routed database.
+tree moves (Tree ECO after routing, step 1) take them out on the routed database.
 
 The routed tree of ``route-cts10`` overran this budget where the plan changed (``runs/cts_root.rst``): from the
 port through the pin's buffer to a trunk buffer's output took 82 to 102 ps against 35 ps for the pin's buffer,
@@ -212,9 +212,11 @@ Tree ECO after routing
 The tree balances its regions on placement estimates, and routed they spread further: in run ``eco-5`` the
 port registers of regions 10 and 11 (the egress output registers) were 48 to 81 ps behind the mean arrival of
 all registers at SS and those of region 9 (the ingress capture registers) up to 69 ps ahead of it, against the
-port-register window of 5% of the period (55.6 ps) that sign-off holds at every corner. ``flow/eco_tree.tcl``
-runs after the post-route ECO, on its routed database and a fresh extraction, and changes the tree from the
-measured delays:
+port-register window of 5% of the period (55.6 ps) that sign-off holds at every corner. The tree moves change
+the tree from the measured delays of the routed database's extraction. Since commit ``d1a873e`` they run in the
+post-route ECO's round 1 (``flow/tree_moves.tcl``, sourced by ``flow/eco.tcl``), before its repair and its
+reroute of the whole block; until then ``flow/eco_tree.tcl`` ran them as a stage of its own after the ECO, with
+steps 1 and 2 below:
 
 1. Port window, skew and insertion (since commit ``07bf21d``). For every region and hub the steps are measured
    on the database: a delay stage in front of the group's buffer that drives only the next buffer can go (the
@@ -240,23 +242,24 @@ measured delays:
    registers of its leaf, read 66.6 ps at SS and 62.9 ps at TT (sign-off's limit is 60 ps at TT); its slew comes
    from the leaf's wire and hardly changes with the corner, and the next pins read 60.6 and 56.3 ps. The new
    buffer hangs on the leaf's output, not on the leaf's parent as the step taken out below did.
-2. Signal nets over the slew limit get a BUFx12f driver and are routed again. The five slew misses of
+2. (The stage of its own only.) Signal nets over the slew limit got a BUFx12f driver and were routed again. The five slew misses of
    ``eco-5`` were on four nets across bank 1 whose routes had detoured (one had about 250 um of wire and 128
    vias for 77 um between its pins).
 
-Hold, setup and slew are then repaired on the extraction (hold to zero, not to the post-route ECO's 5 ps
-margin). Until commit ``36552dc`` only the nets that changed were then routed again; on ``route-8``'s
-database that stuck at 171 violations for 60 passes (``runs/route_eighth.rst``), each pass as long as one over
-the whole block. Since that commit the stage routes as the post-route ECO does: round 1 routes the whole block
-again along its guides, round 2 repairs on round 1's extraction (hold to the ECO's 5 ps margin) and routes
-only the nets it touches. A round 1 router that does not end clean, or an extraction with setup or hold worse
-than before and below zero at either corner, leaves the post-route ECO's database as the stage's result; a
-round 2 router that does not end clean leaves round 1's database.
+In the stage of its own, hold, setup and slew were then repaired on the extraction (hold to zero, not to the
+post-route ECO's 5 ps margin), and only the nets that changed were routed again; on ``route-8``'s database that
+stuck at 171 violations for 60 passes (``runs/route_eighth.rst``), each pass as long as one over the whole
+block. Commit ``36552dc`` made that stage route as the post-route ECO does (the whole block again along its
+guides, then a second repair and a route of the nets it touches), which doubled the whole-block routes of a
+build: a clean ``make signoff`` would have taken about 8.7 hours. So the moves went into the ECO's round 1,
+whose repair (hold to 5 ps) sees the moved tree and whose reroute routes the new clock nets with the rest; the
+ECO's round 2 then repairs on the reroute's extraction. Both ECO routes take a pin's net off its wire and run
+again when the router stops on DRT-1231 (a pin without an access point), up to four attempts.
 
-Threshold swap after the tree ECO
----------------------------------
+Threshold swap after the ECO
+----------------------------
 
-``flow/eco_swap.tcl`` runs on the tree ECO's database and mends the last hold and slew misses without
+``flow/eco_swap.tcl`` runs on the post-route ECO's database and mends the last hold and slew misses without
 moving a cell or a wire. In the kit's LEF the three threshold flavours of a cell (``_SL``, ``_L``, ``_R``) have
 the same size, pins and obstructions and differ only in the implant layer, so a swap keeps every route and the
 extraction stays valid. Each endpoint under 2 ps of hold at a corner has the cells of its data path, from the
@@ -266,7 +269,7 @@ endpoint or pin and no corner's worst setup or hold falls below the smaller of i
 margin (5 ps setup, 2 ps hold). Its trial on ``route-8``'s ECO database (run ``swap-1``): the write data into
 bank 2's lower macro went from -4.4 ps to +10.8 ps of hold at FF (its ``BUFx2`` and its launching register from
 ``_L`` to ``_R``), setup stayed at +23.6 ps at SS, and three of the five slew pins met the limit (two drivers from
-``_R`` to ``_L``); the other two have ``_SL`` drivers already and are left to the tree ECO.
+``_R`` to ``_L``); the other two have ``_SL`` drivers already and need a larger cell, which the swap cannot give.
 
 A step that split clock leaves whose registers lie more than 60 um apart, for the clock-pin slew of
 ``eco-5``'s port 0 landing leaf, was tried once on ``eco-5``'s database (run ``tree-1``) and taken out: each new leaf buffer hung
