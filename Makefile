@@ -57,7 +57,11 @@ CTS_INPUTS = $(BUILD_DIR)/3_place.odb flow/setup.tcl flow/cts.tcl flow/clock_tre
 GLOBAL_ROUTE_INPUTS = $(BUILD_DIR)/4_cts.odb flow/setup.tcl flow/clock_route.tcl flow/global_route.tcl $(SDC)
 ROUTE_INPUTS = $(BUILD_DIR)/5_1_grt.odb flow/setup.tcl flow/detail_route.tcl
 ECO_INPUTS = $(BUILD_DIR)/5_2_route.odb flow/setup.tcl flow/names.tcl flow/extract.tcl flow/eco_open.tcl flow/eco_procs.tcl flow/ports.tcl flow/tree_moves.tcl flow/eco.tcl $(SDC)
-SWAP_ECO_INPUTS = $(BUILD_DIR)/5_3_eco.odb flow/setup.tcl flow/names.tcl flow/extract.tcl flow/eco_open.tcl flow/eco_procs.tcl flow/eco_swap.tcl $(SDC)
+# The threshold swap reads the post-route ECO's database. A build restarted
+# from another routed database in the build folder names it here (run route-9
+# took the database of the tree ECO stage that commit d1a873e took out).
+ECO_DB ?= $(BUILD_DIR)/5_3_eco.odb
+SWAP_ECO_INPUTS = $(ECO_DB) flow/setup.tcl flow/names.tcl flow/extract.tcl flow/eco_open.tcl flow/eco_procs.tcl flow/eco_swap.tcl $(SDC)
 FILL_INPUTS = $(BUILD_DIR)/5_3_swap.odb flow/setup.tcl flow/fill.tcl
 FINAL_INPUTS = $(BUILD_DIR)/5_4_fill.odb flow/setup.tcl flow/names.tcl flow/final.tcl $(SDC)
 
@@ -86,7 +90,7 @@ $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/5_1_grt.odb FORCE
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/5_2_route.odb FORCE
 	@{ echo '$(DROUTE_END_ITER)'; sha256sum $(ECO_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(BUILD_DIR)/swap_eco.stamp: $(BUILD_DIR)/5_3_eco.odb FORCE
+$(BUILD_DIR)/swap_eco.stamp: $(ECO_DB) FORCE
 	@sha256sum $(SWAP_ECO_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(BUILD_DIR)/fill.stamp: $(BUILD_DIR)/5_3_swap.odb FORCE
@@ -146,7 +150,7 @@ $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco.stamp
 swap-eco: $(BUILD_DIR)/5_3_swap.odb
 $(BUILD_DIR)/5_3_swap.odb: $(BUILD_DIR)/swap_eco.stamp
 	@echo "openroad flow/eco_swap.tcl > $(BUILD_DIR)/5_3_swap.log"
-	@$(STAGE_ENV) $(OPENROAD) flow/eco_swap.tcl > $(BUILD_DIR)/5_3_swap.log 2>&1
+	@$(STAGE_ENV) ECO_DB=$(notdir $(ECO_DB)) $(OPENROAD) flow/eco_swap.tcl > $(BUILD_DIR)/5_3_swap.log 2>&1
 
 $(BUILD_DIR)/5_4_fill.odb: $(BUILD_DIR)/fill.stamp
 	@echo "openroad flow/fill.tcl > $(BUILD_DIR)/5_4_fill.log"

@@ -264,12 +264,16 @@ moving a cell or a wire. In the kit's LEF the three threshold flavours of a cell
 the same size, pins and obstructions and differ only in the implant layer, so a swap keeps every route and the
 extraction stays valid. Each endpoint under 2 ps of hold at a corner has the cells of its data path, from the
 endpoint back to the launching register, taken one flavour slower one at a time until it meets 2 ps; the
-driver of each pin over the slew limit is taken one flavour faster. A swap stays only if it improves its
+driver of each pin over the slew limit is taken one flavour faster, then each load on its net one flavour
+slower, for its smaller input capacitance (pin B of NAND3x1 at SS: 1.253 fF ``_SL``, 1.215 fF ``_L``, 1.171 fF
+``_R``). A swap stays only if it improves its
 endpoint or pin and no corner's worst setup or hold falls below the smaller of its value before and the
 margin (5 ps setup, 2 ps hold). Its trial on ``route-8``'s ECO database (run ``swap-1``): the write data into
 bank 2's lower macro went from -4.4 ps to +10.8 ps of hold at FF (its ``BUFx2`` and its launching register from
 ``_L`` to ``_R``), setup stayed at +23.6 ps at SS, and three of the five slew pins met the limit (two drivers from
 ``_R`` to ``_L``); the other two have ``_SL`` drivers already and need a larger cell, which the swap cannot give.
+On ``tree-9``'s database (run ``swap-2``) the one pin left over the limit, 0.15 ps over with an ``_SL`` driver,
+met it when its load went from ``_SL`` to ``_L`` (320.15 to 319.69 ps).
 
 A step that split clock leaves whose registers lie more than 60 um apart, for the clock-pin slew of
 ``eco-5``'s port 0 landing leaf, was tried once on ``eco-5``'s database (run ``tree-1``) and taken out: each new leaf buffer hung

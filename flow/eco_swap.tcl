@@ -14,7 +14,8 @@
 #   the ECO's second round had repaired it to +5 ps with hold buffers and its
 #   route had moved it again.
 # - Slew: the driver of each pin over the slew limit is taken one flavour
-#   faster.
+#   faster, then each load on its net one flavour slower, whose input
+#   capacitance is smaller.
 # A swap stays only if it improves what it is for and no corner's worst setup
 # or hold slack falls below the smaller of its value before the swap and the
 # margin; otherwise the cell goes back. Every swap kept is logged, and the
@@ -22,6 +23,10 @@
 set eco_prefix 5_3_swap
 set eco_tag swap_eco
 set eco_input 5_3_eco.odb
+# make's ECO_DB names another routed database of the build folder
+if {[info exists ::env(ECO_DB)] && $::env(ECO_DB) ne ""} {
+  set eco_input $::env(ECO_DB)
+}
 source $::env(FLOW_DIR)/eco_open.tcl
 set db [ord::get_db]
 
@@ -146,22 +151,34 @@ dict for {name limit} $slew_limits {
     set driver [sta::sta_to_db_inst [$driver_pin instance]]
   }
   if {$driver eq "" || $driver eq "NULL" || [[$driver getMaster] isBlock]} continue
-  while 1 {
-    set slew [slew_of $pin]
-    if {$slew <= $limit} break
-    set master [flavour_master $driver -1]
-    if {$master eq ""} break
-    set before [worst_ps]
-    set old [swap $driver $master]
-    if {$old eq ""} break
-    set new_slew [slew_of $pin]
-    if {$new_slew >= $slew || ![keeps_figures $before]} {
-      swap $driver $old
-      break
+  # the driver one flavour faster; then, while the pin is still over, each
+  # load on the net one flavour slower, for its smaller input capacitance
+  # (pin B of NAND3x1 at SS: 1.253 fF _SL, 1.215 fF _L, 1.171 fF _R). In
+  # tree-9 the one pin left over the limit, 0.15 ps over, had an _SL driver.
+  set moves [list [list $driver -1]]
+  foreach load_pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set load [sta::sta_to_db_inst [$load_pin instance]]
+    if {$load ne "" && $load ne "NULL" && ![[$load getMaster] isBlock]} { lappend moves [list $load 1] }
+  }
+  foreach move $moves {
+    lassign $move inst step
+    while 1 {
+      set slew [slew_of $pin]
+      if {$slew <= $limit} break
+      set master [flavour_master $inst $step]
+      if {$master eq ""} break
+      set before [worst_ps]
+      set old [swap $inst $master]
+      if {$old eq ""} break
+      set new_slew [slew_of $pin]
+      if {$new_slew >= $slew || ![keeps_figures $before]} {
+        swap $inst $old
+        break
+      }
+      puts [format "swap_eco: slew %s (limit %s): %s %s to %s, %.2f to %.2f" $name $limit [$inst getName] \
+        [$old getName] [$master getName] $slew $new_slew]
+      incr slew_swaps
     }
-    puts [format "swap_eco: slew %s (limit %s): %s %s to %s, %.1f to %.1f" $name $limit [$driver getName] \
-      [$old getName] [$master getName] $slew $new_slew]
-    incr slew_swaps
   }
 }
 puts "swap_eco: slew: [dict size $slew_limits] pins over the limit, $slew_swaps swaps"
