@@ -74,6 +74,11 @@ proc swap {inst master} {
 set swapped 0
 set endpoints 0
 set unmet {}
+# Each corner's endpoints and their data-path cells are read before any swap:
+# a swap updates the timing, and the path objects found before it are no
+# longer valid (the first run on eco-10's database aborted in the timer when
+# it read the second endpoint's path after the first one's swaps).
+set work {}
 foreach corner $corners {
   set paths [find_timing_paths -path_delay min -corner $corner \
     -slack_max [expr {$hold_margin_ps / $time_unit_ps}] -group_path_count 1000 -endpoint_path_count 1]
@@ -93,32 +98,36 @@ foreach corner $corners {
       if {![[$inst getMaster] isBlock] && [lsearch -exact $insts $inst] < 0} { lappend insts $inst }
       if {$inst eq $start_inst} break
     }
-    incr endpoints
-    # the slack now, after the swaps for the endpoints before it
-    set slack_ps [expr {[get_property [lindex [find_timing_paths -path_delay min -corner $corner -to $endpoint_pin] 0] slack] * $time_unit_ps}]
-    set start_ps $slack_ps
-    foreach inst $insts {
-      while {$slack_ps < $hold_margin_ps} {
-        set master [flavour_master $inst 1]
-        if {$master eq ""} break
-        set before [worst_ps]
-        set old [swap $inst $master]
-        if {$old eq ""} break
-        set new_ps [expr {[get_property [lindex [find_timing_paths -path_delay min -corner $corner -to $endpoint_pin] 0] slack] * $time_unit_ps}]
-        if {$new_ps <= $slack_ps || ![keeps_figures $before]} {
-          swap $inst $old
-          break
-        }
-        puts [format "swap_eco: hold %s at %s: %s %s to %s, %.1f to %.1f ps" $endpoint $corner \
-          [$inst getName] [$old getName] [$master getName] $slack_ps $new_ps]
-        set slack_ps $new_ps
-        incr swapped
+    lappend work [list $corner $endpoint_pin $endpoint $insts]
+  }
+}
+foreach item $work {
+  lassign $item corner endpoint_pin endpoint insts
+  incr endpoints
+  # the slack now, after the swaps for the endpoints before it
+  set slack_ps [expr {[get_property [lindex [find_timing_paths -path_delay min -corner $corner -to $endpoint_pin] 0] slack] * $time_unit_ps}]
+  set start_ps $slack_ps
+  foreach inst $insts {
+    while {$slack_ps < $hold_margin_ps} {
+      set master [flavour_master $inst 1]
+      if {$master eq ""} break
+      set before [worst_ps]
+      set old [swap $inst $master]
+      if {$old eq ""} break
+      set new_ps [expr {[get_property [lindex [find_timing_paths -path_delay min -corner $corner -to $endpoint_pin] 0] slack] * $time_unit_ps}]
+      if {$new_ps <= $slack_ps || ![keeps_figures $before]} {
+        swap $inst $old
+        break
       }
-      if {$slack_ps >= $hold_margin_ps} break
+      puts [format "swap_eco: hold %s at %s: %s %s to %s, %.1f to %.1f ps" $endpoint $corner \
+        [$inst getName] [$old getName] [$master getName] $slack_ps $new_ps]
+      set slack_ps $new_ps
+      incr swapped
     }
-    if {$slack_ps < $hold_margin_ps} {
-      lappend unmet [format "%s at %s (%.1f ps, %.1f before)" $endpoint $corner $slack_ps $start_ps]
-    }
+    if {$slack_ps >= $hold_margin_ps} break
+  }
+  if {$slack_ps < $hold_margin_ps} {
+    lappend unmet [format "%s at %s (%.1f ps, %.1f before)" $endpoint $corner $slack_ps $start_ps]
   }
 }
 puts "swap_eco: hold: $endpoints endpoints under $hold_margin_ps ps, $swapped swaps"
