@@ -298,8 +298,8 @@ Skew table
 ----------
 
 Each SRAM clock pin is a scheduled group of its own. The figures below come from the final database of run
-``route-8`` (``runs/route_eighth.rst``): ``cts-14``'s build after the post-route ECO (its tree ECO fell back to the
-ECO's database), with parasitics extracted from the layout (offsets from ``scripts/check_targets.tcl`` and
+``route-9`` (``runs/route_ninth.rst``): ``cts-14``'s build after the post-route ECO, the tree ECO of commit
+``36552dc`` and the threshold swap, with parasitics extracted from the layout (offsets from ``scripts/check_targets.tcl`` and
 slacks from the macro report of the same final database; they were filled by ``scripts/skew_table.py``). The offset is the pin's lead on the registers' mean, from ``scripts/check_targets.tcl`` at SS
 and at FF. The slacks are from the macro report of ``flow/final.tcl`` with the flow's constraints: the read
 data out of the macro, which the offset helps, and the write, address and enable paths into it, which the
@@ -323,95 +323,94 @@ that either lacks.
      - Write setup, SS (ps)
      - Write hold, FF (ps)
    * - ``u_block_buffer/g_bank\[0\].u_lower.u_macro``
-     - 59.5
-     - 45.5
+     - 58.7
+     - 44.9
      - bank 0 read into the egress landing stages
-     - 355.0
-     - 174.0
-     - 160.2
-     - 125.3
+     - 368.4
+     - 178.7
+     - 166.7
+     - 126.0
    * - ``u_block_buffer/g_bank\[0\].u_upper.u_macro``
-     - 79.7
-     - 66.3
+     - 78.2
+     - 65.3
      - bank 0 read into the egress landing stages
-     - 396.9
-     - 125.8
-     - 224.1
-     - 112.6
+     - 373.4
+     - 140.4
+     - 230.7
+     - 113.3
    * - ``u_block_buffer/g_bank\[1\].u_lower.u_macro``
-     - 30.5
-     - 22.4
+     - 28.5
+     - 21.1
      - bank 1 read into the egress landing stages
-     - 465.7
-     - 153.5
-     - 313.2
-     - 62.5
+     - 473.0
+     - 154.4
+     - 319.6
+     - 60.6
    * - ``u_block_buffer/g_bank\[1\].u_upper.u_macro``
-     - 59.5
-     - 47.0
+     - 62.0
+     - 49.5
      - bank 1 read into the egress landing stages
-     - 508.1
-     - 122.4
-     - 295.6
-     - 53.9
+     - 478.6
+     - 133.4
+     - 297.7
+     - 57.6
    * - ``u_block_buffer/g_bank\[2\].u_lower.u_macro``
-     - -22.8
-     - -24.4
+     - -17.2
+     - -15.2
      - bank 2 read into the egress landing stages
-     - 227.9
-     - 250.5
-     - 194.8
-     - -4.4
+     - 246.0
+     - 243.6
+     - 195.8
+     - 7.5
    * - ``u_block_buffer/g_bank\[2\].u_upper.u_macro``
-     - 18.8
-     - 15.7
+     - 17.1
+     - 14.5
      - bank 2 read into the egress landing stages
-     - 306.5
-     - 201.6
-     - 209.5
-     - 12.1
+     - 268.8
+     - 212.4
+     - 217.5
+     - 11.4
    * - ``u_queue_manager/u_dequeue_context.u_macro``
-     - 64.9
-     - 47.0
-     - dequeue context: read into the update cycle, and the write back
-     - 393.5
-     - 153.4
-     - 728.3
-     - 12.4
-   * - ``u_queue_manager/u_enqueue_context.u_macro``
-     - 69.6
-     - 47.9
-     - enqueue context: read into the update cycle, and the write back
-     - 369.8
-     - 163.1
-     - 716.7
-     - 21.2
-   * - ``u_queue_manager/u_rate_context.u_macro``
+     - 64.0
      - 46.4
-     - 34.1
+     - dequeue context: read into the update cycle, and the write back
+     - 398.3
+     - 139.9
+     - 724.4
+     - 17.2
+   * - ``u_queue_manager/u_enqueue_context.u_macro``
+     - 67.7
+     - 46.4
+     - enqueue context: read into the update cycle, and the write back
+     - 367.0
+     - 150.0
+     - 717.1
+     - 20.5
+   * - ``u_queue_manager/u_rate_context.u_macro``
+     - 45.2
+     - 33.2
      - rate context: read into the egress rate word, and its count update
-     - 687.3
-     - 158.0
-     - 764.3
-     - 5.3
+     - 706.1
+     - 144.3
+     - 757.9
+     - 5.1
    * - ``u_queue_manager/u_slot_links.u_macro``
-     - 76.0
-     - 59.4
+     - 78.4
+     - 60.7
      - links: read into the dequeue's ring update, and the link write
-     - 772.6
-     - 141.1
-     - 732.0
-     - 39.6
+     - 794.5
+     - 138.2
+     - 706.3
+     - 53.7
 
 No loop flop has a scheduled offset. The loops' worst paths run through the context macros, whose read setup
-has 369.8 ps or more at SS and whose write setup has 716.7 ps or more (``route-8``), so no loop flop needs a late
+has 367.0 ps or more at SS and whose write setup has 717.1 ps or more (``route-9``), so no loop flop needs a late
 clock for setup. The offsets cost hold on the macro inputs at FF instead, against the 50 ps hold of the fakeram
-models. In ``route-8`` one macro input misses it: bank 2's lower half, whose clock pin came out 22.8 ps behind
-the register mean at SS and 24.4 ps behind it at FF (design review C3-5), has -4.4 ps on its write data, and
-sign-off's slack check fails on that one endpoint (run ``signoff-8``). The rate context's write follows with
-5.3 ps, then bank 2's upper half (12.1 ps) and the dequeue context (12.4 ps). The threshold-swap stage took the
-miss to +10.8 ps in its trial on the same database (run ``swap-1``); that database has not been through
-sign-off. Release 1.0's table (``route-4``) showed three macros short of hold at FF in the final stage's
-report; that report timed the extraction in memory, which left the flow's view apart from sign-off's, and its
-slack columns are superseded by these. The tree misses its insertion (358.9 ps) and skew (96.9 ps) targets at
-SS, so the offsets are taken against a register mean of 284.1 ps that itself must come down.
+models. Every macro input meets it in ``route-9``, the rate context's write with the least to spare (5.1 ps),
+then bank 2's lower half (7.5 ps), whose clock pin comes 17.2 ps behind the register mean at SS and 15.2 ps
+behind it at FF (design review C3-5), then bank 2's upper half (11.4 ps). In ``route-8`` bank 2's lower half
+missed by 4.4 ps (run ``signoff-8``); the threshold swap mended that path (run ``swap-1``), and in ``route-9``
+the tree ECO's repair had already met it, so the swap found no hold endpoint under 2 ps. Sign-off's slack
+check passes on ``route-9``'s database at every corner in both modes (setup +22.7 ps, hold +3.0 ps, run
+``signoff-9``). The tree meets its targets there: insertion 342.2 ps and skew 63.0 ps at SS, skew 60.6 ps at FF,
+against a register mean of 283.1 ps at SS.

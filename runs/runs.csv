@@ -89,4 +89,8 @@ route-8-eco,route_eighth.rst,post-route ECO,output stage,0.0236,,-0.0044,,0,,,ct
 route-8-tree,route_eighth.rst,tree ECO,output stage,,,,,171,,,tree ECO of 16b2b23: 11 moves planned (skew 96.9 -> 63.1 ps SS and 82.6 -> 58.7 ps FF; latest 358.9 -> 340.1 ps); 790 hold buffers; routing of 1537 changed nets ended at 171 M2 violations after a DRT-1231 restart; stage kept the ECO database
 route-8,route_eighth.rst,sign-off,output stage,,,-0.0044,,,109358,16110,final of the ECO database; check_targets insertion 358.9 ps SS and 259.9 ps FF; skew 96.9 ps SS and 82.6 ps FF; hold buffers 1.61%; SLVT 17.1%; signoff-8: ir 1.28%/1.44% passes; gatesim passes; clocks open on one 63.0 ps pin; slack fails hold -4.4 ps FF; electrical fails 5 slew pins
 swap-1,route_eighth.rst,threshold swap (trial),output stage,0.0236,,0.0108,,,,,flow/eco_swap.tcl of commit 93c9395 at 6 threads on route-8's ECO database (5_3_eco.odb as input): hold at FF -4.4 -> +2.0 ps worst (bank 2 lower write data -4.4 -> +10.8 ps by BUFx2 and its launching register _L to _R); 3 of 5 slew pins met by 2 drivers _R to _L; the other 2 have _SL drivers; setup unchanged
-swap-2,route_ninth.rst,threshold swap (trial),output stage,0.0225,,0.0030,,,,,flow/eco_swap.tcl with the load step (commit of this row) at 8 threads on tree-9's database: no hold endpoint under 2 ps; the one slew pin (u_block_buffer/_3432_/B; 320.15 ps; _SL driver) met the limit when its load went _SL to _L (319.69 ps); 0 electrical violations
+swap-2,route_ninth.rst,threshold swap (trial),output stage,0.0225,,0.0030,,,,,flow/eco_swap.tcl with the load step (commit 052ba3d) at 8 threads on tree-9's database: no hold endpoint under 2 ps; the one slew pin (u_block_buffer/_3432_/B; 320.15 ps; _SL driver) met the limit when its load went _SL to _L (319.69 ps); 0 electrical violations
+tree-9,route_ninth.rst,tree ECO,output stage,0.0225,,0.0030,,0,110219,16173,tree ECO of 36552dc at 8 threads on route-8's ECO database (9893 s): 11 moves; round 1 routed the whole block again (12 passes to 0 violations; 80.3 min); round 2 133 nets (0 violations); after setup +22.5 ps SS and hold +3.0 ps FF; 1 slew pin; check_targets insertion 342.2 ps and skew 63.0 ps SS (60.6 FF)
+route-9,route_ninth.rst,sign-off,output stage,0.0227,,0.0030,,0,110219,16173,tree-9 then swap (052ba3d; 1 slew swap) fill final GDS and signoff-9 at 8 threads: every check passes its items; SIGNOFF FAIL only on the stale pending row of clocks (emptied in d6a6a3d); power 141.3 mW; own checks all pass (insertion 342.2 ps; skew 63.0/60.6 ps; hold buffers 1.74%; SLVT 17.0%)
+eco-10,route_ninth.rst,post-route ECO,output stage,0.0253,,-0.0050,,0,,,ECO of d1a873e with the tree moves in round 1 at 7 threads on cts-14's routed database: 2610 instances in round 1 (11 passes to 0 violations; 91.6 min); round 2 597 nets (0 violations); after setup +25.3 ps SS and hold -5.0 ps FF; 8 electrical violations
+route-10,route_ninth.rst,sign-off,output stage,0.0255,,0.0026,,0,,16193,eco-10 then swap (e06122f: hold -5.0 -> +10.3 ps; 4 slew pins left) fill final GDS and signoff-10 at 7 threads: SIGNOFF FAIL on electrical (4 slew pins; worst wire11537/A 370.2 ps SS; _SL drivers) and the stale clocks row; check_targets passes (insertion 349.2 ps; skew 70.0/65.6 ps)
