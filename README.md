@@ -7,41 +7,34 @@ SRAM buffer and sends it on one of four 256-bit egress ports, one block every th
 own OpenROAD stages. The specification starts at `doc/specification.rst`, and the ports and registers are in
 `doc/interface.rst`.
 
-<img src="runs/route_eighth.png" width="420" alt="routed layout">
+<img src="runs/route_ninth.png" width="420" alt="routed layout">
 
-The picture is the final layout of run `route-8` (`runs/route_eighth.rst`), cells coloured by unit. **The
-block is not signed off.** `route-8` is not a clean-checkout run: it is run `cts-14`'s build (synthesis to
-detailed route with the RTL and flow of commit `066baf3`), restarted at the post-route ECO with the flow of
-commits `b9dee30` (ECO) and `16b2b23` (tree ECO, fill, final, GDS), then `signoff run ... -j 8 --record` and
-the own checks of `make signoff` (`make signoff-build`, commit `0a678ff`, runs those steps on a build as it
-stands). Its tree ECO ended at 171 routing violations and kept the post-route ECO's database, so the final
-database has no tree moves. Sign-off on it (`signoff-8`) gives SIGNOFF FAIL: 24 checks pass, among them
-drc, lvs, routing, sdc and constrained; slack and electrical fail and clocks is open:
+The picture is the final layout of run `route-9` (`runs/route_ninth.rst`), cells coloured by unit. **The
+block is not signed off by a run from a clean checkout.** `route-9` is run `cts-14`'s build (synthesis to
+detailed route with the RTL and flow of commit `066baf3`, post-route ECO of `b9dee30`), restarted at the tree
+ECO of commit `36552dc` (its moves routed with the whole block again), then the threshold swap, fill, final and
+GDS of commit `052ba3d`, `signoff run ... -j 8 --record` (`signoff-9`) and the own checks of `make signoff`:
 
-- ir passes: 1.28% on VDD and 1.44% on VSS (2.09% and 2.01% in `signoff-6`), since the splitters and trunk
-  buffers of `cts-14` stand 10 to 35 um apart instead of together beside the clock pin.
-- gatesim passes on the final netlist with the SLVT clock gate (24 of 24).
-- clocks (open): the port-register window passes; one clock pin, a far register of port 1's output pointer,
-  has 63.0 ps of slew at TT against 60. The tree ECO's step 1c, which gives it a buffer of its own, is in the
-  stage that fell back.
-- slack (fails): hold -4.4 ps at FF on one endpoint, the write data into bank 2's lower macro, whose clock pin
-  comes 22.8 ps behind the register mean at SS (design review C3-5); setup passes. electrical (fails): 5 pins
-  over the slew limit at SS (worst 351.5 ps against 320). Both are what the post-route ECO left; the tree ECO
-  repairs both and fell back.
-- Own check `scripts/check_targets.tcl` (fails): insertion 358.9 ps at SS against 350, skew 96.9 ps at SS and
-  82.6 ps at FF against 80; the floorplan check, scan shift on the final database and four-state simulation
-  pass.
+- `signoff-9`: every check passes its items (slack +22.7 ps setup, +3.0 ps hold; electrical with no pin over
+  a limit; clocks with the port-register window and every clock pin within 60 ps at TT; drc, lvs, routing, ir,
+  gatesim, equiv, mutants). Its verdict is SIGNOFF FAIL on one line only: the pending row of `route-8`'s
+  clock-pin slew had nothing left to hold ("remove the row"). Commit `d6a6a3d` empties `signoff/pending`; a
+  second full run on the same build with it (`signoff-9b`) was still running when this README was written, so
+  no SIGNOFF PASS is claimed.
+- Own checks on `route-9`'s final database all pass: `scripts/check_targets.tcl` (insertion 342.2 ps at SS,
+  skew 63.0 ps at SS and 60.6 ps at FF, hold buffers 1.74%, SLVT 17.0%, the skew table within 15 ps), the
+  floorplan check, scan shift on the final database, four-state simulation, and the views' read-back.
 
-The tree ECO now moves every region and hub towards the insertion and skew targets on the extracted tree
-(commits `07bf21d` to `a5f7240`). On `route-8`'s ECO database it planned 11 moves that take out the delay
-stages in front of five late groups and expected skew 63.1 ps at SS and 58.7 ps at FF and the latest register
-at 340.1 ps; the change was not judged, since routing the changed nets ended at 171 violations. Commit
-`a5f7240` takes the wires off the nets named in such violations and routes again; its trial (`tree-8b`) was
-stopped before it reached that step, so it has not run.
+The flow of main has changed since `route-9`'s tree ECO: commit `d1a873e` moved the tree moves into the
+post-route ECO's round 1 and took the tree ECO stage out, since a second whole-block route would make a clean
+`make signoff` about 8.7 hours long. Its build, `route-10` (same routed database, 7 threads), meets the clock
+targets (349.2 ps, 70.0 ps) and slack, but fails sign-off's electrical check on 4 slew pins (worst 370.2 ps
+against 320 at SS), since the step that gave such nets a stronger driver went out with the tree ECO stage.
+That step is the next change; then `make signoff` from a clean checkout.
 
 Release 1.0 (tag `v1.0`, `route-4`) stays the hand-off of record. The table below still gives run `tree-3`'s
-figures (the RTL before the egress output stage) where no row names a later run; `runs/route_sixth.rst` and
-`runs/route_eighth.rst` have the later builds' figures in full.
+figures (the RTL before the egress output stage) where no row names a later run; `runs/route_ninth.rst` has
+`route-9`'s and `route-10`'s figures in full.
 
 ## Targets and results
 
@@ -89,8 +82,8 @@ own, clock-tree figures are `scripts/check_targets.tcl` on the extracted final d
 It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the four-state simulation and its
 self-test, the scan shift simulation's self-test, the flow through global placement with its own constraint
 and floorplan checks, the floorplan check's self-test, and `signoff --early` on the placed database. `.ci/run`
-calls it; it took 14 min 0 s on a clean clone of `75d0d78` with 8 threads and an empty HOME (18 min 34 s on
-`16b2b23` at lower priority while a layout run of 8 threads shared the machine). The flow needs OpenROAD-flow-scripts in
+calls it; it took 14 min 0 s on a clean clone of `75d0d78` with 8 threads and an empty HOME, and passed in 19 min
+24 s on a clean clone of `d6a6a3d` at lower priority while two layout runs of 7 and 8 threads shared the machine. The flow needs OpenROAD-flow-scripts in
 `/opt/orfs/flow`, OpenROAD, Yosys, Verilator and Icarus Verilog as installed on the machine. `signoff` (the
 machine's sign-off command, version 1.6d) is required: it is the project's sign-off, and only its SIGNOFF PASS
 counts.
@@ -155,20 +148,16 @@ Closed:
   table came from `eco-5`) and the integration notes (release 1.0's figures). The latency budget in
   `doc/clocking.rst` gives every level as measured on `route-8`'s routed tree beside the old budget.
 
-Open (each with its figure in `signoff/pending`):
-- The clock tree misses insertion and skew on its routed tree: 372.6 ps and 86.0 ps at SS in `tree-5`
-  (`route-6`), 358.9 ps and 96.9 ps in `route-8` (against 350 and 80). The tree of `cts-14` meets both at global
-  route (333.3 ps, 62.7 ps) but not routed, because its balance underestimates the long M6 and M7 trunks
-  (`runs/cts_clock_routes.rst`). The tree ECO's new moves are planned but not yet routed (`runs/route_eighth.rst`).
-- signoff clocks: the port-register window passes; one clock pin of port 1's output pointer has 63.0 ps of
-  slew at TT against 60 in `signoff-8` (64.5 ps in `signoff-6`).
-- signoff slack and electrical in `signoff-8`: one hold miss of 4.4 ps at FF into bank 2's lower macro and five
-  slew misses, left by the post-route ECO, since the tree ECO fell back.
-- Sign-off verdict of `signoff-8`: SIGNOFF FAIL, 24 checks passed (drc, lvs, routing, ir, gatesim, sdc,
-  constrained, exceptions among them); slack and electrical fail, clocks open. `runs/signoff.csv` now holds
-  `signoff-8`'s figures (written by its `--record`), in place of release 1.0's.
-- No build of the current RTL has passed sign-off. `make signoff` on a clean checkout takes about 6.5 hours at
-  8 threads, 2.6 of them in the post-route ECO's reroute of the whole block.
+Open:
+- No run from a clean checkout of the current flow has passed sign-off. `route-9` passes every check's items
+  and the own checks, but it is a restarted build with the tree ECO stage that main no longer has, and its
+  recorded verdict is SIGNOFF FAIL on the stale pending row (`signoff-9b`, with the row gone, had not ended).
+- Main's flow (`route-10`) fails signoff electrical on 4 slew pins with `_SL` drivers (worst `wire11537/A`,
+  370.2 ps at SS): the driver-upsizing step for slew nets is to be put back after the ECO's round 2.
+- Bank 2's lower macro clock pin comes 15 to 24 ps behind the register mean, not ahead (design review C3-5);
+  its write-data hold passes in `route-9` (+7.5 ps) but is the path the repair and the swap keep mending.
+- `make signoff` on a clean checkout of main is estimated at about 6.5 hours at 8 threads (stage times of
+  `cts-14`'s build), 2.6 of them in the post-route ECO; it has not been run with the current flow.
 - The cell count is about twice the 50,000 planned, at the smallest FIFO depth the requirements allow
   (`runs/synth_fifo_depth_2.rst`).
 - One mutant survives: the APB bridge's new-request term, which only a core_clk slower than about 1.5 pclk
