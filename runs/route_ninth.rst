@@ -114,8 +114,15 @@ Every check passes on its own items; the one failure is the pending row of ``rou
 has nothing left to hold: step 1c's BUFx8 took that pin under the limit. Commit ``d6a6a3d`` empties
 ``signoff/pending`` (the clocks row, and the insertion and skew rows, which the own check below now passes) and
 puts ``signoff-9``'s figures in ``runs/signoff.csv``. A second full run on the same build with that commit
-(``signoff-9b``, ``--out build/signoff9b``, no ``--record``, started at 11:49 UTC) had not ended when this
-record was written; its verdict is not known here.
+(``signoff-9b``, ``signoff run signoff/osu_switch.toml -j 8 --out build/signoff9b``, no ``--record``, 11:49 to
+12:54 UTC) ended:
+
+::
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS osu_switch: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+This is SIGNOFF PASS on ``route-9``'s database, which is a restarted build, not a clean checkout of main.
 
 Own checks on the final database, as ``make signoff`` runs them (all exit 0):
 

@@ -94,3 +94,4 @@ tree-9,route_ninth.rst,tree ECO,output stage,0.0225,,0.0030,,0,110219,16173,tree
 route-9,route_ninth.rst,sign-off,output stage,0.0227,,0.0030,,0,110219,16173,tree-9 then swap (052ba3d; 1 slew swap) fill final GDS and signoff-9 at 8 threads: every check passes its items; SIGNOFF FAIL only on the stale pending row of clocks (emptied in d6a6a3d); power 141.3 mW; own checks all pass (insertion 342.2 ps; skew 63.0/60.6 ps; hold buffers 1.74%; SLVT 17.0%)
 eco-10,route_ninth.rst,post-route ECO,output stage,0.0253,,-0.0050,,0,,,ECO of d1a873e with the tree moves in round 1 at 7 threads on cts-14's routed database: 2610 instances in round 1 (11 passes to 0 violations; 91.6 min); round 2 597 nets (0 violations); after setup +25.3 ps SS and hold -5.0 ps FF; 8 electrical violations
 route-10,route_ninth.rst,sign-off,output stage,0.0255,,0.0026,,0,,16193,eco-10 then swap (e06122f: hold -5.0 -> +10.3 ps; 4 slew pins left) fill final GDS and signoff-10 at 7 threads: SIGNOFF FAIL on electrical (4 slew pins; worst wire11537/A 370.2 ps SS; _SL drivers) and the stale clocks row; check_targets passes (insertion 349.2 ps; skew 70.0/65.6 ps)
+signoff-9b,route_ninth.rst,sign-off (full),output stage,0.0227,,0.0030,,0,110219,16173,signoff run at 8 threads with commit d6a6a3d (pending list empty) on route-9's final database: SIGNOFF PASS (28 passed; record 17 of 17 against signoff-9)

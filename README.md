@@ -10,7 +10,7 @@ own OpenROAD stages. The specification starts at `doc/specification.rst`, and th
 <img src="runs/route_ninth.png" width="420" alt="routed layout">
 
 The picture is the final layout of run `route-9` (`runs/route_ninth.rst`), cells coloured by unit. **The
-block is not signed off by a run from a clean checkout.** `route-9` is run `cts-14`'s build (synthesis to
+block has SIGNOFF PASS on a restarted build, not yet from a clean checkout.** `route-9` is run `cts-14`'s build (synthesis to
 detailed route with the RTL and flow of commit `066baf3`, post-route ECO of `b9dee30`), restarted at the tree
 ECO of commit `36552dc` (its moves routed with the whole block again), then the threshold swap, fill, final and
 GDS of commit `052ba3d`, `signoff run ... -j 8 --record` (`signoff-9`) and the own checks of `make signoff`:
@@ -18,9 +18,9 @@ GDS of commit `052ba3d`, `signoff run ... -j 8 --record` (`signoff-9`) and the o
 - `signoff-9`: every check passes its items (slack +22.7 ps setup, +3.0 ps hold; electrical with no pin over
   a limit; clocks with the port-register window and every clock pin within 60 ps at TT; drc, lvs, routing, ir,
   gatesim, equiv, mutants). Its verdict is SIGNOFF FAIL on one line only: the pending row of `route-8`'s
-  clock-pin slew had nothing left to hold ("remove the row"). Commit `d6a6a3d` empties `signoff/pending`; a
-  second full run on the same build with it (`signoff-9b`) was still running when this README was written, so
-  no SIGNOFF PASS is claimed.
+  clock-pin slew had nothing left to hold ("remove the row"). Commit `d6a6a3d` empties `signoff/pending`, and
+  a second full run on the same build with it (`signoff-9b`, 11:49 to 12:54 UTC) gives **SIGNOFF PASS: 28
+  passed** (record compared against `signoff-9`'s figures, 17 of 17).
 - Own checks on `route-9`'s final database all pass: `scripts/check_targets.tcl` (insertion 342.2 ps at SS,
   skew 63.0 ps at SS and 60.6 ps at FF, hold buffers 1.74%, SLVT 17.0%, the skew table within 15 ps), the
   floorplan check, scan shift on the final database, four-state simulation, and the views' read-back.
@@ -150,8 +150,8 @@ Closed:
 
 Open:
 - No run from a clean checkout of the current flow has passed sign-off. `route-9` passes every check's items
-  and the own checks, but it is a restarted build with the tree ECO stage that main no longer has, and its
-  recorded verdict is SIGNOFF FAIL on the stale pending row (`signoff-9b`, with the row gone, had not ended).
+  and the own checks, but it is a restarted build with the tree ECO stage that main no longer has, and
+  its SIGNOFF PASS (`signoff-9b`) needs repeating from `make signoff` on a clean checkout.
 - Main's flow (`route-10`) fails signoff electrical on 4 slew pins with `_SL` drivers (worst `wire11537/A`,
   370.2 ps at SS): the driver-upsizing step for slew nets is to be put back after the ECO's round 2.
 - Bank 2's lower macro clock pin comes 15 to 24 ps behind the register mean, not ahead (design review C3-5);
