@@ -1,4 +1,5 @@
-# Post-route ECO in two rounds on extracted parasitics. Round 1 moves the
+# Post-route ECO in two rounds on extracted parasitics, and a third for slew
+# and capacitance when the second leaves a miss. Round 1 moves the
 # clock tree's regions and hubs on the extracted delays (flow/tree_moves.tcl),
 # repairs slew, capacitance, hold and setup on the routed database and routes
 # the whole block again along its guides; round 2 repairs what that reroute changed and
@@ -136,6 +137,20 @@ if {$changed > 0} {
   if {$violations > 0} {
     keep_round1 "the router ended at $violations violations"
   }
+}
+
+# ---- Round 3: the pins that round 2's routing left over the slew or
+# capacitance limit, repaired on round 2's extraction with a margin of 10%
+# (repair_electrical in flow/eco_procs.tcl). The router must end clean;
+# otherwise the stage keeps round 2's database and says so in
+# 5_3_eco_round3.failed. Without a miss the round does nothing.
+proc keep_round2 {reason} {
+  keep_earlier "round 3: $reason" 5_3_eco.odb 5_3_eco_round2.odb 5_3_eco_round3.failed
+}
+file delete -force $::env(BUILD_DIR)/5_3_eco_round3.failed
+extract 5_3_eco_round2
+if {[eco_report round2] > 0} {
+  repair_electrical "round 3" 10 5_3_eco_round3 keep_round2
 }
 check_antennas -report_file $::env(BUILD_DIR)/5_3_eco_antenna.rpt
 

@@ -12,6 +12,7 @@ proc eco_report {label} {
   set violators [regexp -all -line {VIOLATED} [read $file]]
   close $file
   puts "$::eco_tag: $label, $violators electrical violations"
+  return $violators
 }
 
 # Extraction runs in a session of its own on the database written here, so
@@ -173,5 +174,33 @@ proc repair_all {hold_margin buffer_percent label} {
   }
   if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 75} message]} {
     puts "$::eco_tag: $label: setup repair stopped: $message"
+  }
+}
+
+# Slew and capacitance once more, on the extraction of the routed database,
+# with a margin, and only the nets that this touches routed again. In run
+# route-10 round 2's repair (on round 1's extraction) left 8 slew misses once
+# its own nets were routed, up to 370 ps against 320 on a wire buffer
+# (BUFx2_SL) that drove 43 fF over 81 um, which no threshold swap can mend.
+# The margin leaves room for the difference between the global router's
+# estimate of a new net and its extraction. fallback names the procedure that
+# ends the stage with the earlier database when the router does not end clean.
+proc repair_electrical {label margin prefix fallback} {
+  set block [ord::get_db_block]
+  set pins_before [net_pins]
+  set insts_before [llength [$block getInsts]]
+  set masters_before [masters]
+  global_route -start_incremental
+  repair_design -slew_margin $margin -cap_margin $margin
+  legalize_new $masters_before
+  set changed [destroy_changed $pins_before]
+  global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/${prefix}_congestion.rpt
+  puts "$::eco_tag: $label: [expr {[llength [$block getInsts]] - $insts_before}] instances added, $changed nets changed and routed again"
+  if {$changed > 0} {
+    set violations [route_changed_again ${prefix}_drc.rpt $fallback]
+    puts "$::eco_tag: $label: $violations routing violations"
+    if {$violations > 0} {
+      $fallback "the router ended at $violations violations"
+    }
   }
 }
