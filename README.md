@@ -9,71 +9,55 @@ own OpenROAD stages. The specification starts at `doc/specification.rst`, and th
 
 <img src="runs/route_ninth.png" width="420" alt="routed layout">
 
-The picture is the final layout of run `route-9` (`runs/route_ninth.rst`), cells coloured by unit. **The
-block has SIGNOFF PASS on a restarted build, not yet from a clean checkout.** `route-9` is run `cts-14`'s build (synthesis to
-detailed route with the RTL and flow of commit `066baf3`, post-route ECO of `b9dee30`), restarted at the tree
-ECO of commit `36552dc` (its moves routed with the whole block again), then the threshold swap, fill, final and
-GDS of commit `052ba3d`, `signoff run ... -j 8 --record` (`signoff-9`) and the own checks of `make signoff`:
+The picture is the final layout of run `route-9` (`runs/route_ninth.rst`), cells coloured by unit.
 
-- `signoff-9`: every check passes its items (slack +22.7 ps setup, +3.0 ps hold; electrical with no pin over
-  a limit; clocks with the port-register window and every clock pin within 60 ps at TT; drc, lvs, routing, ir,
-  gatesim, equiv, mutants). Its verdict is SIGNOFF FAIL on one line only: the pending row of `route-8`'s
-  clock-pin slew had nothing left to hold ("remove the row"). Commit `d6a6a3d` empties `signoff/pending`, and
-  a second full run on the same build with it (`signoff-9b`, 11:49 to 12:54 UTC) gives **SIGNOFF PASS: 28
-  passed** (record compared against `signoff-9`'s figures, 17 of 17).
-- Own checks on `route-9`'s final database all pass: `scripts/check_targets.tcl` (insertion 342.2 ps at SS,
-  skew 63.0 ps at SS and 60.6 ps at FF, hold buffers 1.74%, SLVT 17.0%, the skew table within 15 ps), the
-  floorplan check, scan shift on the final database, four-state simulation, and the views' read-back.
+**Status.** The block has SIGNOFF PASS on `route-9`, a restarted build, and not yet from `make signoff` on a
+clean checkout of main. `route-9` is run `cts-14`'s build (synthesis to detailed route with the RTL and flow of
+commit `066baf3`, post-route ECO of `b9dee30`), restarted at the tree ECO of commit `36552dc`, then the
+threshold swap, fill, final and GDS of commit `052ba3d`. Its sign-off with `signoff/pending` empty (commit
+`d6a6a3d`, run `signoff-9b`) ended **SIGNOFF PASS: 28 passed** (not applicable: lock, frozen, antenna,
+rebuilt, levels, faults), and every own check of `make signoff` passes on its final database.
 
-The flow of main has changed since `route-9`'s tree ECO: commit `d1a873e` moved the tree moves into the
-post-route ECO's round 1 and took the tree ECO stage out, since a second whole-block route would make a clean
-`make signoff` about 8.7 hours long. Its build, `route-10` (same routed database, 7 threads), meets the clock
-targets (349.2 ps, 70.0 ps) and slack, but fails sign-off's electrical check on 4 slew pins (worst 370.2 ps
-against 320 at SS), since the step that gave such nets a stronger driver went out with the tree ECO stage.
-That step is the next change; then `make signoff` from a clean checkout.
+Main's flow differs from `route-9`'s: the tree moves run in the post-route ECO's round 1 (commit `d1a873e`),
+and a third ECO round repairs slew and capacitance on round 2's extraction (commit `09a7334`). Its one build
+so far without the third round, `route-10`, failed sign-off's electrical check on 4 slew pins. A clean-checkout
+`make signoff` of main is the open item that release and closure wait for.
 
-Release 1.0 (tag `v1.0`, `route-4`) stays the hand-off of record. The table below still gives run `tree-3`'s
-figures (the RTL before the egress output stage) where no row names a later run; `runs/route_ninth.rst` has
-`route-9`'s and `route-10`'s figures in full.
+Release 1.0 (tag `v1.0`, run `route-4`) is the hand-off of record; it was not signed off.
 
 ## Targets and results
 
-Every figure below comes from run `tree-3` (`runs/eco_tree.rst`) unless the row says otherwise. `tree-3`
-restarted `eco-5`'s build (`runs/eco_third.rst`: `route-4`, release 1.0, from `make signoff` in a clean clone of
-commit `f86d2dd` through detailed routing, then the post-route ECO of commit `05e0344`) at the new tree ECO, with
-the flow of commit `a3e7197` and the RTL of commit `5310187` (before the egress output stage), and ran the rest
-of `make signoff` on it (fill, final, GDS, views, `signoff` in full, our own checks); it is not a run from a clean
-checkout. The skew table's slacks come from `flow/final.tcl` of commit `8f3879e` on `eco-5`'s database, whose
-clock tree `tree-3` left unchanged. Flow figures are the stages'
-own, clock-tree figures are `scripts/check_targets.tcl` on the extracted final database, and the rest are
-`signoff` on that build.
+Every figure below comes from run `route-9` and its sign-off `signoff-9b` (`runs/route_ninth.rst`) unless the
+row says otherwise. Flow figures are the stages' own (synthesis to detailed routing from `cts-14`,
+`runs/cts_clock_routes.rst`), clock-tree figures are `scripts/check_targets.tcl` on the extracted final
+database, and the rest are `signoff` 1.6d on that build.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
 | Throughput, workload | at least 460 Gb/s | 460.8 Gb/s | signoff bench `workload` |
-| Throughput, all traffic on two ports | at least 460 Gb/s | 460.8 Gb/s at depth 2 and at depth 6 | signoff bench `two_ports` |
+| Throughput, all traffic on two ports | at least 460 Gb/s | 460.8 Gb/s | signoff bench `two_ports` |
 | Latency, last ingress byte to last beat in the buffer | at most 9 cycles | 4 to 6 cycles | unit bench, `doc/datapath.rst` |
 | Line and branch coverage | 90% each | 99.9% and 99.8% | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff mutants |
-| Cells | about 50,000 (ceiling 100,000) | 93,325 at synthesis with the macros, 110,274 routed (fill and taps aside) | signoff size, placement |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%; the survivor is the APB bridge's new-request term), 20 of 20 in control | signoff mutants |
+| Cells | about 50,000 (ceiling 100,000) | 94,502 at synthesis, 110,219 placed (fill and taps aside) | signoff size, placement |
 | Die | the frozen outline, 97,700 to 97,760 um2 | 349.488 x 279.720 um, 97,758.8 um2 | signoff goals |
-| Utilization over the L at the floorplan | 53% | 53.0% (53.9% routed, not judged) | `scripts/check_targets.tcl` |
-| Global route overflow | none | none (M2 37.2%, M3 41.9% of the adjusted tracks), `route-4` | global route |
-| Detailed routing | no violation | the router: none in `route-4` (5 passes, 87 min at 8 threads), none after each of the ECO's two rounds (6 passes, 78.6 min; 7 passes, 40.0 min) and after the tree ECO (10 nets); sign-off: no marker | detailed route, ECO, signoff routing |
-| DRC, LVS, antennas | clean | DRC: no marker in the judged rules on the deck's 196 windows (118,812 in the 17 rules that stock blocks break too, not judged), and the GDS holds every shape of the database; LVS passes (metal and vias traced to the cells' pins; the kit has no LVS deck); the kit has no antenna rules | signoff drc, lvs |
-| Setup and hold in every mode and corner | no violation | setup +0.8 ps at SS, +114.8 ps at TT, +171.6 ps at FF; hold +6.7 ps at SS, +7.5 ps at TT, +3.3 ps at FF, in func and shift alike | signoff slack |
-| core_clk insertion delay at SS | at most 350 ps | 476.2 ps (329.5 ps at FF), missed | `scripts/check_targets.tcl` |
-| Skew outside scheduled groups | at most 80 ps | 194.6 ps at SS, 129.0 ps at FF, missed | `scripts/check_targets.tcl` |
-| Each scheduled offset at SS | at most 150 ps | 16.9 to 124.8 ps, each within 15 ps of the skew table | `scripts/check_targets.tcl` |
-| Port-register window and clock-pin slew | signoff clocks | port registers within 81.2 ps of the mean at SS (684 of 1,786 outside 55.6 ps), 72.9 ps at TT, 79.9 ps at FF; clock-pin slew 74.3 ps at TT on 7 of 18,140 pins against 60; missed | signoff clocks, `scripts/port_window.py` |
-| Slew, capacitance | signoff electrical | no pin over the slew, capacitance or fanout limits (in `eco-5` 5 pins were over the slew limit, worst 0.586 ns against 0.32); the full run failed only on its stale pending row, and `signoff --only electrical` without the row passes | signoff electrical |
-| Hold buffers | under 8% of cell area | 1.94% (4,418 at the tree, 819 and 256 in the ECO's two rounds) | `scripts/check_targets.tcl` |
-| SLVT share | at most 28% of cells | 13.8% | `scripts/check_targets.tcl` |
-| Gate-level simulation | every bench run on the final netlist | every run passes, four initial states each | signoff gatesim |
-| Power, workload at TT | a figure for the IR check | 140.6 mW | signoff power |
-| Static IR drop | at most 2% per rail | 1.82% (12.7 mV) on the worse rail; in `eco-5` VDD 1.66%, VSS 1.82%, both worst in the 50 um square at x 200, y 150 um, beside the buffer's bank 1 | signoff ir, `scripts/ir_map.py` |
-| Equivalence of the final netlist to synthesis | proved | proved, but for 8 of 57,544 compare points that rest on 20,000 random cycles | signoff equiv |
-| Own checks | pass | floorplan check (54.3% on the final database, fill left out), scan shift on the routed netlist and four-state simulation pass; `scripts/check_targets.tcl` fails on insertion and skew (the skew table matches) | `make signoff`'s own checks, run by hand on this build |
+| Utilization over the L at the floorplan | 53% | 53.0% (54.6% in the final database, not judged) | `scripts/check_targets.tcl` |
+| Global route overflow | none | none (M2 37.9%, M3 41.5% of the adjusted tracks), `cts-14` | global route |
+| Detailed routing | no violation | the router: none in `cts-14` (14 passes, 6,215 s at 6 threads), none after each round of the ECO and of the tree ECO; sign-off: no marker | detailed route, ECO, signoff routing |
+| DRC, LVS, antennas | clean | DRC: no marker in the judged rules on the deck's 196 windows (120,114 in the 16 rules that stock blocks break too, not judged); LVS passes (metal and vias traced to the cells' pins; the kit has no LVS deck); the kit has no antenna rules | signoff drc, lvs |
+| Setup and hold in every mode and corner | no violation | setup +22.7 ps at SS, +139.6 ps at TT, +209.1 ps at FF; hold +16.5 ps at SS, +11.1 ps at TT, +3.0 ps at FF, in func and shift alike | signoff slack |
+| core_clk insertion delay at SS | at most 350 ps | 342.2 ps (249.5 ps at FF) | `scripts/check_targets.tcl` |
+| Skew outside scheduled groups | at most 80 ps | 63.0 ps at SS, 60.6 ps at FF | `scripts/check_targets.tcl` |
+| Each scheduled offset at SS | at most 150 ps | the macros' clock pins 17.2 ps behind to 78.4 ps ahead of the registers' mean, each within 15 ps of the skew table | `scripts/check_targets.tcl` |
+| Port-register window and clock-pin slew | signoff clocks | passes: port-register skew 36.8 ps, clock-pin slew up to 56.3 ps at TT | signoff clocks |
+| Slew, capacitance | signoff electrical | no pin over the slew, capacitance or fanout limits | signoff electrical |
+| Hold buffers | under 8% of cell area | 1.74% | `scripts/check_targets.tcl` |
+| SLVT share | at most 28% of cells | 17.0% | `scripts/check_targets.tcl` |
+| Gate-level simulation | every bench run on the final netlist | 24 of 24 items pass | signoff gatesim |
+| Power, workload at TT | a figure for the IR check | 141.3 mW (89.9 mW in the macros) | signoff power |
+| Static IR drop | at most 2% per rail | VDD 1.28% (9.0 mV), VSS 1.44% (10.1 mV) | signoff ir |
+| Equivalence of the final netlist to synthesis | proved | proved, but for 8 of 61,528 compare points that rest on 20,000 random cycles | signoff equiv |
+| Own checks | pass | floorplan check, `scripts/check_targets.tcl`, scan shift on the final database, four-state simulation and the views' read-back pass | `make signoff`'s own checks, run on this build |
 
 ## Test command
 
@@ -82,8 +66,7 @@ own, clock-tree figures are `scripts/check_targets.tcl` on the extracted final d
 It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the four-state simulation and its
 self-test, the scan shift simulation's self-test, the flow through global placement with its own constraint
 and floorplan checks, the floorplan check's self-test, and `signoff --early` on the placed database. `.ci/run`
-calls it; it took 14 min 0 s on a clean clone of `75d0d78` with 8 threads and an empty HOME, and passed in 19 min
-24 s on a clean clone of `d6a6a3d` at lower priority while two layout runs of 7 and 8 threads shared the machine. The flow needs OpenROAD-flow-scripts in
+calls it; the last CI run, on a clean clone of `309189b` with an empty HOME, passed in 998 s. The flow needs OpenROAD-flow-scripts in
 `/opt/orfs/flow`, OpenROAD, Yosys, Verilator and Icarus Verilog as installed on the machine. `signoff` (the
 machine's sign-off command, version 1.6d) is required: it is the project's sign-off, and only its SIGNOFF PASS
 counts.
@@ -98,20 +81,20 @@ views), and
 
 RTL freeze was declared on the RTL of commit `54cef6c`. It has changed once since, in the egress output stage
 (commits `e69b8ba`, `f16a73e`, `0ce4f62`), for the reason that run `eco-5`'s timing gave: the output registers'
-captures from `out<p>_ready` held their clock late, outside the port-register window (`runs/eco_tree.rst`). Every
-layout run in the table, and release 1.0, has the RTL from before that change; `route-6` is the first full
-build of the new RTL. The clock-gate wrapper then changed its cell from ICGx1_ASAP7_75t_R to
+captures from `out<p>_ready` held their clock late, outside the port-register window (`runs/eco_tree.rst`). Release
+1.0 has the RTL from before that change; `route-6` is the first full build of the new RTL, and `route-9` in the
+table above has it. The clock-gate wrapper then changed its cell from ICGx1_ASAP7_75t_R to
 ICGx1_ASAP7_75t_SL (run `cts-14`), because every gated path runs through it and the gated hubs were among the
 latest groups of `route-6`. An RTL change needs a reason from a report, a review or a failing test. The outline is frozen with it, from the placed cell area of run
 `place-4` (14,935 um2) and the macros (27,270 um2) at 53%: a core L of 79,620 um2 in a 348.408 x 278.640 um box
 with a 139.374 x 125.280 um notch, and a die of 349.488 x 279.720 um. `FLOORPLAN_CELL_AREA` in the Makefile holds
-it. `route-3` was the first layout at that outline and release 1.0 (`route-4`) is the second; `eco-5` is
-`route-4`'s routed database after the corrected post-route ECO, and `tree-3` is `eco-5`'s after the tree ECO.
+it. `route-3` was the first layout at that outline and release 1.0 (`route-4`) the second; `runs/runs.csv`
+lists every run since with its record.
 
-Release 1.0 is tagged `v1.0`. It is the hand-off of a block that is not signed off: the views, the pin table,
-the skew table and the integration notes are complete and come from its final database, and every figure that
-misses is listed below and in `signoff/pending`. The figures of the table above come from `tree-3`, which is not
-a release: its views were written and read back in the run's build but are not tagged.
+Release 1.0 is tagged `v1.0`. It is the hand-off of a block that was not signed off (run `route-4`): its views,
+pin table, skew table and integration notes came from its final database, and its misses are listed in
+`runs/release_1_0.rst`. The figures of the table above come from `route-9`, which is not a release: its views
+were written and read back in the run's build but are not tagged.
 
 Closed:
 - RTL of the whole block at full size, with the specification, the interface page and the design-review table
@@ -128,42 +111,32 @@ Closed:
   the shift-mode exceptions named on the synchronizers' pins. signoff sdc, constrained and exceptions pass.
 - Floorplan at the frozen outline with channels derived from measured density, the east buffer column mirrored
   and no fence (`runs/place_channels.rst`); global routing without overflow and detailed routing without
-  violations in one run (`runs/release_1_0.rst`).
-- signoff electrical: the tree ECO gives each net over the slew limit a stronger driver and a fresh route;
-  `eco-5`'s five misses were detoured routes across bank 1, and `tree-3` has none (`runs/eco_tree.rst`).
-- `flow/final.tcl` reads its SPEF back at each corner (commit `8f3879e`), which `tree-3` ran.
-- Routing, DRC and LVS: `signoff` passes all three on `eco-5` and `tree-3`. The post-route ECO keeps the router's patches
-  (it no longer extracts in its own session), which `route-4` lost (`runs/eco_third.rst`).
-- Setup and hold at every corner in both modes (`signoff` slack on `eco-5` and `tree-3`). The post-route ECO repairs on a
-  clock tree whose nets all carry parasitics: `route-4`'s ECO read 650 clock nets back from its SPEF without
-  them, because the tree names a net like its driver, and repaired hold on that view. A second ECO round repairs
-  what the reroute changed and routes only those nets. Hold buffers are 1.94% of the cell area.
-- Power grid: the macro grid's halo gives the rail under bank 1 its vias back, and static IR drop passes
-  (`eco-5`: VDD 1.66%, VSS 1.82%; 7.98% on VDD in `route-3`). With the clock root spread out (`cts-14`) it
-  passes again on the current RTL: `signoff-8` VDD 1.28%, VSS 1.44%, where `signoff-6` failed at 2.09%.
-- Gate-level simulation, power, equivalence, crossings, macros and the other structural checks of `signoff`
-  pass on release 1.0, on `eco-5` and on `tree-3`.
-- Hand-off views with a read-back in fresh sessions, a generated pin table (`doc/pin_table.rst`), the skew table
-  (`doc/clocking.rst`, generated by `scripts/skew_table.py`, now from `route-8`'s final database; release 1.0's
-  table came from `eco-5`) and the integration notes (release 1.0's figures). The latency budget in
-  `doc/clocking.rst` gives every level as measured on `route-8`'s routed tree beside the old budget.
+  violations in one run (`runs/release_1_0.rst`, `runs/cts_clock_routes.rst`).
+- Clock tree: insertion 342.2 ps and skew 63.0 ps at SS in `route-9` (`doc/clocking.rst`: the latency budget,
+  the region tree, the tree moves on the routed extraction), the skew table generated from that database by
+  `scripts/skew_table.py`, and signoff clocks passing with the port-register window.
+- Setup and hold at every corner in both modes, signoff electrical, routing, DRC, LVS, power, IR (VDD 1.28%,
+  VSS 1.44%), gate-level simulation, equivalence and the structural checks: all pass in `signoff-9b`.
+- Post-route ECO as a scripted stage (`flow/eco.tcl`): the tree moves, repair and a whole-block reroute along
+  the guides in round 1, repair of what that changed in round 2, and a third round for slew and capacitance
+  when the second leaves a miss; then the threshold swap (`flow/eco_swap.tcl`), which mends the last hold and
+  slew misses without moving a cell or a wire.
+- Hand-off views with a read-back in fresh sessions (`make views`, one session a corner), a generated pin table
+  (`doc/pin_table.rst`), the skew table and the integration notes.
 
 Open:
-- No run from a clean checkout of the current flow has passed sign-off. `route-9` passes every check's items
-  and the own checks, but it is a restarted build with the tree ECO stage that main no longer has, and
-  its SIGNOFF PASS (`signoff-9b`) needs repeating from `make signoff` on a clean checkout.
-- Main's flow (`route-10`) fails signoff electrical on 4 slew pins with `_SL` drivers (worst `wire11537/A`,
-  370.2 ps at SS): the driver-upsizing step for slew nets is to be put back after the ECO's round 2.
+- No `make signoff` from a clean checkout of main's current flow is recorded. `route-9` passes sign-off, but it
+  is a restarted build whose tree moves ran in a stage that main no longer has. `make signoff` from a clean
+  checkout is estimated at about 6 hours at 12 threads (stage times of `cts-14`'s build).
+- The third ECO round (commit `09a7334`) has run only on `route-10`'s ECO database, standalone (177 nets over
+  288 ps buffered, 425 nets routed again); no full build with it is recorded yet.
 - Bank 2's lower macro clock pin comes 15 to 24 ps behind the register mean, not ahead (design review C3-5);
-  its write-data hold passes in `route-9` (+7.5 ps) but is the path the repair and the swap keep mending.
-- `make signoff` on a clean checkout of main is estimated at about 6.5 hours at 8 threads (stage times of
-  `cts-14`'s build), 2.6 of them in the post-route ECO; it has not been run with the current flow.
+  its write-data hold passes in `route-9` but is the path the repair and the swap keep mending.
 - The cell count is about twice the 50,000 planned, at the smallest FIFO depth the requirements allow
   (`runs/synth_fifo_depth_2.rst`).
 - One mutant survives: the APB bridge's new-request term, which only a core_clk slower than about 1.5 pclk
   periods reaches, outside the 2:1 ratio that the interface allows (`doc/verification.rst`).
-- `scripts/check_floorplan.tcl` counted filler and decap cells into utilization and so failed on the final
-  database of release 1.0 (94.2%). It now leaves them out, and passes on `eco-5`'s final database (54.3%).
+- Equivalence rests on 20,000 random cycles for 8 of 61,528 compare points (signoff equiv's note).
 - Global routing is not repeatable: an earlier pass of the same commit at the same thread count, lost with its
   machine, reported setup -34.1 ps and hold -23.8 ps at SS after the global-route repair, where `route-4`
   reported -18.5 ps and -37.7 ps from a tree with the same hold-buffer count and latency report. Its logs are
