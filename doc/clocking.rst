@@ -256,6 +256,15 @@ whose repair (hold to 5 ps) sees the moved tree and whose reroute routes the new
 ECO's round 2 then repairs on the reroute's extraction. Both ECO routes take a pin's net off its wire and run
 again when the router stops on DRT-1231 (a pin without an access point), up to four attempts.
 
+Step 2 of the stage of its own (a stronger driver for each net over the slew limit) did not move into the ECO.
+On ``route-10``'s ECO database, round 2's routing left 8 slew misses, 4 of them beyond the threshold swap
+(worst 370 ps against 320 at SS, a ``BUFx2_SL`` wire buffer driving 43 fF over 81 um). Since commit ``09a7334``
+the ECO has a round 3, which runs only when round 2's extraction shows a slew or capacitance miss:
+``repair_design`` with a margin of 10% on that extraction, legalization of the new cells alone, and a route of
+the nets that it touches, with round 2's database kept if the router does not end clean. The margin covers the
+difference between the global router's estimate of a new net and its extraction, which is how round 2's own
+buffers came out over the limit.
+
 Threshold swap after the ECO
 ----------------------------
 

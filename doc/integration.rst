@@ -2,11 +2,12 @@ Integration notes
 =================
 
 The chip top places two copies of ``osu_switch``, one per OTUC4 line port. Each copy is a hard block with an
-L-shaped outline whose north-west notch is left for the framer's FEC decoder. The clock figures and the pin table on this page
-come from run ``route-4`` (release 1.0, ``runs/release_1_0.rst``), whose layout has the frozen outline (a die of
-349.488 x 279.720 um) and is routed without violations after its post-route ECO, but whose clock tree misses its
-targets. Figures from earlier runs name their run. The block is not signed off, so they serve for a trial of
-the chip top.
+L-shaped outline whose north-west notch is left for the framer's FEC decoder. The clock, scan and power figures on this page
+come from run ``route-9`` (``runs/route_ninth.rst``), whose layout has the frozen outline (a die of 349.488 x
+279.720 um) and whose final database passes sign-off (SIGNOFF PASS in run ``signoff-9b``) and
+``scripts/check_targets.tcl``. ``route-9`` is a restarted build, not a run from a clean checkout. Figures from
+other runs name their run; release 1.0 (run ``route-4``) missed the clock targets, and its figures stand only
+where a row names it.
 
 Placement and pins
 ------------------
@@ -15,7 +16,8 @@ The framer's ingress bus enters on the notch's two inner edges in bit order, the
 east edge with port 0 at the south, and the APB, time of day, clocks and resets are on the south edge. The
 scan ports are on the west edge. Every pin is a 0.4 um shape, on M4 on the vertical edges and on M5 on the
 horizontal ones. :doc:`pin_table` lists every pin with its edge, layer, position and order along the edge, and
-:doc:`floorplan` gives the outline and the pin plan behind it. The committed table comes from run ``route-4``.
+:doc:`floorplan` gives the outline and the pin plan behind it. The committed table comes from run ``route-4``; the table that
+``make views`` wrote from ``route-9``'s final database is the same in every row.
 
 .. toctree::
    :hidden:
@@ -48,32 +50,34 @@ derates included (``flow/views_sdc.tcl`` writes them into ``clock_latency.rpt`` 
      - FF mean
      - FF range
    * - ``core_clk``, 900 MHz
+     - ``route-9``
+     - 283.1
+     - 190.3 to 342.2
+     - 197.5
+     - 123.3 to 249.5
+   * - ``tod_clk``, 156.25 MHz
+     - ``route-9``
+     - 58.5
+     - 52.0 to 64.5
+     - 37.1
+     - 32.3 to 41.3
+   * - ``pclk``, 100 MHz
+     - ``route-9``
+     - 98.2
+     - 89.5 to 108.1
+     - 57.4
+     - 51.9 to 63.9
+   * - ``core_clk``, 900 MHz
      - ``route-4``
      - 321.7
      - 183.6 to 482.1
      - 221.2
      - 120.0 to 327.4
-   * - ``tod_clk``, 156.25 MHz
-     - ``route-4``
-     - 58.8
-     - 51.6 to 65.0
-     - 37.4
-     - 32.1 to 41.6
-   * - ``pclk``, 100 MHz
-     - ``route-4``
-     - 75.4
-     - 60.7 to 92.9
-     - 53.5
-     - 40.7 to 68.4
-   * - ``core_clk``, 900 MHz
-     - ``route-3``
-     - 338.1
-     - 203.2 to 534.7
-     - 236.1
-     - 132.2 to 370.8
 
-The specification holds every core_clk sink to 350 ps at SS so that the block balances with its neighbours,
-and ``route-4`` misses that by 132.1 ps at its latest register, an egress FIFO register of port 1. The Liberty views carry the insertion delay in
+The specification holds every core_clk sink to 350 ps at SS so that the block balances with its neighbours.
+``route-9``'s latest register is at 342.2 ps, an egress output register of port 3; ``route-4`` missed the
+limit by 132.1 ps. The earliest core_clk sink is an SRAM clock pin, scheduled early (:doc:`clocking`, Skew
+table). The Liberty views carry the insertion delay in
 their arcs, so the top times the block from its clock pins. To balance core_clk, the top delivers the edge to
 the block's pin earlier than to the framer's and mappers' registers by the block's mean insertion delay.
 
@@ -92,22 +96,23 @@ period.
    * - Clock
      - Window in ``func``
      - Window in ``shift``
-     - ``route-4``, largest distance from the mean
+     - ``route-9``, largest distance from the mean in ``func``
    * - ``core_clk``
      - 55.6 ps
      - 500 ps
-     - 82.6 ps at SS (638 of 1,786 port registers outside), 78.5 ps at FF (195 outside)
+     - 34.4 ps at SS, 35.9 ps at TT, 36.8 ps at FF (0 of 3,074 port registers outside)
    * - ``tod_clk``
      - 320 ps
      - 500 ps
-     - 2.6 ps at SS, 2.6 ps at FF
+     - 1.7 ps at SS, 2.1 ps at FF
    * - ``pclk``
      - 500 ps
      - 500 ps
-     - 9.3 ps at SS, 9.0 ps at FF
+     - 1.8 ps at SS, 1.7 ps at FF
 
-The ``route-4`` figures are sign-off's clock check on that run, whose latest core_clk port registers are the
-egress output registers of port 3.
+The ``route-9`` figures are sign-off's clock check on that run (``signoff-9b``); its farthest core_clk port
+registers are egress output registers of ports 2 and 3, late. ``route-4`` missed the core_clk window by 27 ps
+(82.6 ps at SS, 638 of 1,786 port registers outside).
 
 Resets
 ------
@@ -203,7 +208,7 @@ them with the tod_clk flops first, then pclk, then core_clk (``flow/scan_stitch.
 the earlier clock sits wherever a chain passes from one domain to the next. ``make scan-shift`` traces and
 shifts every chain of a netlist (``tests/scan/scan_chains.py``).
 
-.. list-table:: Chains of run ``route-4`` (18,128 scan flops)
+.. list-table:: Chains of run ``route-9`` (19,456 scan flops)
    :header-rows: 1
 
    * - Chains
@@ -211,15 +216,15 @@ shifts every chain of a netlist (``tests/scan/scan_chains.py``).
      - Lockup latches
      - Output
    * - 0
-     - 1,133
+     - 1,216
      - 2, from tod_clk to pclk and from pclk to core_clk
-     - inverted
+     - not inverted (an even count)
    * - 1 to 15
-     - 1,133
+     - 1,216
      - none
-     - inverted
+     - not inverted (an even count)
 
-The kit's scan flop has only an inverted output, so a chain with an odd number of flops inverts its data. What
+The kit's scan flop has only an inverted output, so a chain with an odd number of flops inverts its data. ``make scan-shift`` on ``route-9``'s final database traced each chain at 1,216 flops, not inverted. What
 the tester holds and drives on every port during shift is in :doc:`interface` (Scan shift).
 
 APB clock ratio
@@ -251,8 +256,9 @@ the feed points that sign-off takes from it, generated by ``scripts/bump_sources
    * - block's share of the IR-drop budget
      - 2% of each rail, from the bump pads to the cells
    * - measured drop
-     - ``route-4``: VDD 1.68% (11.7 mV) and VSS 1.83% (12.8 mV) at worst, both in the 50 um square at x 200, y 150 um
-       beside the buffer's bank 1, with the workload's activity at TT (sign-off's ir check, ``scripts/ir_map.py``)
+     - ``route-9``: VDD 1.28% (9.0 mV) at worst in the 50 um square at x 100, y 150 um, and VSS 1.44%
+       (10.1 mV) in the square at x 250, y 50 um, with the workload's activity at TT (sign-off's ir check in
+       ``signoff-9b``, ``scripts/ir_map.py``); ``route-4``: VDD 1.68% and VSS 1.83%
 
 The specification gives the block 2% of each rail. In a hierarchy the drops of the levels add, so the chip's
 budget must leave the block that 2% on top of the drop from the chip's supply to these bumps. The buffer
