@@ -1,5 +1,7 @@
 # Threshold-swap ECO on the routed database (5_3_eco.odb): the last hold and
-# slew misses, mended without moving a cell or a wire.
+# slew misses, mended without moving a cell or a wire where a swap serves; a
+# slew pin that no swap mends gets a larger driver and a route of its nets
+# (the last section).
 #
 # The kit's cells come in three threshold flavours, _SL, _L and _R, fastest
 # first. In its LEF the three flavours of a cell have the same size, pins and
@@ -191,6 +193,92 @@ dict for {name limit} $slew_limits {
   }
 }
 puts "swap_eco: slew: [dict size $slew_limits] pins over the limit, $slew_swaps swaps"
+
+# ---- Slew: a stronger driver, routed again
+# A pin still over the limit after the swaps has a driver that no flavour
+# mends: in run route-10, four pins up to 370 ps against 320 at SS, behind a
+# BUFx2_SL wire buffer that drove 43 fF over 81 um, and the ECO's round 3,
+# which buffers such nets anew, left 5,751 routing violations on its 425 nets
+# in run round3-1. So each such driver becomes the next larger cell of the same
+# function and flavour (BUFx2 to BUFx3, BUFx4 and on), the smallest that takes
+# the pin under the limit while no corner's setup or hold falls below the
+# smaller of its value before and the margin. Only the resized cells may move
+# in legalization, and only their nets are routed again. The database of the
+# swaps above is kept if the router stops or ends with violations
+# (5_3_swap_resize.failed says why).
+set still_over {}
+dict for {name limit} $slew_limits {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] && [slew_of $pin] > $limit} { lappend still_over $name $limit }
+}
+file delete -force $::env(BUILD_DIR)/5_3_swap_resize.failed
+# The next larger cells of inst's function and flavour, smallest drive first;
+# x1p and xp cells are in the flow's don't-use list.
+proc larger_masters {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^([A-Z0-9]+)x([0-9]+)(f?)_ASAP7_75t_(SL|L|R)$} $name -> function drive fast flavour]} { return {} }
+  set found {}
+  foreach lib [$::db getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp "^${function}x(\[0-9\]+)(f?)_ASAP7_75t_${flavour}\$" [$master getName] -> other other_fast]} {
+        if {$other > $drive || ($other == $drive && $other_fast eq "f" && $fast eq "")} {
+          lappend found [list [expr {$other * 2 + ($other_fast eq "f")}] $master]
+        }
+      }
+    }
+  }
+  set masters {}
+  foreach entry [lsort -integer -index 0 $found] { lappend masters [lindex $entry 1] }
+  return $masters
+}
+if {[llength $still_over]} {
+  write_db $::env(BUILD_DIR)/5_3_swap_flavours.odb
+  proc keep_flavours {reason} {
+    keep_earlier "resize: $reason" 5_3_swap.odb 5_3_swap_flavours.odb 5_3_swap_resize.failed
+  }
+  set pins_before [net_pins]
+  set masters_before [masters]
+  global_route -start_incremental
+  set resized 0
+  foreach {name limit} $still_over {
+    set pin [get_pins -quiet $name]
+    set net [get_nets -quiet -of_objects $pin]
+    set driver ""
+    foreach driver_pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set driver [sta::sta_to_db_inst [$driver_pin instance]]
+    }
+    if {$driver eq "" || $driver eq "NULL" || [[$driver getMaster] isBlock]} continue
+    set slew [slew_of $pin]
+    if {$slew <= $limit} continue
+    foreach master [larger_masters $driver] {
+      set before [worst_ps]
+      set old [swap $driver $master]
+      if {$old eq ""} continue
+      set new_slew [slew_of $pin]
+      if {$new_slew <= $limit && [keeps_figures $before]} {
+        puts [format "swap_eco: resize for slew %s (limit %s): %s %s to %s, %.2f to %.2f" $name $limit \
+          [$driver getName] [$old getName] [$master getName] $slew $new_slew]
+        incr resized
+        break
+      }
+      swap $driver $old
+    }
+  }
+  puts "swap_eco: resize: [expr {[llength $still_over] / 2}] pins over the limit after the swaps, $resized drivers resized"
+  if {$resized > 0} {
+    legalize_new $masters_before
+    set changed [destroy_changed $pins_before]
+    global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_3_swap_congestion.rpt
+    puts "swap_eco: resize: $changed nets routed again"
+    set violations [route_changed_again 5_3_swap_drc.rpt keep_flavours]
+    puts "swap_eco: resize: $violations routing violations"
+    if {$violations > 0} {
+      keep_flavours "the router ended at $violations violations"
+    }
+  } else {
+    global_route -end_incremental
+  }
+}
 
 write_db $::env(BUILD_DIR)/5_3_swap.odb
 eco_report after
