@@ -264,6 +264,12 @@ the ECO has a round 3, which runs only when round 2's extraction shows a slew or
 the nets that it touches, with round 2's database kept if the router does not end clean. The margin covers the
 difference between the global router's estimate of a new net and its extraction, which is how round 2's own
 buffers came out over the limit.
+On ``eco-10``'s database (run ``round3-1``, ``runs/route_eleventh.rst``) round 3 buffered 177 nets with 247
+buffers, but the router stuck at 5,751 violations around the 425 nets it had to route, and the stage kept round
+2's database. Since commit ``765060c`` the threshold swap ends with a smaller step for the pins that no flavour
+mends: the driver becomes the next larger cell of its function and flavour (on that database, ``BUFx2_SL`` to
+``BUFx4_SL`` took the worst pin from 370.2 to 306.4 ps), and only its nets are routed again (14 nets for 4
+drivers).
 
 Threshold swap after the ECO
 ----------------------------

@@ -45,8 +45,8 @@ cts-trial-reorder-m5,cts_second.rst,clock tree (trial),sliced gates,0.014,,-0.02
 route-3,route_second.rst,detailed route,sliced gates,,,,,0,,,full router at 8 threads: 20071 / 3381 / 2011 / 56 / 10 / 1 / 1 / 0 violations in 8 passes; 4588 s with pin access; no antenna violation
 grt-trial-m5,cts_second.rst,global route (trial),sliced gates,-0.070,,-0.040,0,,,,tree of cts-trial-reorder-m5; 25.8% used; setup miss behind out1_ready; not routed
 eco-1,route_second.rst,post-route ECO (stopped),sliced gates,-0.008,,-0.106,,39613,,,400 slew repairs (625 buffers) and 3808 hold buffers (cap); 11024 nets rerouted; stopped at 80% of the first router pass
-signoff-2,signoff_second.rst,sign-off (full),sliced gates,-0.044,,-0.125,,0,116548,16113,route-3 without ECO; SIGNOFF FAIL: 19 pass, routing/drc/lvs clean (stale pending rows), open: gatesim power ir slack clocks electrical; 59 min
-signoff-2-gatesim,signoff_second.rst,sign-off (gatesim power ir),sliced gates,,,,,,,,corrected bench: gatesim and power pass (139.5 mW); IR VDD 7.98% in the bank 0-1 channel, VSS 1.40%
+signoff-2,signoff_second.rst,sign-off (full),sliced gates,-0.044,,-0.125,,0,116548,16113,"route-3 without ECO; SIGNOFF FAIL: 19 pass, routing/drc/lvs clean (stale pending rows), open: gatesim power ir slack clocks electrical; 59 min"
+signoff-2-gatesim,signoff_second.rst,sign-off (gatesim power ir),sliced gates,,,,,,,,"corrected bench: gatesim and power pass (139.5 mW); IR VDD 7.98% in the bank 0-1 channel, VSS 1.40%"
 eco-2,eco_second.rst,post-route ECO (stopped),sliced gates,0.002,,-0.086,,1130626,,,ECO on route-3 at 6 threads: 625 slew buffers and 3808 hold buffers (cap); only the 8601 changed nets rerouted; 1130626 violations at 20% of the first router pass; stopped; setup and hold are the repair's own figures
 eco-3,eco_second.rst,post-route ECO (stopped),sliced gates,0.002,,-0.086,,22198,,,same repair; every wire destroyed and the block rerouted along its guides; first router pass ended at 22198 violations; stopped for CPU
 grt-5,release_1_0.rst,global route,sliced gates,-0.019,,-0.038,0,,,,release pass: M2 37.2% M3 41.9% of adjusted tracks; 652 slew buffers; hold -51.3 ps at FF on scan paths; 1404 s
@@ -95,3 +95,5 @@ route-9,route_ninth.rst,sign-off,output stage,0.0227,,0.0030,,0,110219,16173,tre
 eco-10,route_ninth.rst,post-route ECO,output stage,0.0253,,-0.0050,,0,,,ECO of d1a873e with the tree moves in round 1 at 7 threads on cts-14's routed database: 2610 instances in round 1 (11 passes to 0 violations; 91.6 min); round 2 597 nets (0 violations); after setup +25.3 ps SS and hold -5.0 ps FF; 8 electrical violations
 route-10,route_ninth.rst,sign-off,output stage,0.0255,,0.0026,,0,,16193,eco-10 then swap (e06122f: hold -5.0 -> +10.3 ps; 4 slew pins left) fill final GDS and signoff-10 at 7 threads: SIGNOFF FAIL on electrical (4 slew pins; worst wire11537/A 370.2 ps SS; _SL drivers) and the stale clocks row; check_targets passes (insertion 349.2 ps; skew 70.0/65.6 ps)
 signoff-9b,route_ninth.rst,sign-off (full),output stage,0.0227,,0.0030,,0,110219,16173,signoff run at 8 threads with commit d6a6a3d (pending list empty) on route-9's final database: SIGNOFF PASS (28 passed; record 17 of 17 against signoff-9)
+round3-1,route_eleventh.rst,post-route ECO,output stage,0.0253,,-0.0050,,5751,,,ECO round 3 of 09a7334 standalone at 4 threads on eco-10's database: 177 slew nets over 288 ps; 247 buffers; 425 nets routed; two DRT-1231 stops on untouched scan-enable pins; third attempt stuck at 5751 violations for 60 passes; round 2's database kept
+swap-3,route_eleventh.rst,swap ECO,output stage,,,,,,,,swap stage of 765060c at 4 threads on eco-10's database: hold 2 endpoints mended; 9 flavour swaps; 4 drivers resized (worst slew pin 370.2 -> 306.4 ps); 14 nets rerouted; router stopped on DRT-1231 at the same scan-enable pin as round3-1; stopped by hand in its second attempt

@@ -1,0 +1,106 @@
+ECO round 3, the resize step of the swap, and the clean-checkout run route-11
+============================================================================
+
+``route-10`` (``runs/route_ninth.rst``), main's flow at commit ``d1a873e``, failed sign-off's electrical check on
+4 slew pins, up to 370.2 ps against 320 at SS, whose drivers were ``_SL`` already, so the threshold swap could
+not mend them. This record holds two trials of a fix on ``eco-10``'s database (the ECO result of
+``route-10``) and the ``make signoff`` run from a clean checkout that followed.
+
+ECO round 3 on eco-10's database (run round3-1)
+-----------------------------------------------
+
+Commit ``09a7334`` gave the post-route ECO a round 3: when round 2's extraction shows a slew or capacitance
+miss, ``repair_design`` with a margin of 10% on that extraction, legalization of the new cells alone, and a route
+of the nets that it touches. It ran standalone (the round-3 lines of ``flow/eco.tcl`` after ``flow/eco_open.tcl``,
+4 threads, 13:12 to 16:46 UTC) on ``eco-10``'s ECO database, which is round 2's result of ``route-10``:
+
+::
+
+   eco: round2, slow: setup 25.3 ps, hold 16.6 ps
+   eco: round2, fast: setup 221.8 ps, hold -5.0 ps
+   eco: round2, 8 electrical violations
+   [INFO RSZ-0034] Found 177 slew violations.
+   [INFO RSZ-0038] Inserted 247 buffers in 177 nets.
+   eco: round 3: 247 instances added, 425 nets changed and routed again
+   eco: route attempt 1 stopped on DRT-1231 at u_queue_manager/port_full\[0\]$_DFF_P_/SE; net7011 loses its wire
+   eco: route attempt 2 stopped on DRT-1231 at u_egress_switch/g_port\[1\]...stored_slice\[59\]$_DFF_P_/SE; net6978 loses its wire
+     attempt 3, violations by pass: 10458 5982 5861 5763 5751, then 5751 to the 64th pass (73.5 min)
+   eco: FAILED, round 3: the router ended at 5751 violations; 5_3_eco.odb is 5_3_eco_round2.odb
+
+The two DRT-1231 stops came 16 and 30 minutes into the first pass, on scan-enable pins of flops that round 3
+had not touched: a replay of the repair in a separate session (``repair_design`` and legalization on the same
+database and extraction) changed neither flop's nets, and no new or moved cell lay within 2 um of either flop.
+The violations that stayed are shorts, spacing and end-of-line rules, 612 to 831 shorts a layer on M2 to M6; the
+nets with the most markers are round 3's new nets in the buffer (``u_block_buffer/net14519``, 120 markers,
+``net14522``, 118, ``net14514``, 116), routed around the old wires, which the router did not move. Routing only
+the changed nets around the others has now failed three times at a few hundred nets or more (``route-3``'s ECO,
+``route-8``'s tree ECO, this run) and passed twice at 133 and 597 nets (``tree-9`` and ``eco-10`` round 2).
+So round 3, as committed, keeps round 2's database on this input, and the 4 slew pins stay for the swap.
+
+Resize step of the threshold swap (run swap-3)
+----------------------------------------------
+
+Commit ``765060c`` adds a last section to ``flow/eco_swap.tcl``: a pin still over the slew limit after the
+flavour swaps gets the next larger driver of the same function and flavour (``BUFx2`` to ``BUFx3``, ``BUFx4``
+and on; ``x1p`` and ``xp`` cells left out as in the flow's don't-use list), the smallest that takes the pin under
+the limit while no corner's worst setup or hold falls below the smaller of its value before and the margin.
+Only the resized cells may move in legalization, only their nets lose their wires, and the database of the
+flavour swaps is kept if the router does not end clean. The trial ran the whole stage on round 2's database of
+``round3-1`` (the same as ``eco-10``'s) at 4 threads from 16:48 UTC:
+
+::
+
+   swap_eco: hold: 2 endpoints under 2.0 ps, 3 swaps
+   swap_eco: slew: 8 pins over the limit, 9 swaps
+   swap_eco: resize for slew wire11537/A (limit 320.00): wire11538 BUFx2_ASAP7_75t_SL to BUFx4_ASAP7_75t_SL, 370.21 to 306.36
+   swap_eco: resize for slew wire3259/A (limit 320.00): wire11561 BUFx2_ASAP7_75t_SL to BUFx3_ASAP7_75t_SL, 331.29 to 284.32
+   swap_eco: resize for slew u_block_buffer/_3506_/B (limit 320.00): u_block_buffer/_3504_ NAND3x1_ASAP7_75t_SL to NAND3x2_ASAP7_75t_SL, 332.76 to 203.26
+   swap_eco: resize for slew u_block_buffer/_3444_/B (limit 320.00): u_block_buffer/_3442_ NAND3x1_ASAP7_75t_SL to NAND3x2_ASAP7_75t_SL, 321.49 to 192.91
+   swap_eco: resize: 4 pins over the limit after the swaps, 4 drivers resized
+   swap_eco: resize: 14 nets routed again
+     first pass: 61 violations at 50% of the windows
+   [ERROR DRT-1231] Pin u_queue_manager/port_full\[0\]$_DFF_P_/SE does not have access point
+   swap_eco: route attempt 1 stopped on DRT-1231 at u_queue_manager/port_full\[0\]$_DFF_P_/SE; net7011 loses its wire
+
+The router stopped on the same scan-enable pin as ``round3-1``'s first attempt, with only 14 nets to route, so
+the stop follows the database read from its file, not the size of the change: ``eco-10``'s round 2, which routed
+in the session that had routed round 1, did not meet it. Every signal pin of that database has a preferred
+access point in the database (a read of ``5_3_eco_round2.odb``: 383,020 pins, none without), so the cause is
+not a missing access point in the file; it is not known. The trial was stopped by hand at 17:56 UTC during its
+second attempt, to give the clean-checkout run below the cores; whether the second or a later attempt ends
+clean was not seen here.
+
+route-11: ``make signoff`` from a clean checkout
+------------------------------------------------
+
+``git clone`` of main at commit ``09a7334`` into an empty folder, then ``make signoff NUM_CORES=12`` from 13:25
+UTC with FLOW_HOME, PDK_ROOT and TMPDIR set as ``.ci/run`` sets them. At 17:16 UTC, while the post-route ECO's
+round 2 ran, the clone was moved forward to commit ``765060c``, which changes ``flow/eco_swap.tcl`` among the
+flow's files (the resize step above) and documents besides; the swap stage had not started, and its stamp
+hashes its inputs when it starts. Stage times at 12 threads (the CI run of each landing and other trials
+shared the machine):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis, floorplan, global placement, placement
+     - 175 s, 58 s, 184 s, 179 s
+     - the same ``3_place.odb`` as ``cts-14``'s build, byte for byte
+   * - clock tree
+     - 899 s
+     - the same log as ``cts-14``'s but for the HPWL after legalization (1162356.0 um against 1162355.8 um)
+   * - global route
+     - 73 s of clock route, 1,288 s
+     - no overflow
+   * - detailed route
+     - 4,088 s
+     - 0 violations; the first pass gave 31,390, as ``cts-14``'s did
+   * - post-route ECO, rounds 1 and 2
+     - from 15:22 UTC
+     - the same figures as ``eco-10``: round 1, 2,610 instances and 0 violations; round 2, 306 instances, 597
+       nets and 0 violations; after round 2, setup +25.3 ps at SS, hold -5.0 ps at FF, 8 electrical violations
+
+Round 3 then found the same 177 nets and added 247 buffers. The rest of the run is not in this record yet.

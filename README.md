@@ -19,9 +19,10 @@ threshold swap, fill, final and GDS of commit `052ba3d`. Its sign-off with `sign
 rebuilt, levels, faults), and every own check of `make signoff` passes on its final database.
 
 Main's flow differs from `route-9`'s: the tree moves run in the post-route ECO's round 1 (commit `d1a873e`),
-and a third ECO round repairs slew and capacitance on round 2's extraction (commit `09a7334`). Its one build
-so far without the third round, `route-10`, failed sign-off's electrical check on 4 slew pins. A clean-checkout
-`make signoff` of main is the open item that release and closure wait for.
+a third ECO round repairs slew and capacitance on round 2's extraction (commit `09a7334`), and the threshold
+swap gives a larger driver to a slew pin that no flavour mends and routes its nets (commit `765060c`). Its one
+complete build so far, `route-10` (before the last two commits), failed sign-off's electrical check on 4 slew
+pins. A clean-checkout `make signoff` of main is the open item that release and closure wait for.
 
 Release 1.0 (tag `v1.0`, run `route-4`) is the hand-off of record; it was not signed off.
 
@@ -120,7 +121,7 @@ Closed:
 - Post-route ECO as a scripted stage (`flow/eco.tcl`): the tree moves, repair and a whole-block reroute along
   the guides in round 1, repair of what that changed in round 2, and a third round for slew and capacitance
   when the second leaves a miss; then the threshold swap (`flow/eco_swap.tcl`), which mends the last hold and
-  slew misses without moving a cell or a wire.
+  slew misses without moving a cell or a wire, and resizes a driver that no swap mends.
 - Hand-off views with a read-back in fresh sessions (`make views`, one session a corner), a generated pin table
   (`doc/pin_table.rst`), the skew table and the integration notes.
 
@@ -128,8 +129,11 @@ Open:
 - No `make signoff` from a clean checkout of main's current flow is recorded. `route-9` passes sign-off, but it
   is a restarted build whose tree moves ran in a stage that main no longer has. `make signoff` from a clean
   checkout is estimated at about 6 hours at 12 threads (stage times of `cts-14`'s build).
-- The third ECO round (commit `09a7334`) has run only on `route-10`'s ECO database, standalone (177 nets over
-  288 ps buffered, 425 nets routed again); no full build with it is recorded yet.
+- The ECO's third round (commit `09a7334`) did not route on `eco-10`'s database (run `round3-1`: 425 nets,
+  5,751 violations left, round 2's database kept), and the resize step of the threshold swap that followed
+  (commit `765060c`, run `swap-3`: 4 drivers resized, 14 nets to route) stopped on DRT-1231 at an untouched
+  scan-enable pin in its first route attempt; its retries were not seen to the end (`runs/route_eleventh.rst`).
+  The router's DRT-1231 stops on databases read from a file have no known cause.
 - Bank 2's lower macro clock pin comes 15 to 24 ps behind the register mean, not ahead (design review C3-5);
   its write-data hold passes in `route-9` but is the path the repair and the swap keep mending.
 - The cell count is about twice the 50,000 planned, at the smallest FIFO depth the requirements allow
