@@ -103,4 +103,19 @@ shared the machine):
      - the same figures as ``eco-10``: round 1, 2,610 instances and 0 violations; round 2, 306 instances, 597
        nets and 0 violations; after round 2, setup +25.3 ps at SS, hold -5.0 ps at FF, 8 electrical violations
 
-Round 3 then found the same 177 nets and added 247 buffers. The rest of the run is not in this record yet.
+   * - post-route ECO, round 3
+     - to 18:19 UTC (10,956 s for the stage)
+     - the same 177 nets and 247 buffers as ``round3-1``, 425 nets routed in the same session as rounds 1 and 2:
+       violations by pass 8,245, 394, 208, 9, 0 (23.1 min), no DRT-1231 stop; after it, setup +12.5 ps at SS,
+       hold -5.6 ps at FF, 6 electrical violations (``wire11537/A`` 376.1 ps, ``wire3259/A`` 340.0 ps, four
+       pins in the ingress pipeline from 321.8 to 327.1 ps)
+   * - threshold swap
+     - from 18:19 UTC
+     - 12 hold endpoints under 2 ps mended by 13 swaps; 3 slew swaps; ``wire11538`` resized from ``BUFx2_SL``
+       to ``BUFx4_SL`` (``wire11537/A`` 375.95 to 310.90 ps); 4 nets routed again; the first route attempt stopped
+       on DRT-1231 at ``u_queue_manager/port_full\[0\]$_DFF_P_/SE``, as in ``round3-1`` and ``swap-3``
+
+Round 3 routed clean here and stuck in ``round3-1``: the difference is the session. Here the router had routed
+rounds 1 and 2 in the same session; in ``round3-1`` it started from the database read from its file, stopped
+twice on DRT-1231 and then stuck. The swap stage also reads its database from a file and met the same stop on
+the same pin.
