@@ -113,9 +113,18 @@ shared the machine):
      - from 18:19 UTC
      - 12 hold endpoints under 2 ps mended by 13 swaps; 3 slew swaps; ``wire11538`` resized from ``BUFx2_SL``
        to ``BUFx4_SL`` (``wire11537/A`` 375.95 to 310.90 ps); 4 nets routed again; the first route attempt stopped
-       on DRT-1231 at ``u_queue_manager/port_full\[0\]$_DFF_P_/SE``, as in ``round3-1`` and ``swap-3``
+       on DRT-1231 at ``u_queue_manager/port_full\[0\]$_DFF_P_/SE``, as in ``round3-1`` and ``swap-3``, and
+       the second at the same egress landing register's SE as ``round3-1``'s second; the third routed, but stuck
+       at 18 violations from its fifth pass to the 64th (77, 28, 25, 19, 18, ...), on the scan-enable net
+       ``net7011`` that the first stop had taken off its wire (9 markers, 3 of them against VSS) and on the
+       resized buffer's 81 um output net ``net11537`` (9); the stage kept the flavour-swapped database
+       (``5_3_swap_resize.failed``), so ``wire11537/A`` stays at 375.95 ps against 320 (3,630 s for the stage)
 
 Round 3 routed clean here and stuck in ``round3-1``: the difference is the session. Here the router had routed
 rounds 1 and 2 in the same session; in ``round3-1`` it started from the database read from its file, stopped
 twice on DRT-1231 and then stuck. The swap stage also reads its database from a file and met the same stop on
-the same pin.
+the same pin. Each DRT-1231 stop costs a pass and takes a long scan-enable net off its wire, and in both runs
+from a file the router then did not converge. A driver that must grow should therefore grow in the ECO's
+round 3, whose route runs in the session that routed the block: after ``repair_design`` there, a pin still over
+the limit on the extraction (``wire11537/A`` read 376.1 ps after round 3, with its net unchanged) would get the
+swap's larger driver before the route. That change is not made yet.

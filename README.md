@@ -129,11 +129,13 @@ Open:
 - No `make signoff` from a clean checkout of main's current flow is recorded. `route-9` passes sign-off, but it
   is a restarted build whose tree moves ran in a stage that main no longer has. `make signoff` from a clean
   checkout is estimated at about 6 hours at 12 threads (stage times of `cts-14`'s build).
-- The ECO's third round (commit `09a7334`) did not route on `eco-10`'s database (run `round3-1`: 425 nets,
-  5,751 violations left, round 2's database kept), and the resize step of the threshold swap that followed
-  (commit `765060c`, run `swap-3`: 4 drivers resized, 14 nets to route) stopped on DRT-1231 at an untouched
-  scan-enable pin in its first route attempt; its retries were not seen to the end (`runs/route_eleventh.rst`).
-  The router's DRT-1231 stops on databases read from a file have no known cause.
+- Slew at one pin in main's flow. In `route-11` (`make signoff` from a clean checkout, `runs/route_eleventh.rst`)
+  the ECO's third round routed clean but left `wire11537/A` at 376.1 ps against 320 at SS, and the swap's
+  resize of its driver (`BUFx2_SL` to `BUFx4_SL`, 310.9 ps) did not route: the router stopped twice on DRT-1231
+  at untouched scan-enable pins, as in the trials `round3-1` and `swap-3`, and then stuck at 18 violations, so
+  the stage kept the flavour-swapped database. The router's DRT-1231 stops come only in sessions that read
+  the routed database from a file, and their cause is not known. The next change is to grow such a driver in
+  round 3 itself, before its route, in the session that routed the block.
 - Bank 2's lower macro clock pin comes 15 to 24 ps behind the register mean, not ahead (design review C3-5);
   its write-data hold passes in `route-9` but is the path the repair and the swap keep mending.
 - The cell count is about twice the 50,000 planned, at the smallest FIFO depth the requirements allow
