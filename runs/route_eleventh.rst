@@ -128,3 +128,44 @@ from a file the router then did not converge. A driver that must grow should the
 round 3, whose route runs in the session that routed the block: after ``repair_design`` there, a pin still over
 the limit on the extraction (``wire11537/A`` read 376.1 ps after round 3, with its net unchanged) would get the
 swap's larger driver before the route. That change is not made yet.
+
+The stage of the swap ended at 19:25 UTC; fill, final (350 s) and the GDS (to 19:31:59 UTC) followed in
+``make``. To fit the session, ``make`` was then stopped as it began ``make views``, and the remaining steps of
+``make signoff-build`` ran by hand from 19:32 UTC, side by side and with the Makefile's own commands:
+``make -j4 NUM_CORES=1 views``, ``signoff run signoff/osu_switch.toml -j 10 --out build/signoff``, and the own
+checks (``make check-floorplan``, ``make check-targets``, ``make scan-shift``, ``make four-state`` with the
+arguments of ``signoff-build``). So this is ``make signoff`` from a clean checkout through the GDS, and its last
+steps run by hand, not one ``make signoff``.
+
+Views and own checks (all exit 0):
+
+::
+
+   readback: PASS .../views (func): 1899 pins agree across the views, and every port is constrained
+   readback: PASS .../views (shift): 1899 pins agree across the views, and every port is constrained
+   check_floorplan: PASS build/flow/6_final.odb
+   slow: 19353 registers, insertion up to 349.5 ps, mean 281.8 ps, skew 70.4 ps
+   fast: 19353 registers, insertion up to 254.3 ps, mean 196.8 ps, skew 65.9 ps
+   hold buffers: 290.5 um2 of 16211.8 um2 (1.79%)
+   SLVT: 18752 of 110749 cells (16.9%)
+   check_targets: PASS build/flow/6_final.odb
+   PASS 16 chains shift (1,216 flops each, not inverted)
+   FOUR_STATE PASS at 3976.825 ns
+
+The insertion delay, 349.5 ps against 350, has 0.5 ps to spare, against 7.8 ps in ``route-9``, whose tree moves
+ran in a stage of their own after the ECO. The skew table (from ``route-9``) agrees with this tree within 15 ps.
+The layout picture is ``runs/route_eleventh.png``.
+
+Sign-off (the run of ``make signoff``'s command, 19:32 UTC on): every check that had ended by 20:02 UTC passed
+but electrical, which fails on one pin, the one the swap's resize could not route:
+
+::
+
+   FAIL  electrical   9 of 13 items passed, 1032 s
+           fail slew/func/SS: 1 pins over; worst wire11537/A 0.376 ns (at most 0.32)
+           fail slew/func/TT: 1 pins over; worst wire11537/A 0.3309 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst wire11537/A 0.376 ns (at most 0.32)
+           fail slew/shift/TT: 1 pins over; worst wire11537/A 0.3309 ns (at most 0.32)
+   PASS  size, design, structure, placement, bench, grid, coverage, crossings, equiv, lvs, parasitics
+   PASS  slack        39 of 39 items passed
+   PASS  corners, power, macros, gatesim (24 of 24), rtl
