@@ -20,9 +20,12 @@ rebuilt, levels, faults), and every own check of `make signoff` passes on its fi
 
 Main's flow differs from `route-9`'s: the tree moves run in the post-route ECO's round 1 (commit `d1a873e`),
 a third ECO round repairs slew and capacitance on round 2's extraction (commit `09a7334`), and the threshold
-swap gives a larger driver to a slew pin that no flavour mends and routes its nets (commit `765060c`). Its one
-complete build so far, `route-10` (before the last two commits), failed sign-off's electrical check on 4 slew
-pins. A clean-checkout `make signoff` of main is the open item that release and closure wait for.
+swap gives a larger driver to a slew pin that no flavour mends and routes its nets (commit `765060c`). Its
+build from a clean checkout, `route-11` (`runs/route_eleventh.rst`: `make signoff` through the GDS, then the
+views, `signoff` and the own checks by hand side by side with the Makefile's commands), fails sign-off's
+electrical check on one pin, `wire11537/A` at 0.376 ns against 0.32 at SS, whose larger driver did not route;
+its own checks pass (insertion 349.5 ps, skew 70.4 ps at SS). So there is no SIGNOFF PASS from a clean checkout,
+and release and closure wait for it.
 
 Release 1.0 (tag `v1.0`, run `route-4`) is the hand-off of record; it was not signed off.
 
