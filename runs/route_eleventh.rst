@@ -156,8 +156,8 @@ The insertion delay, 349.5 ps against 350, has 0.5 ps to spare, against 7.8 ps i
 ran in a stage of their own after the ECO. The skew table (from ``route-9``) agrees with this tree within 15 ps.
 The layout picture is ``runs/route_eleventh.png``.
 
-Sign-off (the run of ``make signoff``'s command, 19:32 UTC on): every check that had ended by 20:02 UTC passed
-but electrical, which fails on one pin, the one the swap's resize could not route:
+Sign-off (``make signoff``'s command, 19:32 to 20:28 UTC, drc the longest at 3,323 s): every check passes
+but electrical, which fails on one pin, the one whose larger driver the swap could not route:
 
 ::
 
@@ -169,3 +169,16 @@ but electrical, which fails on one pin, the one the swap's resize could not rout
    PASS  size, design, structure, placement, bench, grid, coverage, crossings, equiv, lvs, parasitics
    PASS  slack        39 of 39 items passed
    PASS  corners, power, macros, gatesim (24 of 24), rtl
+   PASS  ir (VDD 1.29%, VSS 1.44%), mutants (96.7%, control 100%), exceptions, constrained
+   PASS  clocks       22 of 22 items passed   (port-register skew 42.9 ps, clock-pin slew 56.4 ps at TT)
+   PASS  sdc, routing
+   PASS  drc          3 of 3 items passed   (120,830 markers in 16 rules that stock blocks break too, not judged)
+   PASS  goals, record (17 of 17 against signoff-9's figures)
+   figures: ... cell_area_um2=16212 wire_length_um=1.3595e+06 power_mw=141.32 setup_slack_ns=0.013126 hold_slack_ns=0.00221 ...
+   SIGNOFF FAIL osu_switch (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Setup is +13.1 ps at SS, +135.1 ps at TT and +206.5 ps at FF; hold +15.7 ps at SS, +11.3 ps at TT and +2.2 ps at
+FF, in both modes. The lock check is not applicable in the clone's folder, which has no copy of the locked
+limits beside it. ``signoff run signoff/osu_switch.toml --release`` was not run on this build: with electrical
+failing it cannot pass, and the session had no hour left for it. The next change is the one above (grow the
+driver in round 3, routed in the session of rounds 1 and 2), then ``make signoff`` from a clean checkout again.

@@ -24,7 +24,7 @@ swap gives a larger driver to a slew pin that no flavour mends and routes its ne
 build from a clean checkout, `route-11` (`runs/route_eleventh.rst`: `make signoff` through the GDS, then the
 views, `signoff` and the own checks by hand side by side with the Makefile's commands), fails sign-off's
 electrical check on one pin, `wire11537/A` at 0.376 ns against 0.32 at SS, whose larger driver did not route;
-its own checks pass (insertion 349.5 ps, skew 70.4 ps at SS). So there is no SIGNOFF PASS from a clean checkout,
+its sign-off (`signoff-11`) ends SIGNOFF FAIL with 27 checks passed and electrical failed, and its own checks pass (insertion 349.5 ps, skew 70.4 ps at SS). So there is no SIGNOFF PASS from a clean checkout,
 and release and closure wait for it.
 
 Release 1.0 (tag `v1.0`, run `route-4`) is the hand-off of record; it was not signed off.
