@@ -129,9 +129,10 @@ Closed:
   (`doc/pin_table.rst`), the skew table and the integration notes.
 
 Open:
-- No `make signoff` from a clean checkout of main's current flow is recorded. `route-9` passes sign-off, but it
-  is a restarted build whose tree moves ran in a stage that main no longer has. `make signoff` from a clean
-  checkout is estimated at about 6 hours at 12 threads (stage times of `cts-14`'s build).
+- No SIGNOFF PASS from a clean checkout. `route-9` passes sign-off, but it is a restarted build whose tree moves
+  ran in a stage that main no longer has; `route-11`, from a clean checkout of main, fails electrical on one pin.
+  `route-11` took 7.1 hours at 12 threads to the end of sign-off, 3.0 of them in the post-route ECO and 1.0 in
+  the swap's three route attempts. `signoff --release` has not been run on it, and release 1.0 stays on `route-4`.
 - Slew at one pin in main's flow. In `route-11` (`make signoff` from a clean checkout, `runs/route_eleventh.rst`)
   the ECO's third round routed clean but left `wire11537/A` at 376.1 ps against 320 at SS, and the swap's
   resize of its driver (`BUFx2_SL` to `BUFx4_SL`, 310.9 ps) did not route: the router stopped twice on DRT-1231
