@@ -31,7 +31,7 @@ package osu_switch_model_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h4F53_5531;
   localparam logic [31:0] LOCATOR_RESET = 32'h0000_0706;
-  localparam logic [31:0] PORT_CAP_RESET = 32'd128;
+  localparam logic [31:0] PORT_CAP_RESET = 32'd64;
 
   localparam int TABLE_ENQUEUE = 0;
   localparam int TABLE_DEQUEUE = 1;

@@ -82,6 +82,7 @@ module osu_switch #(
     // resets
     logic core_reset_n;
     logic pclk_reset_n;
+    logic pclk_reset_caught_n;
     logic core_reset_seen_in_pclk_n;
     logic pclk_reset_seen_in_core_n;
     logic tod_reset_seen_in_core_n;
@@ -90,14 +91,16 @@ module osu_switch #(
         .clk         (core_clk),
         .raw_reset_n (core_rst_n),
         .test_mode   (test_mode),
-        .reset_n     (core_reset_n)
+        .reset_n     (core_reset_n),
+        .caught_n    ()
     );
 
     reset_sync u_pclk_reset_sync (
         .clk         (pclk),
         .raw_reset_n (presetn),
         .test_mode   (test_mode),
-        .reset_n     (pclk_reset_n)
+        .reset_n     (pclk_reset_n),
+        .caught_n    (pclk_reset_caught_n)
     );
 
     // The ToD capture register has no reset, so tod_rst_n is only seen in core_clk.
@@ -107,21 +110,24 @@ module osu_switch #(
         .clk         (pclk),
         .raw_reset_n (core_rst_n),
         .test_mode   (test_mode),
-        .reset_n     (core_reset_seen_in_pclk_n)
+        .reset_n     (core_reset_seen_in_pclk_n),
+        .caught_n    ()
     );
 
     reset_sync u_pclk_reset_to_core (
         .clk         (core_clk),
         .raw_reset_n (presetn),
         .test_mode   (test_mode),
-        .reset_n     (pclk_reset_seen_in_core_n)
+        .reset_n     (pclk_reset_seen_in_core_n),
+        .caught_n    ()
     );
 
     reset_sync u_tod_reset_to_core (
         .clk         (core_clk),
         .raw_reset_n (tod_rst_n),
         .test_mode   (test_mode),
-        .reset_n     (tod_reset_seen_in_core_n)
+        .reset_n     (tod_reset_seen_in_core_n),
+        .caught_n    ()
     );
 
     // slot phase
@@ -206,6 +212,7 @@ module osu_switch #(
     apb_bridge u_apb_bridge (
         .pclk                     (pclk),
         .pclk_reset_n             (pclk_reset_n),
+        .pclk_reset_caught_n      (pclk_reset_caught_n),
         .core_reset_seen_n        (core_reset_seen_in_pclk_n),
         .apb_psel                 (apb_psel),
         .apb_penable              (apb_penable),

@@ -215,7 +215,7 @@ module register_file (
     for (genvar p = 0; p < 4; p++) begin : g_port_cap
         always_ff @(posedge clk) begin
             if (!reset_n) begin
-                port_cap[p] <= 9'd128;
+                port_cap[p] <= 9'd64;
             end else if (write_enable && word == WORD_PORT_CAP + 10'(p)) begin
                 port_cap[p] <= register_write_data[8:0];
             end

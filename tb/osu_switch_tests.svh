@@ -602,7 +602,7 @@ task automatic test_stall();
   cycle_before = cycle;
   apb.expect_value(REG_PORT_SLOTS + 12'd12, PORT_CAP_RESET, "PORT_SLOTS[3] at its cap");
   model.known_at_cap[3] = 1;
-  apb.check_status(LOCATOR_SYNC, SLOTS - 128 - 24, SLOTS - 128);
+  apb.check_status(LOCATOR_SYNC, SLOTS - int'(PORT_CAP_RESET) - 24, SLOTS - int'(PORT_CAP_RESET));
   for (int p = 0; p < 3; p++) begin
     apb.read_register(REG_PORT_SLOTS + 12'(4 * p), value, error, started, ended);
     if (error || value > 24) fail($sformatf("PORT_SLOTS[%0d] reads %0d while port 3 stalls", p, value));
@@ -1401,7 +1401,7 @@ task automatic core_reset_in_burst(input real delay_ns);
         write = random.chance(50);
         data = random.next();
         apb.access(write, REG_CTX_DATA_LO, data, value, error, started, ended, 1);
-        if (reset_cycle < 0 || real'(ended - reset_cycle) <= pclk_cycles + 1.0) begin
+        if (reset_cycle < 0 || real'(ended - reset_cycle) <= 2.0 * pclk_cycles + 1.0) begin
           if (error && reset_cycle < 0) fail("back-to-back access ended with PSLVERR before the core reset");
           if (!error && write) held = data;
           if (!error && !write && value !== held)
