@@ -177,14 +177,137 @@ proc repair_all {hold_margin buffer_percent label} {
   }
 }
 
+# Margins of the timing figures that a swap or a resize must keep, in ps
+set setup_margin_ps 5.0
+set hold_margin_ps 2.0
+
+proc worst_ps {} {
+  set unit [expr {[sta::time_ui_sta 1.0] * 1e12}]
+  set figures {}
+  foreach corner $::corners {
+    lappend figures [expr {[worst_slack -corner $corner -max] * $unit}] \
+      [expr {[worst_slack -corner $corner -min] * $unit}]
+  }
+  return $figures
+}
+# True when no corner's setup or hold falls below the smaller of its value in
+# before and the margin.
+proc keeps_figures {before} {
+  foreach {setup hold} [worst_ps] {setup_before hold_before} $before {
+    if {$setup < min($setup_before, $::setup_margin_ps) - 1e-3} { return 0 }
+    if {$hold < min($hold_before, $::hold_margin_ps) - 1e-3} { return 0 }
+  }
+  return 1
+}
+proc swap {inst master} {
+  set old [$inst getMaster]
+  if {![$inst swapMaster $master]} { return "" }
+  return $old
+}
+
+# a pin's worst slew over corners and edges, in the report's unit
+proc slew_of {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+# The pins over the slew limit and their limits, from the timer's report
+proc slew_violators {report} {
+  report_check_types -max_slew -violators > $::env(BUILD_DIR)/$report
+  set file [open $::env(BUILD_DIR)/$report]
+  set limits [dict create]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+      dict set limits $pin $limit
+    }
+  }
+  close $file
+  return $limits
+}
+# The driving cell of a pin's net, or "" for a port or a macro
+proc net_driver_inst {pin} {
+  set driver ""
+  foreach driver_pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    set driver [sta::sta_to_db_inst [$driver_pin instance]]
+  }
+  if {$driver eq "NULL" || ($driver ne "" && [[$driver getMaster] isBlock])} { return "" }
+  return $driver
+}
+
+# The next larger cells of inst's function and flavour, smallest drive first;
+# x1p and xp cells are in the flow's don't-use list.
+proc larger_masters {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^([A-Z0-9]+)x([0-9]+)(f?)_ASAP7_75t_(SL|L|R)$} $name -> function drive fast flavour]} { return {} }
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp "^${function}x(\[0-9\]+)(f?)_ASAP7_75t_${flavour}\$" [$master getName] -> other other_fast]} {
+        if {$other > $drive || ($other == $drive && $other_fast eq "f" && $fast eq "")} {
+          lappend found [list [expr {$other * 2 + ($other_fast eq "f")}] $master]
+        }
+      }
+    }
+  }
+  set masters {}
+  foreach entry [lsort -integer -index 0 $found] { lappend masters [lindex $entry 1] }
+  return $masters
+}
+
+# Each pin of limits (pin, limit) still over its limit gets its driver resized
+# to the smallest next larger cell that takes the pin under the limit less
+# margin percent, or else under the limit, while no corner's setup or hold
+# falls below the smaller of its value before and the margin. Returns the
+# number of drivers resized; the caller legalizes and routes.
+proc resize_drivers {label limits margin} {
+  set resized 0
+  dict for {name limit} $limits {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    set driver [net_driver_inst $pin]
+    if {$driver eq ""} continue
+    set slew [slew_of $pin]
+    if {$slew <= $limit} continue
+    set kept ""
+    foreach target [list [expr {$limit * (1.0 - $margin / 100.0)}] $limit] {
+      foreach master [larger_masters $driver] {
+        set before [worst_ps]
+        set old [swap $driver $master]
+        if {$old eq ""} continue
+        set new_slew [slew_of $pin]
+        if {$new_slew <= $target && [keeps_figures $before]} {
+          set kept [list $old $master $new_slew]
+          break
+        }
+        swap $driver $old
+      }
+      if {$kept ne ""} break
+    }
+    if {$kept eq ""} {
+      puts [format "$::eco_tag: $label: no larger driver takes %s under %s (%s %.2f)" $name $limit \
+        [[$driver getMaster] getName] $slew]
+      continue
+    }
+    lassign $kept old master new_slew
+    puts [format "$::eco_tag: $label: resize for slew %s (limit %s): %s %s to %s, %.2f to %.2f" $name $limit \
+      [$driver getName] [$old getName] [$master getName] $slew $new_slew]
+    incr resized
+  }
+  return $resized
+}
+
 # Slew and capacitance once more, on the extraction of the routed database,
 # with a margin, and only the nets that this touches routed again. In run
 # route-10 round 2's repair (on round 1's extraction) left 8 slew misses once
 # its own nets were routed, up to 370 ps against 320 on a wire buffer
 # (BUFx2_SL) that drove 43 fF over 81 um, which no threshold swap can mend.
 # The margin leaves room for the difference between the global router's
-# estimate of a new net and its extraction. fallback names the procedure that
-# ends the stage with the earlier database when the router does not end clean.
+# estimate of a new net and its extraction. A pin that repair_design leaves
+# over the limit gets a larger driver here (resize_drivers), so that its route
+# runs in the session that routed the block: in run route-11 repair_design left
+# wire11537/A at 376 ps with its net unchanged, and the threshold swap's resize
+# of its driver, routed in a session of its own read from the file, stopped
+# twice on DRT-1231 and ended at 18 violations. fallback names the procedure
+# that ends the stage with the earlier database when the router does not end
+# clean.
 proc repair_electrical {label margin prefix fallback} {
   set block [ord::get_db_block]
   set pins_before [net_pins]
@@ -192,6 +315,11 @@ proc repair_electrical {label margin prefix fallback} {
   set masters_before [masters]
   global_route -start_incremental
   repair_design -slew_margin $margin -cap_margin $margin
+  set left [slew_violators ${prefix}_slew.rpt]
+  puts "$::eco_tag: $label: [dict size $left] pins over the slew limit after repair_design"
+  if {[dict size $left]} {
+    puts "$::eco_tag: $label: [resize_drivers $label $left $margin] drivers resized"
+  }
   legalize_new $masters_before
   set changed [destroy_changed $pins_before]
   global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/${prefix}_congestion.rpt

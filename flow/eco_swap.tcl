@@ -36,27 +36,8 @@ extract 5_3_swap_before
 eco_report before
 
 set time_unit_ps [expr {[sta::time_ui_sta 1.0] * 1e12}]
-set hold_margin_ps 2.0
-set setup_margin_ps 5.0
 set flavours {SL L R}
 
-proc worst_ps {} {
-  set figures {}
-  foreach corner $::corners {
-    lappend figures [expr {[worst_slack -corner $corner -max] * $::time_unit_ps}] \
-      [expr {[worst_slack -corner $corner -min] * $::time_unit_ps}]
-  }
-  return $figures
-}
-# True when no corner's setup or hold falls below the smaller of its value in
-# before and the margin.
-proc keeps_figures {before} {
-  foreach {setup hold} [worst_ps] {setup_before hold_before} $before {
-    if {$setup < min($setup_before, $::setup_margin_ps) - 1e-3} { return 0 }
-    if {$hold < min($hold_before, $::hold_margin_ps) - 1e-3} { return 0 }
-  }
-  return 1
-}
 # The same cell one flavour slower (step 1) or faster (step -1), or "".
 proc flavour_master {inst step} {
   set name [[$inst getMaster] getName]
@@ -66,12 +47,6 @@ proc flavour_master {inst step} {
   set master [$::db findMaster $base[lindex $::flavours $index]]
   return [expr {$master eq "NULL" ? "" : $master}]
 }
-proc swap {inst master} {
-  set old [$inst getMaster]
-  if {![$inst swapMaster $master]} { return "" }
-  return $old
-}
-
 # ---- Hold
 set swapped 0
 set endpoints 0
@@ -138,19 +113,7 @@ foreach line $unmet {
 }
 
 # ---- Slew
-report_check_types -max_slew -violators > $::env(BUILD_DIR)/5_3_swap_slew.rpt
-set file [open $::env(BUILD_DIR)/5_3_swap_slew.rpt]
-set slew_limits [dict create]
-foreach line [split [read $file] \n] {
-  if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
-    dict set slew_limits $pin $limit
-  }
-}
-close $file
-# a pin's worst slew over corners and edges, in the report's unit
-proc slew_of {pin} {
-  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-}
+set slew_limits [slew_violators 5_3_swap_slew.rpt]
 set slew_swaps 0
 dict for {name limit} $slew_limits {
   set pin [get_pins -quiet $name]
@@ -206,32 +169,13 @@ puts "swap_eco: slew: [dict size $slew_limits] pins over the limit, $slew_swaps 
 # in legalization, and only their nets are routed again. The database of the
 # swaps above is kept if the router stops or ends with violations
 # (5_3_swap_resize.failed says why).
-set still_over {}
+set still_over [dict create]
 dict for {name limit} $slew_limits {
   set pin [get_pins -quiet $name]
-  if {[llength $pin] && [slew_of $pin] > $limit} { lappend still_over $name $limit }
+  if {[llength $pin] && [slew_of $pin] > $limit} { dict set still_over $name $limit }
 }
 file delete -force $::env(BUILD_DIR)/5_3_swap_resize.failed
-# The next larger cells of inst's function and flavour, smallest drive first;
-# x1p and xp cells are in the flow's don't-use list.
-proc larger_masters {inst} {
-  set name [[$inst getMaster] getName]
-  if {![regexp {^([A-Z0-9]+)x([0-9]+)(f?)_ASAP7_75t_(SL|L|R)$} $name -> function drive fast flavour]} { return {} }
-  set found {}
-  foreach lib [$::db getLibs] {
-    foreach master [$lib getMasters] {
-      if {[regexp "^${function}x(\[0-9\]+)(f?)_ASAP7_75t_${flavour}\$" [$master getName] -> other other_fast]} {
-        if {$other > $drive || ($other == $drive && $other_fast eq "f" && $fast eq "")} {
-          lappend found [list [expr {$other * 2 + ($other_fast eq "f")}] $master]
-        }
-      }
-    }
-  }
-  set masters {}
-  foreach entry [lsort -integer -index 0 $found] { lappend masters [lindex $entry 1] }
-  return $masters
-}
-if {[llength $still_over]} {
+if {[dict size $still_over]} {
   write_db $::env(BUILD_DIR)/5_3_swap_flavours.odb
   proc keep_flavours {reason} {
     keep_earlier "resize: $reason" 5_3_swap.odb 5_3_swap_flavours.odb 5_3_swap_resize.failed
@@ -239,32 +183,8 @@ if {[llength $still_over]} {
   set pins_before [net_pins]
   set masters_before [masters]
   global_route -start_incremental
-  set resized 0
-  foreach {name limit} $still_over {
-    set pin [get_pins -quiet $name]
-    set net [get_nets -quiet -of_objects $pin]
-    set driver ""
-    foreach driver_pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      set driver [sta::sta_to_db_inst [$driver_pin instance]]
-    }
-    if {$driver eq "" || $driver eq "NULL" || [[$driver getMaster] isBlock]} continue
-    set slew [slew_of $pin]
-    if {$slew <= $limit} continue
-    foreach master [larger_masters $driver] {
-      set before [worst_ps]
-      set old [swap $driver $master]
-      if {$old eq ""} continue
-      set new_slew [slew_of $pin]
-      if {$new_slew <= $limit && [keeps_figures $before]} {
-        puts [format "swap_eco: resize for slew %s (limit %s): %s %s to %s, %.2f to %.2f" $name $limit \
-          [$driver getName] [$old getName] [$master getName] $slew $new_slew]
-        incr resized
-        break
-      }
-      swap $driver $old
-    }
-  }
-  puts "swap_eco: resize: [expr {[llength $still_over] / 2}] pins over the limit after the swaps, $resized drivers resized"
+  set resized [resize_drivers resize $still_over 0]
+  puts "swap_eco: resize: [dict size $still_over] pins over the limit after the swaps, $resized drivers resized"
   if {$resized > 0} {
     legalize_new $masters_before
     set changed [destroy_changed $pins_before]

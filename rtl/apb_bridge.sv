@@ -7,7 +7,6 @@ module apb_bridge (
     // pclk side
     input  logic        pclk,
     input  logic        pclk_reset_n,
-    input  logic        pclk_reset_caught_n,
     input  logic        core_reset_seen_n,
     input  logic        apb_psel,
     input  logic        apb_penable,
@@ -134,11 +133,11 @@ module apb_bridge (
         end
     end
 
-    // The gate uses the synchronizer's second stage, which falls with presetn, so the outputs go low as soon as
-    // presetn falls, before the registers clear. It drives only these outputs.
-    assign apb_pready = answer_ready && pclk_reset_caught_n;
-    assign apb_pslverr = answer_error && pclk_reset_caught_n;
-    assign apb_prdata = answer_data & {32{pclk_reset_caught_n}};
+    // Gating with the synchronized reset takes the outputs low as soon as presetn falls, a cycle before the
+    // registers clear.
+    assign apb_pready = answer_ready && pclk_reset_n;
+    assign apb_pslverr = answer_error && pclk_reset_n;
+    assign apb_prdata = answer_data & {32{pclk_reset_n}};
 
     // core_clk side
 

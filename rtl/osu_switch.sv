@@ -82,7 +82,6 @@ module osu_switch #(
     // resets
     logic core_reset_n;
     logic pclk_reset_n;
-    logic pclk_reset_caught_n;
     logic core_reset_seen_in_pclk_n;
     logic pclk_reset_seen_in_core_n;
     logic tod_reset_seen_in_core_n;
@@ -95,12 +94,14 @@ module osu_switch #(
         .caught_n    ()
     );
 
+    // The pclk side's reset reaches only flops that it clears, so it asserts with presetn. The bridge then
+    // drops its request toggle early enough for the core side's hold (Resets on either side).
     reset_sync u_pclk_reset_sync (
         .clk         (pclk),
         .raw_reset_n (presetn),
         .test_mode   (test_mode),
-        .reset_n     (pclk_reset_n),
-        .caught_n    (pclk_reset_caught_n)
+        .reset_n     (),
+        .caught_n    (pclk_reset_n)
     );
 
     // The ToD capture register has no reset, so tod_rst_n is only seen in core_clk.
@@ -212,7 +213,6 @@ module osu_switch #(
     apb_bridge u_apb_bridge (
         .pclk                     (pclk),
         .pclk_reset_n             (pclk_reset_n),
-        .pclk_reset_caught_n      (pclk_reset_caught_n),
         .core_reset_seen_n        (core_reset_seen_in_pclk_n),
         .apb_psel                 (apb_psel),
         .apb_penable              (apb_penable),

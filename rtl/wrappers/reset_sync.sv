@@ -1,8 +1,4 @@
-// Reset synchronizer. Two flops with an asynchronous clear catch the reset pin however short its pulse, and a
-// third flop without a clear gives the domain its reset: it asserts and releases only at a clock edge, at the
-// first edge after the pin falls and the third after it rises. No reset therefore changes between the edges of
-// the clock that it resets, so it never reaches two flops' D pins with values that differ at one edge.
-// caught_n is the second stage itself: it falls with the pin and feeds only output gates, never a D pin.
+// Reset synchronizer
 module reset_sync (
     input  logic clk,
     input  logic raw_reset_n,
@@ -25,6 +21,10 @@ module reset_sync (
         end
     end
 
+    // A reset that falls between clock edges can reach two flops' D pins with values that differ at the next
+    // edge. Where it reaches a flop that it does not clear, that flop keeps the split, so reset_n is taken
+    // through one more flop and changes only at an edge. caught_n falls with the pin and suits logic whose
+    // reset reaches only flops that it clears.
     always_ff @(posedge clk) begin
         stage3 <= stage2;
     end
