@@ -11,9 +11,19 @@ Resets and synchronizers
 ------------------------
 
 Every reset pin feeds only ``reset_sync`` instances. A ``reset_sync`` holds two flops with an asynchronous
-clear, so its output falls as soon as the pin falls and rises on the second clock edge after the pin rises.
-Everything behind it resets synchronously. In test mode the output is the pin itself, so the tester controls
-reset during scan.
+clear and a third flop without one. The second flop (output ``caught_n``) falls as soon as the pin falls and
+rises on the second clock edge after the pin rises. The third (output ``reset_n``) follows it one edge later,
+so it falls at the first clock edge after the pin falls, or the second when it resolves late, and rises on the
+third edge after the pin rises. Everything behind a synchronizer resets synchronously. In test mode both
+outputs are the pin itself, so the tester controls reset during scan.
+
+A reset that falls between two clock edges reaches the D pins of the flops behind it by paths of different
+delay, so at the next edge some flops can take the reset and others not. A flop that the reset clears is
+cleared at the edge after, since every reset lasts at least two cycles. A flop that it does not clear keeps
+the split, as ``register_request`` and ``core_waiting`` in the bridge's core side would, with the bridge
+left waiting for an answer that never comes. Every output that reaches such a flop is therefore ``reset_n``.
+Only the pclk side of the bridge uses ``caught_n``: ``pclk_reset_n`` reaches only the flops that it clears,
+and the bridge must drop its request toggle early for the core side's hold (see Resets on either side).
 
 .. list-table::
    :header-rows: 1
@@ -25,29 +35,28 @@ reset during scan.
    * - ``u_core_reset_sync``
      - ``core_rst_n``
      - core_clk
-     - every core_clk unit (``core_reset_n``)
+     - every core_clk unit (``core_reset_n``, from ``reset_n``)
    * - ``u_pclk_reset_sync``
      - ``presetn``
      - pclk
-     - pclk side of the APB bridge (``pclk_reset_n``)
-   * - ``u_tod_reset_sync``
-     - ``tod_rst_n``
-     - tod_clk
-     - nothing at present, because the capture register has no reset
+     - pclk side of the APB bridge (``pclk_reset_n``, from ``caught_n``)
    * - ``u_core_reset_to_pclk``
      - ``core_rst_n``
      - pclk
-     - pclk side of the APB bridge (``core_reset_seen_n``)
+     - pclk side of the APB bridge (``core_reset_seen_n``, from ``reset_n``)
    * - ``u_pclk_reset_to_core``
      - ``presetn``
      - core_clk
-     - core side of the APB bridge (``pclk_reset_seen_n``)
+     - core side of the APB bridge (``pclk_reset_seen_n``, from ``reset_n``)
    * - ``u_tod_reset_to_core``
      - ``tod_rst_n``
      - core_clk
-     - ``tod_sync`` (``tod_reset_seen_n``)
+     - ``tod_sync`` (``tod_reset_seen_n``, from ``reset_n``)
 
-Because assertion is asynchronous, a pulse shorter than a cycle of the observing clock is still seen. The
+The tod_clk domain has no synchronizer of its own, because its capture register has no reset.
+
+Because the first two flops are cleared asynchronously, a pulse shorter than a cycle of the observing clock is
+still seen, and ``reset_n`` then stays low for at least one cycle. The
 interface requires every reset pin to stay low for at least two cycles of its own clock, and the arguments
 below rely on that.
 
@@ -146,11 +155,14 @@ bench run at that ratio passes, but the arguments below have not been worked thr
 #. The pclk side clears ``request_toggle``, ``access_active`` and the answer at the first or second pclk
    edge after ``presetn`` falls. Because ``presetn`` is held for two pclk cycles, that edge comes at least
    one pclk cycle (nine core_clk cycles) before ``presetn`` rises.
-#. ``pclk_reset_seen_n`` falls with ``presetn``. The core side clears ``done_toggle`` at the next core_clk
-   edge and loads ``request_seen`` in every cycle until two core_clk edges after ``presetn`` rises. The last
-   change of ``request_toggle`` is then at least eleven core_clk edges old, so ``request_seen`` ends at the
-   settled 0 and no phantom request follows.
-#. ``done_toggle`` fell within one core_clk cycle of the fall of ``presetn``, at least 18 ns before it
+#. ``pclk_reset_seen_n`` falls at the first core_clk edge after ``presetn`` falls, or the second. The core
+   side clears ``done_toggle`` at the next core_clk edge and loads ``request_seen`` in every cycle until three
+   core_clk edges after ``presetn`` rises. The last change of ``request_toggle`` is then at least twelve
+   core_clk edges old, so ``request_seen`` ends at the settled 0 and no phantom request follows. Because
+   ``pclk_reset_seen_n`` changes only at core_clk edges, ``request_seen``, ``register_request`` and
+   ``core_waiting`` all see it from the same edge. A request that arrives as it falls is therefore taken in
+   full or not at all, and never leaves ``core_waiting`` set with no request made.
+#. ``done_toggle`` fell within two core_clk cycles of the fall of ``presetn``, at least 17 ns before it
    rises. ``done_synced`` has settled by the second pclk edge after ``presetn`` rises, and ``done_seen``
    by the third, which is the first edge at which the bridge can start an access. The first completion it
    can see is therefore that access's own.
@@ -159,23 +171,30 @@ bench run at that ratio passes, but the arguments below have not been worked thr
 
 ``core_rst_n`` alone:
 
-#. The core side resets, ``done_toggle`` is 0, and the queue manager holds ``init_busy`` high from its
-   first reset edge until the context memories are cleared (about 2,100 core_clk cycles). The core side
-   loads ``request_seen`` in every one of those cycles.
-#. ``core_reset_seen_n`` falls with ``core_rst_n``. At the next pclk edge an access in flight ends with
-   PSLVERR and ``request_toggle`` drops to 0. That drop has settled in ``request_synced`` about 14 ns after
-   the reset began, far inside initialization, so the last write is not replayed.
-#. ``core_reset_seen_n`` rises two pclk edges after ``core_rst_n``. ``init_busy`` rose no later than
-   ``core_rst_n``, so ``busy_synced`` shows it after the third pclk edge at the latest. The bridge refuses
-   accesses at that third edge as well (``core_release_wait``), which covers a first stage that resolved
-   late. From then on ``busy_synced`` refuses accesses until initialization ends.
+#. The core side resets from the second core_clk edge after ``core_rst_n`` falls, or the third.
+   ``done_toggle`` is 0, and the queue manager holds ``init_busy`` high from its first reset edge until the
+   context memories are cleared (about 2,100 core_clk cycles). The core side loads ``request_seen`` in every
+   one of those cycles.
+#. ``core_reset_seen_n`` falls at the first pclk edge after ``core_rst_n`` falls, or the second. An access in
+   flight ends with PSLVERR: ``apb_pready`` and ``apb_pslverr`` rise at the second pclk edge after the fall,
+   so the master samples them at the third (one edge later when the synchronizer resolves late). An access
+   whose answer reached the pclk side before then ends normally. ``request_toggle`` drops to 0 at the same
+   edge, and the drop has settled in ``request_synced`` at most about 34 ns after the reset began, far inside
+   initialization, so the last write is not replayed. The reset's own drop of ``done_toggle`` comes at the
+   second core_clk edge at the earliest and needs two more pclk edges, so it cannot be taken for a
+   completion before the error is registered, and the error goes first at the same edge.
+#. ``core_reset_seen_n`` rises three pclk edges after ``core_rst_n`` rises. ``init_busy`` rose within three
+   core_clk cycles of the fall, so no later than about 1.2 ns after ``core_rst_n`` rose, and ``busy_synced``
+   shows it after the fourth pclk edge after that rise at the latest. The bridge refuses accesses at that
+   fourth edge as well (``core_release_wait``), which covers a first stage that resolved late. From then on
+   ``busy_synced`` refuses accesses until initialization ends.
 #. The drop of ``done_toggle`` reached ``done_seen`` during that time. After initialization both toggles and
    both copies are 0, and the first access is carried out once and answered by its own completion.
 
 When both resets come together, each side is held by its own reset and the two arguments apply in turn.
 
 The core side depends on one property of ``init_busy``: it must be high from the first or second core_clk
-edge of every core reset until initialization is complete. A queue manager that raises it later would let
+edge at which ``core_reset_n`` is low until initialization is complete. A queue manager that raises it later would let
 the drop of ``request_toggle`` arrive after the hold and cause a replay.
 
 .. list-table::
@@ -191,7 +210,8 @@ the drop of ``request_toggle`` arrive after the hold and cause a replay.
      - served normally once the bridge leaves reset
      - carried out once
    * - ``core_rst_n`` falls during an access
-     - PSLVERR at the next pclk edge
+     - PSLVERR: ``apb_pready`` and ``apb_pslverr`` rise at the second pclk edge after the fall, so the master
+       samples them at the third
      - the access is lost with the reset
    * - access during a core reset or initialization
      - PSLVERR with no wait state
@@ -331,8 +351,8 @@ Clock-domain crossings
      -
    * - ``tod_rst_n``
      - pin
-     - tod_clk, core_clk
-     - reset, ``u_tod_reset_sync`` and ``u_tod_reset_to_core``
+     - core_clk
+     - reset, ``u_tod_reset_to_core``
      -
 
 ``tod_gray`` is asynchronous to core_clk only through the capture register. The APB pins are in pclk.

@@ -401,8 +401,9 @@ Reset
 -----
 
 Control flops reset synchronously, and the wide data registers have no reset. ``out<p>_valid``,
-``out<p>_first`` and ``out<p>_last`` are low from the first core_clk edge of a reset, and a reset in
-mid-traffic leaves no beat, request or descriptor behind.
+``out<p>_first`` and ``out<p>_last`` are low from the second core_clk edge after ``core_rst_n`` falls (the
+third when its synchronizer resolves late), and a reset in mid-traffic leaves no beat, request or descriptor
+behind.
 
 Sizes
 -----

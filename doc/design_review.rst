@@ -50,15 +50,17 @@ covers it. Bench runs are named by their ``+test`` argument (see :doc:`verificat
      - After an odd number of transfers both handshake toggles are 1. ``presetn`` alone makes the core run a
        phantom transfer, ``core_rst_n`` alone makes it replay the last write.
      - serious
-     - Each side sees the other's reset through a synchronizer of its own. Both halves of the handshake go
-       idle while either side is in reset, and each reloads its last-seen toggle then.
-     - ``resets``
+     - Each side sees the other's reset through a synchronizer of its own, whose output changes only at a
+       clock edge. Both halves of the handshake go idle while either side is in reset, and each reloads its
+       last-seen toggle then.
+     - ``resets``, and the gate-level ``reset-race`` run with ``presetn`` swept across the request cycle
    * - DR-6
      - A port whose mapper holds ready low keeps every block it is given. The free slots fill in about 3,000
        cycles and the other ports then drop every block.
      - serious
-     - A slot cap per port (PORT_CAP, 128 at reset). A block for a port at its cap is dropped and counted.
-     - ``stall`` (one port stalled for 20,000 cycles)
+     - A slot cap per port (PORT_CAP, 64 at reset, so that the four caps add up to the 256 slots and every
+       port can always take its cap's worth). A block for a port at its cap is dropped and counted.
+     - ``stall`` (one port stalled for 20,000 cycles), ``two_stalled`` (two ports stalled at the reset caps)
    * - DR-7
      - Each macro shared its offset with the registers on its own pins, so the offsets helped no path. A
        +150 ps group put about 1,566 endpoints short of hold at FF, 10 to 14% of cell area in hold buffers. The

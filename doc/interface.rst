@@ -33,8 +33,12 @@ Clocks and resets
      - in
      - Active-low reset of the pclk domain.
 
-Every reset is taken through a two-stage synchronizer of its own domain, so the domain leaves reset two of its
-clock edges after the reset port rises. A reset must be held low for at least two cycles of its own clock.
+Each reset port feeds synchronizers of two flops that the port clears, followed by a third flop. The core_clk
+domain takes its reset from the third flop, so it enters reset at the first core_clk edge after ``core_rst_n``
+falls (the second when that flop resolves late) and leaves reset three core_clk edges after ``core_rst_n``
+rises. The pclk domain takes its reset from the second flop, so it is in reset as soon as ``presetn`` falls and
+leaves reset two pclk edges after ``presetn`` rises. ``tod_rst_n`` is seen only in core_clk (see Time of day). A
+reset must be held low for at least two cycles of its own clock.
 
 Ingress
 -------
@@ -129,10 +133,11 @@ Each data block from the locator is checked in this order, and the first rule th
      - queued on its service, BLOCKS_IN counts it
 
 A service's queue port is the port field of its enqueue context at the time the queue's first block is
-accepted (the queue was empty before it). The queue keeps that port until it empties, so a port change made
-over APB while the service has blocks queued takes effect with the service's next first block. The cap and the
-PORT_SLOTS count use the queue port, so every slot is counted and released on the port that sends it. A slot
-counts against its port from the block's acceptance until its last beat has been read from the buffer.
+accepted (the queue was empty before it). The queue keeps that port until it empties, which it does when its
+last block is started, even if that block has not yet left. A port change made over APB while the service has
+blocks queued therefore takes effect with the service's next first block. The cap and the PORT_SLOTS count use
+the queue port, so every slot is counted and released on the port that sends it. A slot counts against its
+port from the block's acceptance until its last beat has been read from the buffer.
 
 Egress ports
 ------------
@@ -172,10 +177,12 @@ The words of one block are sent in order on one port with no other block's words
 may be low between words. Once valid is high it stays high, with every output held, until the word is
 transferred. Valid is low while core_clk is in reset or initializing.
 
-Order. The blocks of one service leave in the order in which they were accepted, all on the service's queue
-port. Each port serves the services queued on it in round robin, one block per turn, and a service that is
-queued after the port's current turn order is served at the end of the round. The order between blocks of
-different services on one port is otherwise free. How the ports take turns is described below.
+Order. Every block leaves on the queue port that its service had when the block was accepted. On each port,
+the blocks of one service leave in the order in which they were accepted. After a port change, blocks that the
+old port has already started may leave after later blocks on the new port. Each port serves the services
+queued on it in round robin, one block per turn, and a service that is queued after the port's current turn
+order is served at the end of the round. The order between blocks of different services on one port is
+otherwise free. How the ports take turns is described below.
 
 Rate word. ``out<p>_rate[38:24]`` is the low 15 bits of the service's accepted-block count, and
 ``out<p>_rate[23:0]`` the time of day, both as recorded by the most recent accepted block of the service before
@@ -185,8 +192,9 @@ the block's first word leaves. The time of day is one that ``tod_gray`` carried 
 acceptance, at most about 30 core_clk cycles before it, unless the time of day was held (see the reset of
 tod_clk below).
 
-A port that holds ``ready`` low stops only its own traffic. Its blocks wait in the buffer up to its cap, and
-blocks beyond the cap are dropped. The other ports keep their throughput.
+A port that holds ``ready`` low stops its own traffic. Its blocks wait in the buffer up to its cap, and blocks
+beyond the cap are dropped. The other ports keep their throughput while the caps meet the rule given for
+PORT_CAP.
 
 Throughput. With every port ready, the switch sends one block every three core_clk cycles in all, 512 bits a
 cycle, which is 460.8 Gb/s at 900 MHz. One port on its own reaches its line rate of 256 bits a cycle.
@@ -210,7 +218,9 @@ take their starts in turn. With all four ports ready and backlogged, each sends 
 
 Blocks that arrive back to back at ingress are accepted in consecutive block times. At a ready port, the first
 word of a block leaves a fixed number of core_clk cycles after the block's start, the same number on every
-port, unless the port is still sending an earlier block in that cycle. It never leaves earlier. For example,
+port, unless the port is still sending an earlier block in that cycle, or another port is draining blocks that
+waited while that port held ``ready`` low. The ready port's bank reads may then wait for their turn, so its
+first word leaves later and it has room later. The first word never leaves earlier. For example,
 when blocks for ports 2, 2 and 0 arrive back to back at idle, ready ports, they start in the order 2, 0, 2.
 Port 2 takes the first start and none in the block time after it, and in the block time after that port 0
 comes before port 2. If the first block's first word leaves in cycle t, the block for port 0 leaves in cycle
@@ -287,7 +297,8 @@ All registers are 32 bits wide and lie in core_clk. Unlisted bits read 0.
      - LOCATOR
      - RW
      - 0x0706
-     - [3:0] presync_good, [11:8] sync_bad. A value of 0 acts as 1.
+     - [3:0] presync_good, [11:8] sync_bad. A value of 0 acts as 1. A write applies to every header check made
+       after the write ends. A check made while the write is in progress may use either value.
    * - 0x00C
      - FRAME_COUNT
      - RO
@@ -331,8 +342,9 @@ All registers are 32 bits wide and lie in core_clk. Unlisted bits read 0.
    * - 0x040 + 4p
      - PORT_CAP[p]
      - RW
-     - 128
-     - [8:0] most slots that port p may hold (0 to 256)
+     - 64
+     - [8:0] most slots that port p may hold (0 to 256). While the four caps add up to at most 256, the other
+       ports keep their throughput when one port holds ``ready`` low.
    * - 0x050 + 4p
      - PORT_SLOTS[p]
      - RO
@@ -443,7 +455,8 @@ Requests that meet
    * - Two ports that can take the start of one block time
      - The first after the port that took the last start gets it (see Order of service across ports).
    * - Two ports reading one buffer bank
-     - One read a cycle, granted in round robin. Order free.
+     - One read a cycle, granted in round robin. Order free. A ready port that waits for its turn sends its
+       first word later than the fixed time (see Order of service across ports).
    * - A block arriving during a reset or initialization
      - Ignored, not counted.
 
@@ -458,9 +471,13 @@ Resets of one domain
    * - ``core_rst_n`` alone
      - All core_clk state returns to its reset value: queues emptied, all slots free, registers and counters
        at their reset values, the locator in HUNT. The context tables are then cleared again. Egress valid is
-       low until initialization ends. An APB access in progress, or started before initialization ends, ends
-       with PSLVERR. The APB handshake returns to its idle state on both sides, so the next access after
-       initialization is carried out exactly once.
+       low until initialization ends. An APB access in progress when ``core_rst_n`` falls ends with PSLVERR.
+       ``apb_pready`` and ``apb_pslverr`` rise at the second pclk edge after the fall, so the master samples
+       them at the third. When the synchronizer that carries ``core_rst_n`` into pclk resolves late, both
+       happen one edge later. An access whose answer from the core reached the pclk side before then can still
+       end normally. An access started before initialization ends also ends with PSLVERR. The APB handshake
+       returns to its idle state on both sides, so the next access after initialization is carried out
+       exactly once.
    * - ``presetn`` alone
      - The APB front end returns to idle. An access that the core side was carrying out is finished there, but
        no answer is given for it. Traffic and all core_clk registers are unaffected. The handshake returns to
@@ -503,11 +520,11 @@ Test
 Scan shift
 ~~~~~~~~~~
 
-Every flop of the block, apart from the reset synchronizers, sits on one of 16 scan chains. The chains are
-filled one clock domain after another, tod_clk flops first, then pclk, then core_clk, so a chain can start and
-end in any of the three domains. Where a chain passes from one domain to the next, a lockup latch on the earlier
-clock holds the bit for half a cycle. This works only if the three clocks rise together, so the tester drives all
-three clock ports from one clock. No chain ends on a synchronizer stage.
+Every flop of the block, apart from the two cleared stages of each reset synchronizer, sits on one of 16 scan
+chains. The chains are filled one clock domain after another, tod_clk flops first, then pclk, then core_clk, so a
+chain can start and end in any of the three domains. Where a chain passes from one domain to the next, a lockup
+latch on the earlier clock holds the bit for half a cycle. This works only if the three clocks rise together, so
+the tester drives all three clock ports from one clock. No chain ends on a synchronizer stage.
 
 During shift the tester holds or drives the ports as follows:
 
@@ -534,5 +551,5 @@ During shift the tester holds or drives the ports as follows:
 A bit on ``scan_in[n]`` is taken by the first flop of chain n at the next rising edge of that flop's clock, and
 ``scan_out[n]`` shows the last flop of chain n. The scan netlist gives each chain's flops in order. The first
 stages of the ToD and APB synchronizers take their scan input like every other flop, so during shift data
-passes between the domains only through the lockup latches. The reset synchronizers are off the chains and stay
-released while the resets are held.
+passes between the domains only through the lockup latches. The cleared stages of the reset synchronizers are off
+the chains and stay released while the resets are held.

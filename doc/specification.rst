@@ -186,9 +186,10 @@ Clocks, resets and modes
      - APB front end
 
 Each domain has its own active-low reset, ``core_rst_n``, ``tod_rst_n`` and ``presetn``. A raw reset feeds only
-two-stage reset synchronizers, whose outputs reset the flops synchronously, so every functional flop maps to a
-plain scan flop. The raw ``core_rst_n`` and ``presetn`` each also feed a reset synchronizer in the other
-domain of the APB handshake, so both halves of the handshake see any reset at once, however short. What a reset
+reset synchronizers, whose first two stages it clears. Their outputs reset the flops synchronously, so every
+functional flop maps to a plain scan flop, and every output that reaches a flop that it does not clear changes
+only at a clock edge. The raw ``core_rst_n`` and ``presetn`` each also feed a reset synchronizer in the other
+domain of the APB handshake, so both halves of the handshake see any reset, however short. What a reset
 of one domain alone does is in :doc:`interface`.
 
 The modes are ``func`` and ``shift``. In ``shift`` all three clock ports run at 100 MHz from the tester,
