@@ -191,6 +191,17 @@ Runs
        2 must carry 1.5 words a cycle and lose nothing, and the blocks beyond the cap must be counted in
        DROP_CAP.
      - DR-6
+   * - ``two_stalled``
+     - Runs in the ``stall`` run after that test, behind a core reset. One service on each port at the reset
+       caps, with blocks back to back and the port of each drawn at random. Ports 1 and 3 hold ready low from the
+       start. After 3,000 cycles PORT_SLOTS[1] and PORT_SLOTS[3] must read their cap, and over the next 1,500
+       cycles DROP_NO_SLOT must not rise and every block for ports 0 and 2 must leave. Then port 0 holds ready
+       low and gets 20% of the blocks, port 3 gets 60%, more than its line rate, and ports 1 and 2 get 10% each.
+       After 4,000 cycles the same checks hold over 1,500 more cycles for ports 1 and 2, and DROP_CAP counts the
+       blocks beyond the caps. A bench configuration of its own runs it alone at ``OSU_EGRESS_FIFO_DEPTH=6``.
+       With PORT_CAP reset to 128 both parts fail (DROP_NO_SLOT rose by 515 and by 102, and the ready ports lost
+       their blocks).
+     - DR-6
    * - ``tod_reset``
      - ``tod_rst_n`` alone three times in mid-traffic. STATUS bit 3 and TIME_OF_DAY during and right after each
        reset, ``tod_gray`` moving in the first tod_clk cycle after release, and every rate word's time of day.
@@ -228,11 +239,12 @@ Runs
        initialization, and the first accesses after it see reset values.
      - DR-5, R2-4
 
-The eleven runs above take about 7 s together in Verilator on the RTL, 0.25 to 1.1 s and 15,000 to 48,000 core
-cycles each. A twelfth run is ``apb_back_to_back`` again with ``+core_period_ns=5``, at the lowest core_clk to
+The eleven runs above (``two_stalled`` inside ``stall``) take about 8 s together in Verilator on the RTL, and
+15,000 to 60,000 core cycles each. A twelfth run is ``apb_back_to_back`` again with ``+core_period_ns=5``, at the lowest core_clk to
 pclk ratio that :doc:`interface` allows, in 0.6 s and 20,000 core cycles. They run at the design's default egress
-FIFO depth. The second configuration is the same bench with ``OSU_EGRESS_FIFO_DEPTH=6`` defined, and runs
-``two_ports`` there, so line rate is shown at both ends of the depth range. Built by hand at depth 6, every run
+FIFO depth. Two more configurations are the same bench with ``OSU_EGRESS_FIFO_DEPTH=6`` defined. They run
+``two_ports`` and ``two_stalled`` there, so line rate and the caps are shown at both ends of the depth range.
+Sign-off counts these two for coverage and mutants only. Built by hand at depth 6, every run
 passes too (seeds 1 to 4).
 
 Each kind of check was seen to fail once. A wrapper around the design, kept outside the repository, corrupted

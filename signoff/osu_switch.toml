@@ -36,6 +36,15 @@ timescale = "1ns/1ps"
 defines = ["OSU_EGRESS_FIFO_DEPTH=6"]
 plusargs = ["+test=two_ports"]
 
+# two stalled ports at their reset caps, at the deepest egress FIFO
+[[extra_bench]]
+top = "osu_switch_tb"
+files = ["model/osu_switch_model_pkg.sv", "tb/osu_bench_if.sv", "tb/osu_bench_pkg.sv", "tb/osu_egress_checker.sv", "tb/osu_switch_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+defines = ["OSU_EGRESS_FIFO_DEPTH=6"]
+plusargs = ["+test=two_stalled"]
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -33,6 +33,7 @@ package osu_bench_pkg;
     int disabled_services[$];
     int rotate_ports[$];
     int rotate_position;
+    int port_weight[PORTS];
     int idle_percent;
     int bad_percent;
     int disabled_percent;
@@ -67,6 +68,7 @@ package osu_bench_pkg;
       consecutive_bad = 0;
       burst_position = 0;
       burst_other_ports = 0;
+      foreach (port_weight[p]) port_weight[p] = 0;
     endfunction
 
     function void push_bytes(input int count, input bit zeros);
@@ -95,6 +97,17 @@ package osu_bench_pkg;
       return service_lists[p][random.below(service_lists[p].size())];
     endfunction
 
+    // port drawn in proportion to its weight
+    function int weighted_port();
+      int roll;
+      roll = random.below(port_weight.sum());
+      for (int p = 0; p < PORTS; p++) begin
+        if (roll < port_weight[p]) return p;
+        roll -= port_weight[p];
+      end
+      return PORTS - 1;
+    endfunction
+
     function block next_traffic_block();
       int roll;
       int p;
@@ -116,7 +129,8 @@ package osu_bench_pkg;
       if (traffic_mode == TRAFFIC_ROTATE) begin
         p = rotate_ports[rotate_position];
         rotate_position = (rotate_position + 1) % rotate_ports.size();
-      end else begin
+      end else if (port_weight.sum() > 0) p = weighted_port();
+      else begin
         do p = random.below(PORTS); while (service_lists[p].size() == 0);
       end
       return data_block(pick_service(p));

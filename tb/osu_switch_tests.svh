@@ -638,6 +638,128 @@ task automatic test_stall();
   finish_run(samples);
 endtask
 
+// Every data block for the given ports that arrived in a window must have left.
+task automatic check_ports_kept(input bit [PORTS-1:0] ports, input longint from_cycle, input longint to_cycle);
+  for (int p = 0; p < PORTS; p++) begin
+    int arrived;
+    int lost;
+    block first_lost;
+    if (!ports[p]) continue;
+    arrived = 0;
+    lost = 0;
+    first_lost = null;
+    foreach (stream.service_lists[p][k]) begin
+      int service;
+      service = stream.service_lists[p][k];
+      foreach (model.blocks[service][i]) begin
+        block b;
+        b = model.blocks[service][i];
+        if (b.arrival < from_cycle || b.arrival >= to_cycle) continue;
+        arrived++;
+        if (!b.received) begin
+          lost++;
+          if (first_lost == null) first_lost = b;
+        end
+      end
+    end
+    $display("port %0d: %0d of %0d blocks that arrived in cycles %0d to %0d left", p, arrived - lost, arrived,
+             from_cycle, to_cycle);
+    if (arrived == 0) fail($sformatf("no block for port %0d arrived in cycles %0d to %0d", p, from_cycle, to_cycle));
+    if (lost > 0)
+      fail($sformatf("port %0d is ready but lost %0d of %0d blocks that arrived in cycles %0d to %0d, first %s", p,
+                     lost, arrived, from_cycle, to_cycle, first_lost.describe()));
+  end
+endtask
+
+// Stalled ports at their caps, then a window in which no block finds the buffer
+// full. Returns the window for the check of the ready ports.
+task automatic stalled_window(input bit [PORTS-1:0] stalled, input int window, output longint from_cycle,
+                              output longint to_cycle);
+  logic [31:0] value;
+  logic [31:0] no_slot_before;
+  logic [31:0] no_slot_after;
+  bit error;
+  longint started;
+  longint ended;
+  for (int p = 0; p < PORTS; p++) begin
+    if (!stalled[p]) continue;
+    apb.read_register(REG_PORT_SLOTS + 12'(4 * p), value, error, started, ended);
+    if (error || value !== PORT_CAP_RESET)
+      fail($sformatf("PORT_SLOTS[%0d] reads %0d while port %0d stalls, expected its cap %0d", p, value, p,
+                     PORT_CAP_RESET));
+    else model.known_at_cap[p] = 1;
+  end
+
+  // no-slot drops over the window
+  apb.read_register(REG_DROP_NO_SLOT, no_slot_before, error, started, ended);
+  if (error) fail("DROP_NO_SLOT read ended with PSLVERR");
+  from_cycle = ended;
+  wait_cycles(from_cycle + window - cycle);
+  apb.read_register(REG_DROP_NO_SLOT, no_slot_after, error, started, ended);
+  if (error) fail("DROP_NO_SLOT read ended with PSLVERR");
+  to_cycle = started;
+  $display("DROP_NO_SLOT reads %0d, then %0d after %0d cycles with ports %b stalled", no_slot_before, no_slot_after,
+           to_cycle - from_cycle, stalled);
+  if (no_slot_after !== no_slot_before)
+    fail($sformatf("DROP_NO_SLOT rose by %0d in %0d cycles with ports %b stalled at their caps",
+                   no_slot_after - no_slot_before, to_cycle - from_cycle, stalled));
+  apb.check_counter_in_flight(DROP_NO_SLOT);
+  apb.check_counter_in_flight(DROP_CAP);
+  apb.check_counter_in_flight(DROP_KINDS);
+
+  // The model stops treating the caps as reached before any port frees a slot,
+  // since a block is decided up to DECISION_CYCLES after its last byte.
+  for (int p = 0; p < PORTS; p++) model.known_at_cap[p] = 0;
+  wait_cycles(DECISION_CYCLES);
+endtask
+
+// Two ports stalled at the reset caps, then one stalled beside a port loaded
+// beyond its line rate. The ready ports must lose nothing in either case.
+task automatic test_two_stalled(input bit after_other = 0);
+  int samples[$];
+  longint from_cycle;
+  longint to_cycle;
+  int free_lower;
+  // Behind another test of the same run, a core reset clears the switch and the model alike.
+  if (after_other) begin
+    stream.traffic_mode = TRAFFIC_OFF;
+    foreach (stream.service_lists[p]) stream.service_lists[p].delete();
+    stream.rotate_ports.delete();
+    core_reset_assert();
+    wait_cycles(25);
+    core_reset_release();
+    model.presync_position = 0;
+    wait_init();
+    model.presync_position = 0;
+    apb.check_reset_values();
+  end else run_start(start_offset(17));
+  ready_mode[1] = READY_LOW;
+  ready_mode[3] = READY_LOW;
+  add_services(1, 4'b1111, 700, 389);
+  acquire_sync();
+
+  // ports 1 and 3 stalled, every port drawn alike
+  stream.traffic_mode = TRAFFIC_MIX;
+  wait_cycles(3000);
+  free_lower = SLOTS - 2 * int'(PORT_CAP_RESET) - 24;
+  apb.check_status(LOCATOR_SYNC, (free_lower > 0) ? free_lower : 0, SLOTS - 2 * int'(PORT_CAP_RESET));
+  stalled_window(4'b1010, 1500, from_cycle, to_cycle);
+  drain();
+  check_ports_kept(4'b0101, from_cycle, to_cycle);
+  apb.check_settled_counters();
+  apb.take_baseline();
+
+  // port 0 stalled, port 3 given one block in five cycles
+  ready_mode[0] = READY_LOW;
+  stream.port_weight = '{20, 10, 10, 60};
+  stream.traffic_mode = TRAFFIC_MIX;
+  wait_cycles(4000);
+  stalled_window(4'b0001, 1500, from_cycle, to_cycle);
+  sample_of_lists(samples);
+  finish_run(samples);
+  check_ports_kept(4'b0110, from_cycle, to_cycle);
+endtask
+
 // The context window: enqueue-context writes under back-to-back traffic of their
 // service, and reads of every table under full traffic
 task automatic test_apb_context();
@@ -1483,7 +1605,11 @@ task automatic run_test(input string name);
     "same_slot": test_same_slot();
     "apb_context": test_apb_context();
     "resets": test_resets();
-    "stall": test_stall();
+    "stall": begin
+      test_stall();
+      test_two_stalled(1);
+    end
+    "two_stalled": test_two_stalled();
     "tod_reset": test_tod_reset();
     "locator": test_locator();
     "port_change": test_port_change();
