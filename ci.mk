@@ -5,7 +5,7 @@ SIGNOFF = signoff run signoff/osu_switch.toml -j 8
 
 .PHONY: ci ci-function ci-early
 
-ci: ci-function four-state four-state-selftest scan-shift-selftest ci-flow check-floorplan-selftest ci-early
+ci: ci-function four-state four-state-selftest scan-shift-selftest reset-race reset-race-selftest ci-flow check-floorplan-selftest ci-early
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function

@@ -349,6 +349,21 @@ left out with ``-gsupported-assertions``. The Verilator bench keeps them.
 has no reset (``tests/cases/four_state_landing_count_no_reset.patch``). Every ``out<p>_valid`` is then unknown
 3 ns after core_rst_n rises, and the run fails.
 
+Reset race
+----------
+
+A reset that falls between two core_clk edges can reach two flops by paths of different delay, which a
+zero-delay simulation never shows. ``make reset-race`` synthesizes the APB bridge and the reset synchronizers
+that feed it to ASAP7 LVT cells, takes their slow-corner delays from OpenSTA as SDF, and simulates the netlist
+in Icarus Verilog with those delays. ``presetn`` falls at 1,111 offsets, 1 ps apart, across the core_clk cycle
+in which the bridge takes a request. After each one the next access must be answered within 50 pclk cycles, and
+``register_request`` and ``core_waiting`` must agree after the edge that ends the cycle. With the two-flop
+synchronizer of the earlier RTL (``make reset-race-selftest``), the 43 offsets from 211 ps to 169 ps before
+that edge leave ``core_waiting`` set with no request, and every later access hangs until ``core_rst_n``. With
+the third flop every offset passes. The run covers one corner, one phase between the clocks and ``presetn``
+only, on a synthesized rather than placed netlist, and the cell models have no timing checks, so it shows the
+logic race but not metastability. Both runs take about 20 s and are part of ``make ci``.
+
 Scan shift simulation
 ---------------------
 

@@ -17,3 +17,12 @@ scan-shift: $(SCAN_NETLIST)
 
 scan-shift-selftest:
 	tests/scan/scan_shift.sh selftest
+
+# Gate-level simulation of presetn during an APB request
+.PHONY: reset-race reset-race-selftest
+
+reset-race:
+	tests/reset_race/run.sh
+
+reset-race-selftest:
+	tests/reset_race/run.sh selftest
