@@ -11,28 +11,32 @@ own OpenROAD stages. The specification starts at `doc/specification.rst`, and th
 
 The picture is the final layout of run `route-9` (`runs/route_ninth.rst`), cells coloured by unit.
 
-**Status.** The block has SIGNOFF PASS on `route-9`, a restarted build, and not yet from `make signoff` on a
-clean checkout of main. `route-9` is run `cts-14`'s build (synthesis to detailed route with the RTL and flow of
-commit `066baf3`, post-route ECO of `b9dee30`), restarted at the tree ECO of commit `36552dc`, then the
-threshold swap, fill, final and GDS of commit `052ba3d`. Its sign-off with `signoff/pending` empty (commit
-`d6a6a3d`, run `signoff-9b`) ended **SIGNOFF PASS: 28 passed** (not applicable: lock, frozen, antenna,
-rebuilt, levels, faults), and every own check of `make signoff` passes on its final database.
+**Status.** The RTL changed at commits `a65f7c9` and `06912b7` to mend two defects, each shown by a test that
+fails on the earlier RTL. PORT_CAP reset to 128 on each of the four ports, so two ports that held ready low
+took all 256 slots and the ready ports lost every block (bench run `stall`, part `two_stalled`); it now resets
+to 64. A `presetn` that fell in the APB bridge's request cycle could leave its core side waiting for an answer
+that never came, so every later access hung until `core_rst_n` (gate-level run `make reset-race`); each reset
+synchronizer now gives the logic a reset that changes only at a clock edge wherever that reset reaches a flop
+that it does not clear. **No layout of the current RTL is signed off.** Its build from a clean checkout,
+`route-12` (`make signoff` at 12 threads from commit `06912b7`, record `runs/route_twelfth.rst`), is in
+progress. Until it ends, the last sign-off figures are those of the earlier RTL below.
 
-Main's flow differs from `route-9`'s: the tree moves run in the post-route ECO's round 1 (commit `d1a873e`),
-a third ECO round repairs slew and capacitance on round 2's extraction (commit `09a7334`), and the threshold
-swap gives a larger driver to a slew pin that no flavour mends and routes its nets (commit `765060c`). Its
-build from a clean checkout, `route-11` (`runs/route_eleventh.rst`: `make signoff` through the GDS, then the
-views, `signoff` and the own checks by hand side by side with the Makefile's commands), fails sign-off's
-electrical check on one pin, `wire11537/A` at 0.376 ns against 0.32 at SS, whose larger driver did not route;
-its sign-off (`signoff-11`) ends SIGNOFF FAIL with 27 checks passed and electrical failed, and its own checks pass (insertion 349.5 ps, skew 70.4 ps at SS). So there is no SIGNOFF PASS from a clean checkout,
-and release and closure wait for it.
+On the earlier RTL, `route-9`, a restarted build, has SIGNOFF PASS. `route-9` is run `cts-14`'s build
+(synthesis to detailed route with the RTL and flow of commit `066baf3`, post-route ECO of `b9dee30`), restarted
+at the tree ECO of commit `36552dc`, then the threshold swap, fill, final and GDS of commit `052ba3d`. Its
+sign-off with `signoff/pending` empty (commit `d6a6a3d`, run `signoff-9b`) ended **SIGNOFF PASS: 28 passed**
+(not applicable: lock, frozen, antenna, rebuilt, levels, faults), and every own check of `make signoff` passed
+on its final database. `route-11`, the build of that RTL from a clean checkout (`runs/route_eleventh.rst`),
+failed sign-off's electrical check on one pin, `wire11537/A` at 0.376 ns against 0.32 at SS, whose larger
+driver did not route in the threshold swap; main's post-route ECO now grows such a driver in its third round,
+routed in the session that routed the block (commit `06912b7`).
 
 Release 1.0 (tag `v1.0`, run `route-4`) is the hand-off of record; it was not signed off.
 
 ## Targets and results
 
-Every figure below comes from run `route-9` and its sign-off `signoff-9b` (`runs/route_ninth.rst`) unless the
-row says otherwise. Flow figures are the stages' own (synthesis to detailed routing from `cts-14`,
+Every figure below comes from run `route-9` and its sign-off `signoff-9b` (`runs/route_ninth.rst`), on the RTL
+before commit `a65f7c9`, unless the row says otherwise. Flow figures are the stages' own (synthesis to detailed routing from `cts-14`,
 `runs/cts_clock_routes.rst`), clock-tree figures are `scripts/check_targets.tcl` on the extracted final
 database, and the rest are `signoff` 1.6d on that build.
 
@@ -68,7 +72,7 @@ database, and the rest are `signoff` 1.6d on that build.
     make ci
 
 It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the four-state simulation and its
-self-test, the scan shift simulation's self-test, the flow through global placement with its own constraint
+self-test, the scan shift simulation's self-test, the gate-level reset race run and its self-test, the flow through global placement with its own constraint
 and floorplan checks, the floorplan check's self-test, and `signoff --early` on the placed database. `.ci/run`
 calls it; the last CI run, on a clean clone of `309189b` with an empty HOME, passed in 998 s. The flow needs OpenROAD-flow-scripts in
 `/opt/orfs/flow`, OpenROAD, Yosys, Verilator and Icarus Verilog as installed on the machine. `signoff` (the
@@ -83,7 +87,9 @@ views), and
 
 ## Status
 
-RTL freeze was declared on the RTL of commit `54cef6c`. It has changed once since, in the egress output stage
+RTL freeze was declared on the RTL of commit `54cef6c`. It has changed twice since. The second change is the
+pair of mends above (PORT_CAP's reset value and the reset synchronizers' third flop, commits `a65f7c9` and
+`06912b7`). The first was in the egress output stage
 (commits `e69b8ba`, `f16a73e`, `0ce4f62`), for the reason that run `eco-5`'s timing gave: the output registers'
 captures from `out<p>_ready` held their clock late, outside the port-register window (`runs/eco_tree.rst`). Release
 1.0 has the RTL from before that change; `route-6` is the first full build of the new RTL, and `route-9` in the
@@ -107,7 +113,8 @@ Closed:
   E-3 gives 105,790 cells at FIFO depth 4 and 117,058 at depth 6 against the ceiling of 100,000, so the block
   stays at depth 2 (runs `synth-fifo4` and `synth-fifo6`).
 - Testbench and reference model written from the interface page: twelve runs (one at the lowest core_clk to
-  pclk ratio that the interface allows, 2:1), a second configuration at FIFO depth 6, coverage and mutants above
+  pclk ratio that the interface allows, 2:1; `two_stalled` runs inside `stall`), two more configurations at FIFO
+  depth 6, coverage and mutants above
   their bars, all in CI. The order of service across ports is defined in the interface and checked by
   `port_turns`.
 - Constraints for the functional and shift modes: each `scan_in` and `scan_out` timed against the clock of the
@@ -128,7 +135,12 @@ Closed:
 - Hand-off views with a read-back in fresh sessions (`make views`, one session a corner), a generated pin table
   (`doc/pin_table.rst`), the skew table and the integration notes.
 
+- The two defects of the reset caps and of `presetn` during an APB request: mended in the RTL with a test each
+  that fails on the earlier RTL (`two_stalled`, `make reset-race` with its self-test), the interface, control
+  and design-review pages made true of the change.
+
 Open:
+- No layout of the current RTL. `route-12` is its first build, in progress (`runs/route_twelfth.rst`).
 - No SIGNOFF PASS from a clean checkout. `route-9` passes sign-off, but it is a restarted build whose tree moves
   ran in a stage that main no longer has; `route-11`, from a clean checkout of main, fails electrical on one pin.
   `route-11` took 7.1 hours at 12 threads to the end of sign-off, 3.0 of them in the post-route ECO and 1.0 in
@@ -138,8 +150,8 @@ Open:
   resize of its driver (`BUFx2_SL` to `BUFx4_SL`, 310.9 ps) did not route: the router stopped twice on DRT-1231
   at untouched scan-enable pins, as in the trials `round3-1` and `swap-3`, and then stuck at 18 violations, so
   the stage kept the flavour-swapped database. The router's DRT-1231 stops come only in sessions that read
-  the routed database from a file, and their cause is not known. The next change is to grow such a driver in
-  round 3 itself, before its route, in the session that routed the block.
+  the routed database from a file, and their cause is not known. Commit `06912b7` grows such a driver in
+  round 3 itself, before its route, in the session that routed the block; `route-12` is its first run.
 - Bank 2's lower macro clock pin comes 15 to 24 ps behind the register mean, not ahead (design review C3-5);
   its write-data hold passes in `route-9` but is the path the repair and the swap keep mending.
 - The cell count is about twice the 50,000 planned, at the smallest FIFO depth the requirements allow
