@@ -141,6 +141,11 @@ Closed:
 
 Open:
 - No layout of the current RTL. `route-12` is its first build, in progress (`runs/route_twelfth.rst`).
+- Blocks are refused with DROP_NO_SLOT while one or two slots are free, when every slot has been taken within
+  the two cycles before a header check: the slot allocator's search does not yet see slots returned since
+  (`runs/full_buffer_probe.rst`). Only a buffer with every port at or near its cap reaches it; no bench run
+  does, but a saturated probe at the reset caps loses blocks for a port under its cap. The proposed change,
+  `runs/full_buffer_fix.patch`, is not applied and waits for the next layout pass.
 - No SIGNOFF PASS from a clean checkout. `route-9` passes sign-off, but it is a restarted build whose tree moves
   ran in a stage that main no longer has; `route-11`, from a clean checkout of main, fails electrical on one pin.
   `route-11` took 7.1 hours at 12 threads to the end of sign-off, 3.0 of them in the post-route ECO and 1.0 in
