@@ -28,3 +28,13 @@ since the pclk side takes its reset from the second flop.
    * - clock tree, clock route
      - 849 s, 101 s
      -
+   * - global route
+     - 1,601 s (while a CI run shared the machine)
+     - no overflow (M2 38.1%, M3 41.8% of the adjusted tracks)
+   * - detailed route
+     - 3,691 s
+     - 0 violations in 5 passes; the first gave 31,374
+   * - post-route ECO
+     - from 04:33 UTC
+     - before it, setup +12.3 ps and hold -18.2 ps at SS, hold -27.0 ps at FF, 717 electrical violations;
+       round 1, 4 clock cells from the tree moves and 2,237 instances added, 107,688 nets routed again
