@@ -146,7 +146,12 @@ Open:
   the two cycles before a header check: the slot allocator's search does not yet see slots returned since
   (`runs/full_buffer_probe.rst`). Only a buffer with every port at or near its cap reaches it; no bench run
   does, but a saturated probe at the reset caps loses blocks for a port under its cap. The proposed change,
-  `runs/full_buffer_fix.patch`, is not applied and waits for the next layout pass.
+  `runs/full_buffer_fix.patch`, is not on main. A reviewed form of it, with a bench test (`full_buffer`) that
+  fails without it, is on branch `allocator-spare` (commit `3ce5385`), where the bench, coverage, mutants, the
+  four-state run and the reset race pass; it waits for the next layout pass.
+- `same_slot` fails at FIFO depth 6 (built by hand, seeds 1 to 4): its round-robin check on the stalled port 2
+  sees the order 2000 163 2000 374 163 2000 374 374 374, on the RTL before and after the reset changes alike.
+  Sign-off's bench runs the default depth only, where it passes. The cause is not known yet.
 - No SIGNOFF PASS from a clean checkout. `route-9` passes sign-off, but it is a restarted build whose tree moves
   ran in a stage that main no longer has; `route-11`, from a clean checkout of main, fails electrical on one pin.
   `route-11` took 7.1 hours at 12 threads to the end of sign-off, 3.0 of them in the post-route ECO and 1.0 in
