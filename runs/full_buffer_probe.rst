@@ -47,7 +47,8 @@ affected; blocks for a port under its cap are lost, and they are counted as DROP
 Proposed change, not applied
 ----------------------------
 
-``runs/full_buffer_fix.patch`` holds the proposal, written against commit ``ef27af9``. ``slot_allocator`` keeps
+``runs/full_buffer_fix.patch`` holds the change as it stands on branch ``allocator-spare`` (commit ``3ce5385``),
+written against commit ``1b554ba`` (``git apply`` on a copy). It began as the proposal below. ``slot_allocator`` keeps
 the latest returned slot aside and offers it when the search finds nothing (9 flops and a mux level on
 ``alloc_slot``), with an assertion that a block is offered a slot exactly while one is free (apart from the two
 cycles after a take). The model counts the blocks still being decided, the interface counts them in the first

@@ -145,9 +145,10 @@ Open:
 - Blocks are refused with DROP_NO_SLOT while one or two slots are free, when every slot has been taken within
   the two cycles before a header check: the slot allocator's search does not yet see slots returned since
   (`runs/full_buffer_probe.rst`). Only a buffer with every port at or near its cap reaches it; no bench run
-  does, but a saturated probe at the reset caps loses blocks for a port under its cap. The proposed change,
-  `runs/full_buffer_fix.patch`, is not on main. A reviewed form of it, with a bench test (`full_buffer`) that
-  fails without it, is on branch `allocator-spare` (commit `3ce5385`), where the bench, coverage, mutants, the
+  does, but a saturated probe at the reset caps loses blocks for a port under its cap. The change is not on main.
+  It is on branch `allocator-spare` (commit `3ce5385`), and `runs/full_buffer_fix.patch` holds the same change
+  against commit `1b554ba`: the allocator keeps the latest returned slot aside, the model counts the blocks
+  still being decided, and a bench test (`full_buffer`) fails without it. There the bench, coverage, mutants, the
   four-state run and the reset race pass; it waits for the next layout pass.
 - `same_slot` fails at FIFO depth 6 (built by hand, seeds 1 to 4): its round-robin check on the stalled port 2
   sees the order 2000 163 2000 374 163 2000 374 374 374, on the RTL before and after the reset changes alike.
