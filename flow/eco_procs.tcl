@@ -252,11 +252,48 @@ proc larger_masters {inst} {
   return $masters
 }
 
+# A buffer halfway between driver and pin, driving the pin alone, for a pin
+# whose slew comes from the wire: in route-12, wire3747/A read 382 ps behind a
+# BUFx6f whose routed net had 43.6 fF of wire for 130 um between its pins, and
+# even BUFx24 left 350 ps. The buffer stays only if no corner's setup or hold
+# falls below the smaller of its value before and the margin. Returns 1 if it
+# stays.
+set split_count 0
+proc split_net {label name driver} {
+  set block [ord::get_db_block]
+  set split [string last / $name]
+  set load [$block findInst [string range $name 0 [expr {$split - 1}]]]
+  if {$load eq "NULL"} { return 0 }
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [$load getLocation] load_x load_y
+  set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
+  set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
+  set pin [get_pins -quiet $name]
+  set before [worst_ps]
+  # insert_buffer without names of its own crashed in the naming of the new cell (OpenROAD 26Q2).
+  incr ::split_count
+  set buffer_name slew_split_${::eco_prefix}_$::split_count
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $pin -location [list $x $y] \
+    -buffer_name $buffer_name -net_name ${buffer_name}_net
+  # the name given is made unique with a suffix
+  set buffer_name [[net_driver_inst $pin] getName]
+  if {![keeps_figures $before]} {
+    remove_buffers [list $buffer_name]
+    puts "$::eco_tag: $label: a buffer in front of $name would cost timing; none inserted"
+    return 0
+  }
+  puts [format "$::eco_tag: $label: %s inserted at (%.1f, %.1f) um in front of %s, %.2f" $buffer_name $x $y $name \
+    [slew_of $pin]]
+  return 1
+}
+
 # Each pin of limits (pin, limit) still over its limit gets its driver resized
 # to the smallest next larger cell that takes the pin under the limit less
 # margin percent, or else under the limit, while no corner's setup or hold
-# falls below the smaller of its value before and the margin. Returns the
-# number of drivers resized; the caller legalizes and routes.
+# falls below the smaller of its value before and the margin, or else a buffer
+# in front of it (split_net). Returns the number of drivers resized and buffers
+# inserted; the caller legalizes and routes.
 proc resize_drivers {label limits margin} {
   set resized 0
   dict for {name limit} $limits {
@@ -267,23 +304,32 @@ proc resize_drivers {label limits margin} {
     set slew [slew_of $pin]
     if {$slew <= $limit} continue
     set kept ""
+    set tried {}
     foreach target [list [expr {$limit * (1.0 - $margin / 100.0)}] $limit] {
       foreach master [larger_masters $driver] {
         set before [worst_ps]
         set old [swap $driver $master]
-        if {$old eq ""} continue
+        if {$old eq ""} {
+          lappend tried "[$master getName] not swapped"
+          continue
+        }
         set new_slew [slew_of $pin]
-        if {$new_slew <= $target && [keeps_figures $before]} {
+        set keeps [keeps_figures $before]
+        if {$new_slew <= $target && $keeps} {
           set kept [list $old $master $new_slew]
           break
         }
+        lappend tried [format "%s %.2f%s" [$master getName] $new_slew [expr {$keeps ? "" : " (figures)"}]]
         swap $driver $old
       }
       if {$kept ne ""} break
     }
+    # In route-12's round 3 every pin was refused with no reason printed, although a session on round 2's
+    # database took the flop pins under the limit with the next size, so each try is logged.
     if {$kept eq ""} {
-      puts [format "$::eco_tag: $label: no larger driver takes %s under %s (%s %.2f)" $name $limit \
-        [[$driver getMaster] getName] $slew]
+      puts [format "$::eco_tag: $label: no larger driver takes %s under %s (%s %.2f; tried %s)" $name $limit \
+        [[$driver getMaster] getName] $slew [join [lrange $tried 0 5] ", "]]
+      incr resized [split_net $label $name $driver]
       continue
     }
     lassign $kept old master new_slew
