@@ -35,6 +35,27 @@ since the pclk side takes its reset from the second flop.
      - 3,691 s
      - 0 violations in 5 passes; the first gave 31,374
    * - post-route ECO
-     - from 04:33 UTC
-     - before it, setup +12.3 ps and hold -18.2 ps at SS, hold -27.0 ps at FF, 717 electrical violations;
-       round 1, 4 clock cells from the tree moves and 2,237 instances added, 107,688 nets routed again
+     - 9,724 s
+     - before it, setup +12.3 ps and hold -18.2 ps at SS, hold -27.0 ps at FF, 717 electrical violations.
+       Round 1: 4 clock cells from the tree moves, 2,237 instances added, 107,688 nets routed again, 0
+       violations; after it setup +5.7 ps at SS, hold -19.5 ps at FF, 94 electrical violations. Round 2: 755
+       instances, 1,497 nets, 0 violations; setup +5.8 ps, hold -3.8 ps at FF, 21 electrical violations.
+       Round 3: 5 pins over the slew limit after ``repair_design``, no driver resized, 255 instances, 438 nets,
+       0 violations. After the stage: setup +7.8 ps at SS, hold -8.7 ps at FF, 2 electrical violations
+       (``wire3747/A`` 406.85 ps, ``u_block_buffer/_2290_/B`` 325.10 ps, limit 320)
+   * - threshold swap
+     - from 07:08 UTC
+     - 7 hold endpoints under 2 ps mended by 12 swaps; 5 slew swaps (``wire3747/A`` 406.85 to 398.48 ps,
+       ``_2290_/B`` 325.10 to 324.12 ps); ``u_block_buffer/_2288_`` resized from ``NAND3x1_SL`` to
+       ``NAND3x2_SL`` (``_2290_/B`` to 193.50 ps); no larger driver takes ``wire3747/A`` under the limit;
+       6 nets routed again in a session read from the file
+
+Round 3's resize found no driver for any of its five pins, and printed no reason. In a session of its own on
+round 2's database with its extraction, ``SDFHx2`` takes the three flop pins from 380.8 to 218.3 ps with no
+change of the worst slacks, so the resize should have served them; the reason is not known, and the procedure
+now logs each size it tries. ``wire3747/A`` is a wire problem. Its net runs from ``wire3749`` (``BUFx6f_L``) to
+two loads 79 and 85 um away in x and y, with 43.6 fF of wire, and even ``BUFx24`` leaves it at 350 ps.
+``repair_design`` did not buffer it in rounds 2 and 3, since it judges the net by its estimate rather than the
+routed wire. Commit ``3297238`` (after this run's flow) inserts a buffer halfway along such a net when no
+larger driver serves; in that session it took ``wire3747/A`` to 12 ps before routing (the new net has no
+parasitics until it is routed). It has not run in a full build yet.
