@@ -48,7 +48,12 @@ since the pclk side takes its reset from the second flop.
      - 7 hold endpoints under 2 ps mended by 12 swaps; 5 slew swaps (``wire3747/A`` 406.85 to 398.48 ps,
        ``_2290_/B`` 325.10 to 324.12 ps); ``u_block_buffer/_2288_`` resized from ``NAND3x1_SL`` to
        ``NAND3x2_SL`` (``_2290_/B`` to 193.50 ps); no larger driver takes ``wire3747/A`` under the limit;
-       6 nets routed again in a session read from the file
+       6 nets routed again in a session read from the file, 0 violations in 2 passes with no DRT-1231 stop
+       (2,020 s for the stage); after it setup +7.8 ps at SS, hold +6.0 ps at SS and +2.3 ps at FF, and one
+       electrical violation, ``wire3747/A`` at 398.48 ps against 320
+   * - fill, final, GDS
+     - 20 s, 403 s, to 07:47 UTC
+     -
 
 Round 3's resize found no driver for any of its five pins, and printed no reason. In a session of its own on
 round 2's database with its extraction, ``SDFHx2`` takes the three flop pins from 380.8 to 218.3 ps with no
@@ -59,3 +64,9 @@ two loads 79 and 85 um away in x and y, with 43.6 fF of wire, and even ``BUFx24`
 routed wire. Commit ``3297238`` (after this run's flow) inserts a buffer halfway along such a net when no
 larger driver serves; in that session it took ``wire3747/A`` to 12 ps before routing (the new net has no
 parasitics until it is routed). It has not run in a full build yet.
+
+``make`` was stopped as it began ``make views``, at 07:47 UTC, and the rest of ``make signoff-build`` ran by
+hand side by side with the Makefile's own commands (``make -j4 NUM_CORES=1 views``, ``signoff run
+signoff/osu_switch.toml -j 9 --out build/signoff``, and the own checks in turn). Before that, the bench files
+(``tb/`` and ``signoff/osu_switch.toml``) of the build's clone were brought to main's, so that sign-off's bench
+runs ``two_stalled``; no input of a flow stage changed.

@@ -141,7 +141,12 @@ Closed:
   and design-review pages made true of the change.
 
 Open:
-- No layout of the current RTL. `route-12` is its first build, in progress (`runs/route_twelfth.rst`).
+- No layout of the current RTL is signed off. `route-12`, its first build (`runs/route_twelfth.rst`), ran from
+  a clean clone of `06912b7` to the GDS in 5.3 hours at 12 threads and leaves one electrical violation:
+  `wire3747/A` at 398.5 ps against 320 at SS, a net of 43.6 fF of wire that no driver size mends and that
+  `repair_design` did not buffer. Setup is +7.8 ps at SS and hold +2.3 ps at FF after the threshold swap, whose
+  resize routed clean this time. Its sign-off is running. Commit `3297238` makes the ECO insert a buffer on
+  such a net; it has not run in a full build.
 - Blocks are refused with DROP_NO_SLOT while one or two slots are free, when every slot has been taken within
   the two cycles before a header check: the slot allocator's search does not yet see slots returned since
   (`runs/full_buffer_probe.rst`). Only a buffer with every port at or near its cap reaches it; no bench run
@@ -163,7 +168,10 @@ Open:
   at untouched scan-enable pins, as in the trials `round3-1` and `swap-3`, and then stuck at 18 violations, so
   the stage kept the flavour-swapped database. The router's DRT-1231 stops come only in sessions that read
   the routed database from a file, and their cause is not known. Commit `06912b7` grows such a driver in
-  round 3 itself, before its route, in the session that routed the block; `route-12` is its first run.
+  round 3 itself, before its route, in the session that routed the block. In `route-12`, its first run, round 3
+  resized no driver and printed no reason, although a session on its round-2 database took three of its five
+  pins under the limit with the next flop size; the threshold swap's resize from the file then routed clean,
+  with no DRT-1231 stop. So the DRT-1231 stops do not come in every session read from a file.
 - Bank 2's lower macro clock pin comes 15 to 24 ps behind the register mean, not ahead (design review C3-5);
   its write-data hold passes in `route-9` but is the path the repair and the swap keep mending.
 - The cell count is about twice the 50,000 planned, at the smallest FIFO depth the requirements allow
