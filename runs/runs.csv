@@ -99,3 +99,4 @@ round3-1,route_eleventh.rst,post-route ECO,output stage,0.0253,,-0.0050,,5751,,,
 swap-3,route_eleventh.rst,swap ECO,output stage,,,,,,,,swap stage of 765060c at 4 threads on eco-10's database: hold 2 endpoints mended; 9 flavour swaps; 4 drivers resized (worst slew pin 370.2 -> 306.4 ps); 14 nets rerouted; router stopped on DRT-1231 at the same scan-enable pin as round3-1; stopped by hand in its second attempt
 route-11,route_eleventh.rst,sign-off,output stage,,,,none,0,110749,16212,make signoff from a clean clone of 09a7334 (moved to 765060c before the swap) at 12 threads through the GDS; views signoff and own checks by hand side by side; ECO round 3 routed clean in session; swap resize route stuck at 18 violations after 2 DRT-1231 stops; signoff electrical fails on wire11537/A (0.376 ns SS); own checks pass (insertion 349.5 ps; skew 70.4/65.9 ps; hold bufs 1.79%; SLVT 16.9%)
 signoff-11,route_eleventh.rst,sign-off (full),output stage,0.0131,,0.0022,,0,110749,16212,signoff run -j 10 (make signoff's command) on route-11: SIGNOFF FAIL (27 passed; failed electrical: wire11537/A 0.376 ns SS and 0.331 ns TT); record 17 of 17; IR VDD 1.29% VSS 1.44%; power 141.3 mW; --release not run
+route-12,route_twelfth.rst,GDS,output stage,0.0078,,0.0023,none,0,,,make signoff from a clean clone of 06912b7 at 12 threads to the GDS (5.3 h): RTL with PORT_CAP reset 64 and the reset synchronizers third flop; ECO round 3 resized no driver; swap resize routed clean (no DRT-1231); 1 electrical violation left (wire3747/A 398.5 ps SS; 43.6 fF of wire); views signoff and own checks by hand side by side
