@@ -70,3 +70,44 @@ hand side by side with the Makefile's own commands (``make -j4 NUM_CORES=1 views
 signoff/osu_switch.toml -j 9 --out build/signoff``, and the own checks in turn). Before that, the bench files
 (``tb/`` and ``signoff/osu_switch.toml``) of the build's clone were brought to main's, so that sign-off's bench
 runs ``two_stalled``; no input of a flow stage changed.
+
+Results
+-------
+
+The views were written and read back (both modes pass). The own checks, on the final database:
+
+.. code-block:: text
+
+   check_floorplan: PASS build/flow/6_final.odb
+   slow: 19356 registers, insertion up to 357.8 ps (u_egress_switch/g_port[3].u_egress_port.g_output_entry[0].g_slice[2].stored_slice[57]$_DFF_P_/CLK), mean 284.4 ps, skew 69.9 ps
+   fast: 19356 registers, insertion up to 255.2 ps (...), mean 199.8 ps, skew 64.5 ps
+   hold buffers: 280.2 um2 of 16220.0 um2 (1.73%)
+   SLVT: 18805 of 110735 cells (17.0%)
+   check_targets: FAIL: slow: insertion 357.8 ps at u_egress_switch/g_port[3]...stored_slice[57]$_DFF_P_/CLK is over 350 ps
+   check_targets: FAIL: skew table: u_block_buffer/g_bank\[1\].u_upper.u_macro is -3.3 ps early in the tree and 62.0 ps in the table
+   check_targets: FAIL: skew table: u_queue_manager/u_rate_context.u_macro is 60.6 ps early in the tree and 45.2 ps in the table
+   PASS 16 chains shift
+   PASS four_state
+
+So the clock-tree target fails by 7.8 ps of insertion at SS on one egress output register, and two macros' clock
+pins sit outside 15 ps of the skew table, which was generated from ``route-9``'s database (the table is a
+hand-off view and would be generated again from a database that passes). Bank 2's lower macro comes 30.7 ps
+behind the register mean at SS, as in earlier runs (design review C3-5).
+
+Sign-off (``signoff`` 1.6d, run by hand as ``make signoff`` runs it) fails its electrical check on ``wire3747/A``
+alone, at every corner and in both modes:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 1078 s
+           fail slew/func/SS: 1 pins over; worst wire3747/A 0.3917 ns (at most 0.32)
+           fail slew/func/TT: 1 pins over; worst wire3747/A 0.3805 ns (at most 0.32)
+           fail slew/func/FF: 1 pins over; worst wire3747/A 0.3759 ns (at most 0.32)
+   PASS  slack        39 of 39 items passed, 1086 s
+   PASS  equiv        6 of 6 items passed, 593 s
+   PASS  lvs          7 of 7 items passed, 849 s
+   PASS  crossings    9 of 9 items passed, 272 s
+   PASS  bench        17 of 17 items passed, 264 s
+
+Size, design, placement, structure, coverage, grid, bench, crossings, equivalence, LVS, parasitics, slack,
+corners and rtl pass as well.
