@@ -18,8 +18,9 @@ to 64. A `presetn` that fell in the APB bridge's request cycle could leave its c
 that never came, so every later access hung until `core_rst_n` (gate-level run `make reset-race`); each reset
 synchronizer now gives the logic a reset that changes only at a clock edge wherever that reset reaches a flop
 that it does not clear. **No layout of the current RTL is signed off.** Its build from a clean checkout,
-`route-12` (`make signoff` at 12 threads from commit `06912b7`, record `runs/route_twelfth.rst`), is in
-progress. Until it ends, the last sign-off figures are those of the earlier RTL below.
+`route-12` (`make signoff` at 12 threads from commit `06912b7`, record `runs/route_twelfth.rst`), fails
+sign-off's electrical check on one slew pin and the own clock-tree check on insertion (see Open). The sign-off
+figures below are therefore those of the earlier RTL.
 
 On the earlier RTL, `route-9`, a restarted build, has SIGNOFF PASS. `route-9` is run `cts-14`'s build
 (synthesis to detailed route with the RTL and flow of commit `066baf3`, post-route ECO of `b9dee30`), restarted
@@ -145,8 +146,12 @@ Open:
   a clean clone of `06912b7` to the GDS in 5.3 hours at 12 threads and leaves one electrical violation:
   `wire3747/A` at 398.5 ps against 320 at SS, a net of 43.6 fF of wire that no driver size mends and that
   `repair_design` did not buffer. Setup is +7.8 ps at SS and hold +2.3 ps at FF after the threshold swap, whose
-  resize routed clean this time. Its sign-off is running. Commit `3297238` makes the ECO insert a buffer on
-  such a net; it has not run in a full build.
+  resize routed clean this time. Its sign-off fails electrical on that pin alone (0.392 ns at SS); slack,
+  equivalence, LVS, crossings, the bench and the other checks that ended pass. Of the own checks the floorplan,
+  scan shift and four-state runs and the views' read-back pass, and `scripts/check_targets.tcl` fails: insertion
+  357.8 ps against 350 at SS on one egress output register, and two macros outside 15 ps of the skew table,
+  which comes from `route-9`. Commit `3297238` makes the ECO insert a buffer on such a net; it has not run in a
+  full build.
 - Blocks are refused with DROP_NO_SLOT while one or two slots are free, when every slot has been taken within
   the two cycles before a header check: the slot allocator's search does not yet see slots returned since
   (`runs/full_buffer_probe.rst`). Only a buffer with every port at or near its cap reaches it; no bench run
