@@ -109,5 +109,39 @@ alone, at every corner and in both modes:
    PASS  crossings    9 of 9 items passed, 272 s
    PASS  bench        17 of 17 items passed, 264 s
 
-Size, design, placement, structure, coverage, grid, bench, crossings, equivalence, LVS, parasitics, slack,
-corners and rtl pass as well.
+The run ended ``SIGNOFF FAIL osu_switch (not signed off): 27 passed; failed: electrical; not applicable: lock,
+frozen, antenna, rebuilt, levels, faults`` (the lock was compared separately from the project's root, and
+passes). Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-12
+     - route-11 (earlier RTL)
+   * - setup slack, SS / TT / FF
+     - +7.9 / +151.1 / +211.6 ps
+     - +13.1 / +135.1 / +206.5 ps
+   * - hold slack, SS / TT / FF
+     - +6.3 / +11.0 / +2.3 ps
+     - +15.7 / +11.3 / +2.2 ps
+   * - pins over the slew limit
+     - 1 (``wire3747/A``, 0.392 ns at SS)
+     - 1 (``wire11537/A``, 0.376 ns at SS)
+   * - port-register skew, clock-pin slew
+     - 47.1 ps, 42.7 ps
+     - 42.9 ps, 56.4 ps
+   * - power at TT, worst static IR drop
+     - 141.67 mW, 11.3 mV (1.62%)
+     - 141.32 mW, 1.44%
+   * - cells at synthesis, placed
+     - 94,517, 110,735
+     - 94,502, 110,749
+   * - DRC, LVS, routing, record
+     - pass, pass, pass, 17 of 17
+     - pass, pass, pass, 17 of 17
+
+``signoff run --release`` was not run: with electrical failed its verdict cannot pass, and the session's time
+went to the run itself. What is left for the next build: the buffer on a wire-bound slew pin (commit
+``3297238``), the reason round 3's resize refused every size, the insertion at SS (357.8 ps), and the
+allocator change of branch ``allocator-spare``.

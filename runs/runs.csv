@@ -100,3 +100,4 @@ swap-3,route_eleventh.rst,swap ECO,output stage,,,,,,,,swap stage of 765060c at 
 route-11,route_eleventh.rst,sign-off,output stage,,,,none,0,110749,16212,make signoff from a clean clone of 09a7334 (moved to 765060c before the swap) at 12 threads through the GDS; views signoff and own checks by hand side by side; ECO round 3 routed clean in session; swap resize route stuck at 18 violations after 2 DRT-1231 stops; signoff electrical fails on wire11537/A (0.376 ns SS); own checks pass (insertion 349.5 ps; skew 70.4/65.9 ps; hold bufs 1.79%; SLVT 16.9%)
 signoff-11,route_eleventh.rst,sign-off (full),output stage,0.0131,,0.0022,,0,110749,16212,signoff run -j 10 (make signoff's command) on route-11: SIGNOFF FAIL (27 passed; failed electrical: wire11537/A 0.376 ns SS and 0.331 ns TT); record 17 of 17; IR VDD 1.29% VSS 1.44%; power 141.3 mW; --release not run
 route-12,route_twelfth.rst,GDS,output stage,0.0078,,0.0023,none,0,,,make signoff from a clean clone of 06912b7 at 12 threads to the GDS (5.3 h): RTL with PORT_CAP reset 64 and the reset synchronizers third flop; ECO round 3 resized no driver; swap resize routed clean (no DRT-1231); 1 electrical violation left (wire3747/A 398.5 ps SS; 43.6 fF of wire); views signoff and own checks by hand side by side
+signoff-12,route_twelfth.rst,sign-off (full),output stage,0.0079,,0.0023,,0,110735,16220,signoff run -j 9 (make signoff command by hand) on route-12 with main bench files: SIGNOFF FAIL (27 passed; failed electrical: wire3747/A 0.392 ns SS); record 17 of 17; IR 1.62%; power 141.67 mW; own check_targets fails insertion 357.8 ps and two skew-table offsets; --release not run

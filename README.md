@@ -146,8 +146,9 @@ Open:
   a clean clone of `06912b7` to the GDS in 5.3 hours at 12 threads and leaves one electrical violation:
   `wire3747/A` at 398.5 ps against 320 at SS, a net of 43.6 fF of wire that no driver size mends and that
   `repair_design` did not buffer. Setup is +7.8 ps at SS and hold +2.3 ps at FF after the threshold swap, whose
-  resize routed clean this time. Its sign-off fails electrical on that pin alone (0.392 ns at SS); slack,
-  equivalence, LVS, crossings, the bench and the other checks that ended pass. Of the own checks the floorplan,
+  resize routed clean this time. Its sign-off (`signoff-12`) ends SIGNOFF FAIL, 27 passed, electrical failed on that
+  pin alone (0.392 ns at SS); slack (setup +7.9 ps SS, hold +2.3 ps FF), equivalence, LVS, DRC, IR (1.62%),
+  crossings, the bench, mutants and record pass. `signoff --release` was not run on it. Of the own checks the floorplan,
   scan shift and four-state runs and the views' read-back pass, and `scripts/check_targets.tcl` fails: insertion
   357.8 ps against 350 at SS on one egress output register, and two macros outside 15 ps of the skew table,
   which comes from `route-9`. Commit `3297238` makes the ECO insert a buffer on such a net; it has not run in a
