@@ -141,7 +141,7 @@ passes). Its figures:
      - pass, pass, pass, 17 of 17
      - pass, pass, pass, 17 of 17
 
-``signoff run --release`` was not run: with electrical failed its verdict cannot pass, and the session's time
-went to the run itself. What is left for the next build: the buffer on a wire-bound slew pin (commit
+``signoff run --release`` was not run: with electrical failed its verdict cannot pass, and the time
+went to the build itself. What is left for the next build: the buffer on a wire-bound slew pin (commit
 ``3297238``), the reason round 3's resize refused every size, the insertion at SS (357.8 ps), and the
 allocator change of branch ``allocator-spare``.
