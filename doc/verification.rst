@@ -98,7 +98,9 @@ A block that may be dropped and never comes out is counted as dropped, and the d
 up exactly. The model also keeps every block since the last core_clk reset, so it can bound each counter's
 absolute value and not only its change. A block seen while the bench does not follow the locator (before the
 first lock and after a slip) may or may not have been counted, as a bad header or by its own kind, so it only
-widens the upper bound. The model relies on a few bounds that the specification does not state outright. We
+widens the upper bound. A test that has read PORT_SLOTS of a stalled port while no block for it was being
+accepted gives that count to the model, which then takes it as exact until the port is ready again. The model
+relies on a few bounds that the specification does not state outright. We
 chose them with margin, and a design outside them fails the bench:
 
 .. list-table::

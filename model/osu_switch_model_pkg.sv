@@ -196,9 +196,11 @@ package osu_switch_model_pkg;
     int bad_count;
     int presync_position;
 
-    // ports; the two flags are set by a test once a register read has shown the state
+    // ports; known_full and known_slots are set by a test once a register read has shown the state
     bit known_full;
-    bit known_at_cap[PORTS];
+    int known_slots[PORTS];
+    int known_possible[PORTS];
+    int known_certain[PORTS];
     bit [PORTS-1:0] port_stalled;
     int open_possible[PORTS];
     int open_certain[PORTS];
@@ -264,7 +266,7 @@ package osu_switch_model_pkg;
         open_possible[p] = 0;
         open_certain[p] = 0;
         in_transit[p] = 0;
-        known_at_cap[p] = 0;
+        known_slots[p] = -1;
         port_blocks[p] = 0;
         port_services[p].delete();
         last_word_times[p].delete();
@@ -344,13 +346,23 @@ package osu_switch_model_pkg;
       end
     endfunction
 
+    // PORT_SLOTS[p] as read while port p stalls and no block for it is being accepted. Blocks decided
+    // later add to it.
+    function void slots_read(input int p, input int slots);
+      known_slots[p] = slots;
+      known_possible[p] = open_possible[p];
+      known_certain[p] = open_certain[p];
+    endfunction
+
     // slots port p may hold: open blocks that may be on it, and the block it is sending
     function int possibly_held(input int p);
+      if (known_slots[p] >= 0) return known_slots[p] + open_possible[p] - known_possible[p];
       return open_possible[p] + (in_transit[p] ? 1 : 0);
     endfunction
 
     function int certainly_held(input int p, input longint now);
       int allowance;
+      if (known_slots[p] >= 0) return known_slots[p] + open_certain[p] - known_certain[p];
       allowance = (port_stalled[p] && now - stalled_since[p] > 200) ? PREFETCH_BLOCKS : RUNNING_ALLOWANCE;
       return (open_certain[p] > allowance) ? open_certain[p] - allowance : 0;
     endfunction
@@ -428,8 +440,7 @@ package osu_switch_model_pkg;
           candidates = queue_certain ? queue_set : (queue_set | (4'b1 << combo_port[c]));
           for (int p = 0; p < PORTS; p++) begin
             if (!candidates[p]) continue;
-            if (known_at_cap[p]) drops[DROP_CAP] = 1;
-            else if (upper[p] < int'(port_cap[p])) begin
+            if (upper[p] < int'(port_cap[p])) begin
               accept = 1;
               accept_ports[p] = 1;
             end else if (lower[p] >= int'(port_cap[p])) drops[DROP_CAP] = 1;

@@ -601,7 +601,7 @@ task automatic test_stall();
   words_before = words_out[0] + words_out[1] + words_out[2];
   cycle_before = cycle;
   apb.expect_value(REG_PORT_SLOTS + 12'd12, PORT_CAP_RESET, "PORT_SLOTS[3] at its cap");
-  model.known_at_cap[3] = 1;
+  model.slots_read(3, PORT_CAP_RESET);
   apb.check_status(LOCATOR_SYNC, SLOTS - int'(PORT_CAP_RESET) - 24, SLOTS - int'(PORT_CAP_RESET));
   for (int p = 0; p < 3; p++) begin
     apb.read_register(REG_PORT_SLOTS + 12'(4 * p), value, error, started, ended);
@@ -629,7 +629,7 @@ task automatic test_stall();
   // A block is decided up to DECISION_CYCLES after its last byte, so the model
   // stops treating the cap as reached that long before the port frees a slot.
   wait_cycles(stall_start + 20000 - DECISION_CYCLES - cycle);
-  model.known_at_cap[3] = 0;
+  model.known_slots[3] = -1;
   wait_cycles(DECISION_CYCLES);
   ready_mode[3] = READY_ALWAYS;
   wait_cycles(2500);
@@ -687,7 +687,7 @@ task automatic stalled_window(input bit [PORTS-1:0] stalled, input int window, o
     if (error || value !== PORT_CAP_RESET)
       fail($sformatf("PORT_SLOTS[%0d] reads %0d while port %0d stalls, expected its cap %0d", p, value, p,
                      PORT_CAP_RESET));
-    else model.known_at_cap[p] = 1;
+    else model.slots_read(p, PORT_CAP_RESET);
   end
 
   // no-slot drops over the window
@@ -709,7 +709,7 @@ task automatic stalled_window(input bit [PORTS-1:0] stalled, input int window, o
 
   // The model stops treating the caps as reached before any port frees a slot,
   // since a block is decided up to DECISION_CYCLES after its last byte.
-  for (int p = 0; p < PORTS; p++) model.known_at_cap[p] = 0;
+  for (int p = 0; p < PORTS; p++) model.known_slots[p] = -1;
   wait_cycles(DECISION_CYCLES);
 endtask
 
@@ -1171,7 +1171,7 @@ task automatic test_locator();
   stream.wait_sent();
   wait_cycles(60);
   apb.expect_value(REG_PORT_SLOTS + 12'd4, 32'd5, "PORT_SLOTS[1] at its cap");
-  model.known_at_cap[1] = 1;
+  model.slots_read(1, 5);
   stream.push_block(stream.data_block(stream.service_lists[1][0]));
   stream.push_block(stream.data_block(disabled));
   for (int i = 0; i < 3; i++) stream.push_block(stream.data_block(stream.service_lists[2][i]));
@@ -1180,7 +1180,7 @@ task automatic test_locator();
   stream.wait_sent();
   wait_cycles(60);
   apb.expect_value(REG_PORT_SLOTS + 12'd8, 32'd0, "PORT_SLOTS[2] with a cap of 0");
-  model.known_at_cap[1] = 0;
+  model.known_slots[1] = -1;
   ready_mode[1] = READY_ALWAYS;
   wait_quiet();
   apb.write_register(REG_PORT_CAP + 12'd4, PORT_CAP_RESET, "PORT_CAP[1]");
