@@ -60,7 +60,8 @@ covers it. Bench runs are named by their ``+test`` argument (see :doc:`verificat
      - serious
      - A slot cap per port (PORT_CAP, 64 at reset, so that the four caps add up to the 256 slots and every
        port can always take its cap's worth). A block for a port at its cap is dropped and counted.
-     - ``stall`` (one port stalled for 20,000 cycles), ``two_stalled`` (two ports stalled at the reset caps)
+     - ``stall`` (one port stalled for 20,000 cycles), ``two_stalled`` (two ports stalled at the reset caps),
+       ``full_buffer`` (every port at or near its cap)
    * - DR-7
      - Each macro shared its offset with the registers on its own pins, so the offsets helped no path. A
        +150 ps group put about 1,566 endpoints short of hold at FF, 10 to 14% of cell area in hold buffers. The

@@ -221,6 +221,17 @@ Runs
        the queue port, PORT_SLOTS returns to 0 on both ports and the next first block uses the new port. Then
        ten port changes that race the queue's emptying under random traffic.
      - R2-1
+   * - ``full_buffer``
+     - Runs in the ``port_change`` run after that test, behind a core reset. Two services on each port at the
+       reset caps. Ports 0 to 2 hold ready low and port 3 gets 70% of the blocks, beyond its line rate, with
+       gaps in 5% of the beats, for 3,000 cycles, so the buffer fills. PORT_SLOTS of ports 0 to 2 must then
+       read their cap. Port 3 sends its blocks, stalls and is filled until PORT_SLOTS[3] reads 63, and STATUS
+       must show one free slot. A block of a disabled service takes it, and the fourth block after it, behind
+       three idle blocks, is for port 0 at its cap. Over three such pairs, started in each cycle of the slot,
+       DROP_NO_SLOT must not rise. Three more pairs end with a block for port 3, which must be accepted
+       (PORT_SLOTS[3] reads 64), and port 3 sends a few blocks and is filled again after each. An allocator
+       that offers only what its two-cycle search has found fails both parts, in two of the three cycles.
+     - DR-6
    * - ``port_turns``
      - Turns among ports that can take the start of the same block time. Every port is ready and idle, and
        blocks for a list of ports arrive back to back, each of its own service, so they are accepted in
@@ -241,8 +252,8 @@ Runs
        initialization, and the first accesses after it see reset values.
      - DR-5, R2-4
 
-The eleven runs above (``two_stalled`` inside ``stall``) take about 8 s together in Verilator on the RTL, and
-15,000 to 60,000 core cycles each. A twelfth run is ``apb_back_to_back`` again with ``+core_period_ns=5``, at the lowest core_clk to
+The eleven runs above (``two_stalled`` inside ``stall``, ``full_buffer`` inside ``port_change``) take about
+10 s together in Verilator on the RTL, and 15,000 to 60,000 core cycles each. A twelfth run is ``apb_back_to_back`` again with ``+core_period_ns=5``, at the lowest core_clk to
 pclk ratio that :doc:`interface` allows, in 0.6 s and 20,000 core cycles. They run at the design's default egress
 FIFO depth. Two more configurations are the same bench with ``OSU_EGRESS_FIFO_DEPTH=6`` defined. They run
 ``two_ports`` and ``two_stalled`` there, so line rate and the caps are shown at both ends of the depth range.

@@ -713,6 +713,20 @@ task automatic stalled_window(input bit [PORTS-1:0] stalled, input int window, o
   wait_cycles(DECISION_CYCLES);
 endtask
 
+// Behind another test of the same run, a core reset clears the switch and the model alike.
+task automatic restart_core();
+  stream.traffic_mode = TRAFFIC_OFF;
+  foreach (stream.service_lists[p]) stream.service_lists[p].delete();
+  stream.rotate_ports.delete();
+  core_reset_assert();
+  wait_cycles(25);
+  core_reset_release();
+  model.presync_position = 0;
+  wait_init();
+  model.presync_position = 0;
+  apb.check_reset_values();
+endtask
+
 // Two ports stalled at the reset caps, then one stalled beside a port loaded
 // beyond its line rate. The ready ports must lose nothing in either case.
 task automatic test_two_stalled(input bit after_other = 0);
@@ -720,19 +734,8 @@ task automatic test_two_stalled(input bit after_other = 0);
   longint from_cycle;
   longint to_cycle;
   int free_lower;
-  // Behind another test of the same run, a core reset clears the switch and the model alike.
-  if (after_other) begin
-    stream.traffic_mode = TRAFFIC_OFF;
-    foreach (stream.service_lists[p]) stream.service_lists[p].delete();
-    stream.rotate_ports.delete();
-    core_reset_assert();
-    wait_cycles(25);
-    core_reset_release();
-    model.presync_position = 0;
-    wait_init();
-    model.presync_position = 0;
-    apb.check_reset_values();
-  end else run_start(start_offset(17));
+  if (after_other) restart_core();
+  else run_start(start_offset(17));
   ready_mode[1] = READY_LOW;
   ready_mode[3] = READY_LOW;
   add_services(1, 4'b1111, 700, 389);
@@ -758,6 +761,121 @@ task automatic test_two_stalled(input bit after_other = 0);
   sample_of_lists(samples);
   finish_run(samples);
   check_ports_kept(4'b0110, from_cycle, to_cycle);
+endtask
+
+// Port p stalls and gets blocks of its own services until PORT_SLOTS[p] reads the
+// given count. A stalled port reads blocks ahead into its egress FIFO and frees
+// their slots, so the count is read back and topped up.
+task automatic fill_port(input int p, input int slots);
+  logic [31:0] value;
+  bit error;
+  longint started;
+  longint ended;
+  ready_mode[p] = READY_LOW;
+  wait_cycles(250);
+  for (int round = 0; round < 4; round++) begin
+    apb.read_register(REG_PORT_SLOTS + 12'(4 * p), value, error, started, ended);
+    if (error || int'(value) >= slots || round == 3) break;
+    repeat (slots - int'(value)) stream.push_block(stream.data_block(stream.pick_service(p)));
+    stream.push_block(stream.idle_block());
+    stream.wait_sent();
+    wait_cycles(60);
+  end
+  if (error || int'(value) != slots)
+    fail($sformatf("PORT_SLOTS[%0d] reads %0d while port %0d stalls, expected %0d", p, value, p, slots));
+  if (!error) model.slots_read(p, int'(value));
+endtask
+
+// A block of a disabled service takes the last free slot and gives it back when
+// it is dropped. Three idle blocks and the block under test follow back to back,
+// so the slot must be free again at the tested block's header check. The blocks
+// go in when the cycle count is the given value modulo 3, so three calls with 0,
+// 1 and 2 put the header checks in each cycle of the three-cycle slot.
+task automatic last_slot_test(input int phase, input int disabled, input block tested);
+  do wait_cycles(1); while (cycle % 3 != phase);
+  stream.push_block(stream.data_block(disabled));
+  repeat (3) stream.push_block(stream.idle_block());
+  stream.push_block(tested);
+  repeat (3) stream.push_block(stream.idle_block());
+  stream.wait_sent();
+  wait_cycles(60);
+endtask
+
+// Every port at or near its cap. Ports 0 to 2 hold ready low and port 3 gets 70% of
+// the blocks, beyond its line rate, until the buffer is full. Then ports 0 to 2 at
+// their caps and port 3 stalled one slot short of its cap leave exactly one slot
+// free, which a block for port 0 must find (dropped for its cap, not for want of a
+// slot) and a block for port 3 must take.
+task automatic test_full_buffer(input bit after_other = 0);
+  int samples[$];
+  int disabled;
+  logic [31:0] value;
+  logic [31:0] no_slot_before;
+  logic [31:0] no_slot_after;
+  bit error;
+  longint started;
+  longint ended;
+  if (after_other) restart_core();
+  else run_start(start_offset(40));
+  for (int p = 0; p < 3; p++) ready_mode[p] = READY_LOW;
+  add_services(2, 4'b1111, 1200, 97);
+  disabled = 1100;
+  acquire_sync();
+
+  // Saturated buffer. Gaps in the stream move the header checks through the three
+  // cycles of the slot.
+  stream.port_weight = '{10, 10, 10, 70};
+  stream.gap_percent = 5;
+  stream.traffic_mode = TRAFFIC_MIX;
+  wait_cycles(3000);
+  stream.traffic_mode = TRAFFIC_OFF;
+  stream.gap_percent = 0;
+  stream.push_block(stream.idle_block());
+  stream.wait_sent();
+  wait_cycles(60);
+  for (int p = 0; p < 3; p++) begin
+    apb.read_register(REG_PORT_SLOTS + 12'(4 * p), value, error, started, ended);
+    if (error || value !== PORT_CAP_RESET)
+      fail($sformatf("PORT_SLOTS[%0d] reads %0d while port %0d stalls, expected its cap %0d", p, value, p,
+                     PORT_CAP_RESET));
+    else model.slots_read(p, PORT_CAP_RESET);
+  end
+
+  // port 3 empties, then stalls one slot short of its cap
+  wait_cycles(800);
+  apb.expect_value(REG_PORT_SLOTS + 12'd12, 0, "PORT_SLOTS[3] after port 3 sent its blocks");
+  fill_port(3, int'(PORT_CAP_RESET) - 1);
+  apb.check_status(LOCATOR_SYNC, 1, 1);
+
+  // block for port 0 at its cap
+  apb.read_register(REG_DROP_NO_SLOT, no_slot_before, error, started, ended);
+  for (int phase = 0; phase < 3; phase++)
+    last_slot_test(phase, disabled, stream.data_block(stream.service_lists[0][phase % 2]));
+  apb.read_register(REG_DROP_NO_SLOT, no_slot_after, error, started, ended);
+  $display("DROP_NO_SLOT reads %0d, then %0d after three blocks for port 0 with one slot free", no_slot_before,
+           no_slot_after);
+  if (no_slot_after !== no_slot_before)
+    fail($sformatf("DROP_NO_SLOT rose by %0d for blocks that found a slot free", no_slot_after - no_slot_before));
+  apb.check_status(LOCATOR_SYNC, 1, 1);
+
+  // block for port 3 under its cap, each followed by a refill of port 3
+  for (int phase = 0; phase < 3; phase++) begin
+    last_slot_test(phase, disabled, stream.data_block(stream.service_lists[3][phase % 2]));
+    apb.read_register(REG_PORT_SLOTS + 12'd12, value, error, started, ended);
+    if (error || value !== PORT_CAP_RESET)
+      fail($sformatf("PORT_SLOTS[3] reads %0d after a block for port 3 was offered the free slot, expected %0d",
+                     value, PORT_CAP_RESET));
+    model.known_slots[3] = -1;
+    ready_mode[3] = READY_ALWAYS;
+    wait_cycles(30);
+    fill_port(3, int'(PORT_CAP_RESET) - 1);
+    apb.check_status(LOCATOR_SYNC, 1, 1);
+  end
+
+  for (int p = 0; p < PORTS; p++) model.known_slots[p] = -1;
+  samples.push_back(disabled);
+  sample_of_lists(samples);
+  finish_run(samples);
 endtask
 
 // The context window: enqueue-context writes under back-to-back traffic of their
@@ -1612,7 +1730,11 @@ task automatic run_test(input string name);
     "two_stalled": test_two_stalled();
     "tod_reset": test_tod_reset();
     "locator": test_locator();
-    "port_change": test_port_change();
+    "port_change": begin
+      test_port_change();
+      test_full_buffer(1);
+    end
+    "full_buffer": test_full_buffer();
     "port_turns": test_port_turns();
     "apb_back_to_back": test_apb_back_to_back();
     default: fail($sformatf("unknown test %s", name));
