@@ -123,7 +123,7 @@ Each data block from the locator is checked in this order, and the first rule th
 
    * - Case
      - Outcome
-   * - no buffer slot is free (all 256 hold blocks)
+   * - no buffer slot is free (all 256 hold blocks, counting blocks still being decided)
      - dropped, DROP_NO_SLOT counts it
    * - the service's enable bit is 0
      - dropped, DROP_DISABLED counts it
@@ -138,6 +138,16 @@ last block is started, even if that block has not yet left. A port change made o
 blocks queued therefore takes effect with the service's next first block. The cap and the PORT_SLOTS count use
 the queue port, so every slot is counted and released on the port that sends it. A slot counts against its
 port from the block's acceptance until its last beat has been read from the buffer.
+
+A block takes its slot when its header is checked, before these rules are applied, because its beats are
+written to the buffer while it is decided. Until the block is accepted or dropped, the slot is held but counts
+against no port. When a block's header is checked, only the three blocks before it in the stream can still be
+undecided. Every earlier block has been decided, and the slot of a dropped one is free again. A block can
+therefore find no slot free while the PORT_SLOTS counts add up to as little as 253, which takes every port at
+or near its cap. For example, with ports 0 to 2 holding 64 slots each and port 3 holding 63, a block of a
+disabled service takes the one free slot and is dropped. Data blocks among the next three are dropped for want
+of a slot, and the fourth block after it finds the slot free again. A block for port 3 is accepted there, and
+a block for port 0 is dropped for its cap.
 
 Egress ports
 ------------

@@ -19,7 +19,7 @@ dequeue and rate), and everything that both the enqueue and the dequeue touch li
      - non-empty map, tail flags, next-active pointers, ring heads and tails, a copy of each ring head, port
        choice, ring pop and append
    * - ``slot_allocator``
-     - free map, lowest free slot, free count
+     - free map, lowest free slot, spare slot, free count
    * - ``context_window``
      - APB context commands on the spare phase of each context macro
 
@@ -183,9 +183,20 @@ Slot allocation
 
 The free map has a bit per slot, all set after reset. ``alloc_take`` clears the bit of ``alloc_slot`` in the
 same cycle, and a release from the egress or a dropped enqueue sets a bit. The lowest free slot is found in two
-registered steps, the lowest free slot of each group of 16 and then the lowest group, so ``alloc_slot`` and
-``alloc_ok`` show a take three cycles later, just before the next take can come. ``free_slots`` is kept as a
-counter.
+registered steps, the lowest free slot of each group of 16 and then the lowest group, so the search shows a
+take three cycles later, just before the next take can come. ``free_slots`` is kept as a counter.
+
+The search also shows a returned slot only three cycles later. Releases and drops come at the end of phase 2,
+while a header check, and so a take, can come in any phase. A block checked one or two cycles after a return
+could therefore be refused while the returned slot was the only free one. The allocator keeps the latest
+returned slot aside (``spare_slot``) and offers it when the search finds none, and a take of that slot from
+either source clears it. When a drop and a release come in the same cycle, the dropped slot is kept and the
+released one waits for the search. One spare is enough, because a take comes at most once every three cycles,
+and by the next take the search shows every slot returned before the spare.
+
+The enqueue decides a block 9 to 11 cycles after its take, or later when its beats arrive with gaps. At a take
+the three blocks before it may therefore still hold their slots undecided, and every block before those has
+been accepted or dropped.
 
 Context commands
 ----------------
@@ -240,8 +251,8 @@ Sizes
      - 180
    * - pop, lookup and refill registers
      - 90
-   * - free map and lowest-slot search
-     - 354
+   * - free map, lowest-slot search and spare slot
+     - 363
    * - macro pin registers
      - 198
    * - enqueue and dequeue pipelines, port counts, initialization
@@ -249,7 +260,7 @@ Sizes
    * - context commands
      - 96
    * - total
-     - 5,430
+     - 5,439
 
 A trial synthesis with Yosys and ABC on the slow-corner RVT libraries, with no buffering, gives 5,417 flops and
 about 20,400 other cells (3,550 um2). The maps and pointer arrays dominate both counts, since every bit needs

@@ -98,9 +98,10 @@ A block that may be dropped and never comes out is counted as dropped, and the d
 up exactly. The model also keeps every block since the last core_clk reset, so it can bound each counter's
 absolute value and not only its change. A block seen while the bench does not follow the locator (before the
 first lock and after a slip) may or may not have been counted, as a bad header or by its own kind, so it only
-widens the upper bound. A test that has read PORT_SLOTS of a stalled port while no block for it was being
-accepted gives that count to the model, which then takes it as exact until the port is ready again. The model
-relies on a few bounds that the specification does not state outright. We
+widens the upper bound. For the first queueing rule, the slots of the three blocks before a block, which may
+still be undecided, are counted beside the ports' slots. A test that has read PORT_SLOTS of a stalled port
+while no block for it was being accepted gives that count to the model, which then takes it as exact until the
+port is ready again. The model relies on a few bounds that the specification does not state outright. We
 chose them with margin, and a design outside them fails the bench:
 
 .. list-table::
@@ -253,7 +254,7 @@ Runs
      - DR-5, R2-4
 
 The eleven runs above (``two_stalled`` inside ``stall``, ``full_buffer`` inside ``port_change``) take about
-10 s together in Verilator on the RTL, and 15,000 to 60,000 core cycles each. A twelfth run is ``apb_back_to_back`` again with ``+core_period_ns=5``, at the lowest core_clk to
+9 s together in Verilator on the RTL, and 15,000 to 60,000 core cycles each. A twelfth run is ``apb_back_to_back`` again with ``+core_period_ns=5``, at the lowest core_clk to
 pclk ratio that :doc:`interface` allows, in 0.6 s and 20,000 core cycles. They run at the design's default egress
 FIFO depth. Two more configurations are the same bench with ``OSU_EGRESS_FIFO_DEPTH=6`` defined. They run
 ``two_ports`` and ``two_stalled`` there, so line rate and the caps are shown at both ends of the depth range.

@@ -49,6 +49,10 @@ package osu_switch_model_pkg;
   localparam int LOCATOR_PRESYNC = 1;
   localparam int LOCATOR_SYNC = 2;
 
+  // A block holds a slot from its header check until it is accepted or dropped,
+  // and at a header check only the blocks this far back can still be undecided.
+  localparam int UNDECIDED_BLOCKS = 3;
+
   // Bounds on what is left to the design, chosen with margin. A block is decided
   // within DECISION_CYCLES of its last byte at ingress. A stalled port has
   // released at most PREFETCH_BLOCKS blocks ahead of its output, a running one
@@ -398,17 +402,34 @@ package osu_switch_model_pkg;
       int held_lower;
       int upper[PORTS];
       int lower[PORTS];
+      int undecided[PORTS];
       bit combo_enable[2];
       bit [1:0] combo_port[2];
       int combos;
       logic [4:0] queue_info;
 
+      // Slots of the blocks that may still be undecided count against no port, so
+      // they are taken out of the ports' bounds and counted once beside them.
       held_upper = 0;
       held_lower = 0;
+      undecided = '{default: 0};
+      for (int i = since_reset.size() - 1; i >= 0 && i >= since_reset.size() - UNDECIDED_BLOCKS; i--) begin
+        block earlier;
+        earlier = since_reset[i];
+        if (earlier.arrival + DECISION_CYCLES < now) break;
+        if (earlier.kind != KIND_DATA) continue;
+        if (!earlier.presync && !earlier.accept_possible && !earlier.drop_mask[DROP_DISABLED]
+            && !earlier.drop_mask[DROP_CAP]) continue;
+        held_upper++;
+        if (earlier.open() && earlier.accept_possible)
+          for (int p = 0; p < PORTS; p++) if (earlier.ports[p]) undecided[p]++;
+      end
       for (int p = 0; p < PORTS; p++) begin
+        int decided;
         upper[p] = possibly_held(p);
         lower[p] = certainly_held(p, now);
-        held_upper += (upper[p] < int'(port_cap[p])) ? upper[p] : int'(port_cap[p]);
+        decided = upper[p] - undecided[p];
+        held_upper += (decided < int'(port_cap[p])) ? decided : int'(port_cap[p]);
         held_lower += lower[p];
       end
 

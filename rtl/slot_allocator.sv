@@ -1,4 +1,4 @@
-// Free map of the 256 buffer slots and the lowest free slot
+// Free map of the 256 buffer slots, the lowest free slot and the latest returned one
 module slot_allocator (
     input  logic       clk,
     input  logic       reset_n,
@@ -45,7 +45,7 @@ module slot_allocator (
     end
 
     // The search takes two cycles, lowest slot of each group and then the lowest group, so a take
-    // is seen in alloc_slot three cycles later, just in time for the next take.
+    // is seen in search_slot three cycles later, just in time for the next take.
     logic [15:0] group_free;
     logic [3:0]  group_lowest [16];
     logic [3:0]  first_group;
@@ -63,14 +63,44 @@ module slot_allocator (
 
     assign first_group = lowest_set(group_free);
 
+    logic [7:0] search_slot;
+    logic       search_ok;
+
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            alloc_ok <= 1'b0;
+            search_ok <= 1'b0;
         end else begin
-            alloc_ok <= |group_free;
+            search_ok <= |group_free;
         end
-        alloc_slot <= {first_group, group_lowest[first_group]};
+        search_slot <= {first_group, group_lowest[first_group]};
     end
+
+    // A slot returned in the last two cycles is not in the search yet, so the latest returned slot is kept
+    // aside and offered when the search finds none. Returns come at the end of phase 2, and a block checked
+    // in phase 0 or 1 would otherwise be refused while that slot is free.
+    logic       spare_valid;
+    logic [7:0] spare_slot;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            spare_valid <= 1'b0;
+        end else if (drop_valid || release_valid) begin
+            spare_valid <= 1'b1;
+        end else if (take && alloc_slot == spare_slot) begin
+            spare_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (drop_valid) begin
+            spare_slot <= drop_slot;
+        end else if (release_valid) begin
+            spare_slot <= release_slot;
+        end
+    end
+
+    assign alloc_ok = search_ok | spare_valid;
+    assign alloc_slot = search_ok ? search_slot : spare_slot;
 
     // free count
     always_ff @(posedge clk) begin
@@ -81,6 +111,12 @@ module slot_allocator (
         end
     end
 
+    // Takes are at least three cycles apart, which lets the search lag a take by two cycles. Outside those
+    // two cycles a slot is offered exactly while one is free.
+    take_spacing: assert property (@(posedge clk) disable iff (!reset_n) !take || !($past(take) || $past(take, 2)));
+    offered_while_free: assert property (@(posedge clk) disable iff (!reset_n)
+        !($past(reset_n) && $past(reset_n, 2)) || $past(take) || $past(take, 2) || alloc_ok == |free_map);
+    spare_free: assert property (@(posedge clk) disable iff (!reset_n) !spare_valid || free_map[spare_slot]);
     take_free: assert property (@(posedge clk) disable iff (!reset_n) !take || free_map[alloc_slot]);
     release_used: assert property (@(posedge clk) disable iff (!reset_n) !release_valid || !free_map[release_slot]);
     drop_used: assert property (@(posedge clk) disable iff (!reset_n) !drop_valid || !free_map[drop_slot]);
