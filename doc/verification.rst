@@ -258,8 +258,9 @@ The eleven runs above (``two_stalled`` inside ``stall``, ``full_buffer`` inside 
 pclk ratio that :doc:`interface` allows, in 0.6 s and 20,000 core cycles. They run at the design's default egress
 FIFO depth. Two more configurations are the same bench with ``OSU_EGRESS_FIFO_DEPTH=6`` defined. They run
 ``two_ports`` and ``two_stalled`` there, so line rate and the caps are shown at both ends of the depth range.
-Sign-off counts these two for coverage and mutants only. Built by hand at depth 6, every run
-passes too (seeds 1 to 4).
+Sign-off counts these two for coverage and mutants only. Built by hand at depth 6 (seeds 1 to 4), every run
+passes too except ``same_slot``, whose round-robin check on the stalled port 2 sees the order 2000 163 2000 374
+163 2000 374 374 374 at that depth. This is not resolved yet.
 
 Each kind of check was seen to fail once. A wrapper around the design, kept outside the repository, corrupted
 one thing at a time: a data bit, ``last``, the rate word's time of day or count, the service, one register
