@@ -44,18 +44,85 @@ the probe's copy). In the saturated probe, nearly every DROP_NO_SLOT is such a r
 (seeds 1 to 16), and the model flags a lost block in 6 of 16 seeds. Throughput of the ready ports is not
 affected; blocks for a port under its cap are lost, and they are counted as DROP_NO_SLOT.
 
-Proposed change, not applied
-----------------------------
+The change on branch allocator-spare
+-----------------------------------
 
-``runs/full_buffer_fix.patch`` holds the proposal, written against commit ``ef27af9``. ``slot_allocator`` keeps
-the latest returned slot aside and offers it when the search finds nothing (9 flops and a mux level on
-``alloc_slot``), with an assertion that a block is offered a slot exactly while one is free (apart from the two
-cycles after a take). The model counts the blocks still being decided, the interface counts them in the first
-rule of Queueing, and the queue manager page describes the slot set aside. In the probe's copy, with the patch
-the bench passes its runs, ``two_stalled``, ``two_ports`` and ``stall`` pass at FIFO depth 6, and 28 more seeded
-runs pass; coverage, mutants, the gate-level runs and the four-state run were not run. The assertion alone,
-on today's RTL, fails the ``locator`` run at core cycle 24851.
+``runs/full_buffer_fix.patch`` held the proposal, written against commit ``ef27af9``. The change is now on
+branch ``allocator-spare``, started from commit ``1b554ba``, in three commits: the model takes a PORT_SLOTS
+read of a stalled port as exact (``3212cd4``), the bench run ``full_buffer`` (``87d4311``), and the allocator's
+spare slot with the model and document changes (``0130f6a``). It is not in a layout yet and goes into the next
+layout pass. It differs from the patch in three ways:
 
-The change is not in the RTL because run ``route-12`` was already building the mended RTL of commit ``06912b7``
-when it was found, and a new build takes longer than the time left for this change. It goes into the next
-layout pass, with the saturated case as a bench test.
+* The patch's assertion used ``|->``, which yosys-slang does not read ("encountered unsupported SVA
+  feature"), so ``slot_allocator`` did not elaborate for synthesis. The assertions are now plain boolean
+  properties, and a third one holds takes at least three cycles apart, which the spare relies on.
+* The interface now says which blocks can still be undecided at a header check: only the three before it.
+  A monitor outside the repository saw no more than three in any bench run, 9 to 16 cycles from take to
+  decision.
+* The model counts the slots of those three blocks once, beside the ports' bounds. The patch's model added
+  every data block of the last 24 cycles on top of the ports' bounds, decided ones included. With it, on the
+  RTL without the spare, the model took the refused blocks for port 3 in ``full_buffer`` as permitted drops,
+  and only the test's own PORT_SLOTS read caught them.
+
+``full_buffer`` runs inside the ``port_change`` run. It fills the buffer with ports 0 to 2 stalled and port 3
+beyond its line rate, then leaves exactly one slot free and tests it in each cycle of the slot, with a block
+for port 0 at its cap and a block for port 3 under it. On the RTL of ``87d4311``, without the spare (seed 1):
+
+.. code-block:: text
+
+   BENCH FAIL: DROP_NO_SLOT rose by 2 for blocks that found a slot free (core cycle 26122)
+   BENCH FAIL: PORT_SLOTS[3] reads 63 after a block for port 3 was offered the free slot, expected 64 (core cycle 26959)
+   BENCH FAIL: PORT_SLOTS[3] reads 63 after a block for port 3 was offered the free slot, expected 64 (core cycle 27606)
+   BENCH FAIL: drop counters other than DROP_IDLE add up to 214, expected 211 (core cycle 29971)
+
+The saturated first part alone finds nothing there (seeds 1 to 8). The refusals are caught by the parts with
+one free slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Without the spare (``87d4311``)
+     - With the spare (``0130f6a``)
+   * - ``full_buffer``: DROP_NO_SLOT for blocks that found a slot free
+     - 2 of 3
+     - 0 of 3
+   * - ``full_buffer``: blocks for port 3 refused with a slot free
+     - 2 of 3
+     - 0 of 3
+   * - ``offered_while_free`` in ``locator`` (Verilator ``--assert``)
+     - fails at 27,635 ns, with the assertion added alone
+     - passes
+   * - ``slot_allocator`` flops after Yosys synthesis
+     - 354
+     - 363
+
+Runs on ``0130f6a``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - ``signoff run --only design,bench,coverage,mutants -j 3``
+     - SIGNOFF PARTIAL, all four pass. Bench 17 of 17, coverage 99.9% of lines and 99.8% of branches, mutants
+       29 of 30 caught with one proved equivalent, 20 of 20 in control logic. The survivor is the APB bridge's
+       ``new_request`` stuck at 1, as before.
+     - 766 s (bench 310 s, mutants 763 s)
+   * - ``make four-state``, ``make four-state-selftest``
+     - pass
+     - 8.9 s, 4.8 s
+   * - ``make reset-race``
+     - pass, 1,111 offsets
+     - 19 s
+   * - Every bench run and ``full_buffer`` alone, Verilator ``--assert``, seeds 1 to 4, at depths 2 and 6
+     - all pass, except ``same_slot`` at depth 6, whose round-robin check fails in the same way on ``1b554ba``
+     - 38 s
+   * - ``full_buffer`` alone, seeds 1 to 12, at depths 2 and 6
+     - all pass
+     -
+
+The RTL assertions are checked only in the runs built by hand with ``--assert``, since sign-off builds the
+bench without it. Synthesis of the whole design, its timing with the new mux on ``alloc_slot``, the gate-level
+runs and equivalence were not run on the branch.
