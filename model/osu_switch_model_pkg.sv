@@ -49,6 +49,10 @@ package osu_switch_model_pkg;
   localparam int LOCATOR_PRESYNC = 1;
   localparam int LOCATOR_SYNC = 2;
 
+  // A block holds a slot from its header check until it is accepted or dropped,
+  // and at a header check only the blocks this far back can still be undecided.
+  localparam int UNDECIDED_BLOCKS = 3;
+
   // Bounds on what is left to the design, chosen with margin. A block is decided
   // within DECISION_CYCLES of its last byte at ingress. A stalled port has
   // released at most PREFETCH_BLOCKS blocks ahead of its output, a running one
@@ -196,9 +200,11 @@ package osu_switch_model_pkg;
     int bad_count;
     int presync_position;
 
-    // ports; the two flags are set by a test once a register read has shown the state
+    // ports; known_full and known_slots are set by a test once a register read has shown the state
     bit known_full;
-    bit known_at_cap[PORTS];
+    int known_slots[PORTS];
+    int known_possible[PORTS];
+    int known_certain[PORTS];
     bit [PORTS-1:0] port_stalled;
     int open_possible[PORTS];
     int open_certain[PORTS];
@@ -264,7 +270,7 @@ package osu_switch_model_pkg;
         open_possible[p] = 0;
         open_certain[p] = 0;
         in_transit[p] = 0;
-        known_at_cap[p] = 0;
+        known_slots[p] = -1;
         port_blocks[p] = 0;
         port_services[p].delete();
         last_word_times[p].delete();
@@ -344,13 +350,23 @@ package osu_switch_model_pkg;
       end
     endfunction
 
+    // PORT_SLOTS[p] as read while port p stalls and no block for it is being accepted. Blocks decided
+    // later add to it.
+    function void slots_read(input int p, input int slots);
+      known_slots[p] = slots;
+      known_possible[p] = open_possible[p];
+      known_certain[p] = open_certain[p];
+    endfunction
+
     // slots port p may hold: open blocks that may be on it, and the block it is sending
     function int possibly_held(input int p);
+      if (known_slots[p] >= 0) return known_slots[p] + open_possible[p] - known_possible[p];
       return open_possible[p] + (in_transit[p] ? 1 : 0);
     endfunction
 
     function int certainly_held(input int p, input longint now);
       int allowance;
+      if (known_slots[p] >= 0) return known_slots[p] + open_certain[p] - known_certain[p];
       allowance = (port_stalled[p] && now - stalled_since[p] > 200) ? PREFETCH_BLOCKS : RUNNING_ALLOWANCE;
       return (open_certain[p] > allowance) ? open_certain[p] - allowance : 0;
     endfunction
@@ -386,17 +402,34 @@ package osu_switch_model_pkg;
       int held_lower;
       int upper[PORTS];
       int lower[PORTS];
+      int undecided[PORTS];
       bit combo_enable[2];
       bit [1:0] combo_port[2];
       int combos;
       logic [4:0] queue_info;
 
+      // Slots of the blocks that may still be undecided count against no port, so
+      // they are taken out of the ports' bounds and counted once beside them.
       held_upper = 0;
       held_lower = 0;
+      undecided = '{default: 0};
+      for (int i = since_reset.size() - 1; i >= 0 && i >= since_reset.size() - UNDECIDED_BLOCKS; i--) begin
+        block earlier;
+        earlier = since_reset[i];
+        if (earlier.arrival + DECISION_CYCLES < now) break;
+        if (earlier.kind != KIND_DATA) continue;
+        if (!earlier.presync && !earlier.accept_possible && !earlier.drop_mask[DROP_DISABLED]
+            && !earlier.drop_mask[DROP_CAP]) continue;
+        held_upper++;
+        if (earlier.open() && earlier.accept_possible)
+          for (int p = 0; p < PORTS; p++) if (earlier.ports[p]) undecided[p]++;
+      end
       for (int p = 0; p < PORTS; p++) begin
+        int decided;
         upper[p] = possibly_held(p);
         lower[p] = certainly_held(p, now);
-        held_upper += (upper[p] < int'(port_cap[p])) ? upper[p] : int'(port_cap[p]);
+        decided = upper[p] - undecided[p];
+        held_upper += (decided < int'(port_cap[p])) ? decided : int'(port_cap[p]);
         held_lower += lower[p];
       end
 
@@ -428,8 +461,7 @@ package osu_switch_model_pkg;
           candidates = queue_certain ? queue_set : (queue_set | (4'b1 << combo_port[c]));
           for (int p = 0; p < PORTS; p++) begin
             if (!candidates[p]) continue;
-            if (known_at_cap[p]) drops[DROP_CAP] = 1;
-            else if (upper[p] < int'(port_cap[p])) begin
+            if (upper[p] < int'(port_cap[p])) begin
               accept = 1;
               accept_ports[p] = 1;
             end else if (lower[p] >= int'(port_cap[p])) drops[DROP_CAP] = 1;

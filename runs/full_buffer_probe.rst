@@ -48,10 +48,10 @@ The change on branch allocator-spare
 -----------------------------------
 
 ``runs/full_buffer_fix.patch`` holds the change as a patch against commit ``1b554ba`` (``git apply`` on a copy;
-it began as a proposal written against commit ``ef27af9``). The change is on branch ``allocator-spare``, started from commit ``1b554ba``, in three commits: the model takes a PORT_SLOTS
+it began as a proposal written against commit ``ef27af9``). The change was made on branch ``allocator-spare``,
+started from commit ``1b554ba``, and merged into main; its three commits are: the model takes a PORT_SLOTS
 read of a stalled port as exact (``3212cd4``), the bench run ``full_buffer`` (``87d4311``), and the allocator's
-spare slot with the model and document changes (``0130f6a``). It is not in a layout yet and goes into the next
-layout pass. It differs from the patch in three ways:
+spare slot with the model and document changes (``0130f6a``). It differs from the patch in three ways:
 
 * The patch's assertion used ``|->``, which yosys-slang does not read ("encountered unsupported SVA
   feature"), so ``slot_allocator`` did not elaborate for synthesis. The assertions are now plain boolean
