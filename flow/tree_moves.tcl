@@ -314,9 +314,11 @@ proc tree_figures {chosen} {
 }
 # What the moves minimise: the worse skew of the two corners, plus twice what
 # the latest arrival at the slow corner stands over its aim, plus four times
-# what the worst port register stands outside its aim. The aims stand 10 ps
-# inside the targets, for the repair and the reroute after the moves.
-set insertion_aim_ps 340.0
+# what the worst port register stands outside its aim. The port aim stands
+# 10 ps inside its target. The insertion aim stands 30 ps inside: on route-12
+# the moves expected a latest arrival of 337.2 ps at SS, and after the repair,
+# the reroute and the swap stage sign-off's extraction gave 357.8 ps.
+set insertion_aim_ps 320.0
 proc tree_cost {chosen} {
   global insertion_aim_ps aim_ps
   set figures [tree_figures $chosen]
