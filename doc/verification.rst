@@ -202,8 +202,6 @@ Runs
        low and gets 20% of the blocks, port 3 gets 60%, more than its line rate, and ports 1 and 2 get 10% each.
        After 4,000 cycles the same checks hold over 1,500 more cycles for ports 1 and 2, and DROP_CAP counts the
        blocks beyond the caps. A bench configuration of its own runs it alone at ``OSU_EGRESS_FIFO_DEPTH=6``.
-       With PORT_CAP reset to 128 both parts fail (DROP_NO_SLOT rose by 515 and by 102, and the ready ports lost
-       their blocks).
      - DR-6
    * - ``tod_reset``
      - ``tod_rst_n`` alone three times in mid-traffic. STATUS bit 3 and TIME_OF_DAY during and right after each

@@ -11,26 +11,18 @@ own OpenROAD stages. The specification starts at `doc/specification.rst`, and th
 
 The picture is the final layout of run `route-9` (`runs/route_ninth.rst`), cells coloured by unit.
 
-**Status.** The RTL changed at commits `a65f7c9` and `06912b7` to mend two defects, each shown by a test that
-fails on the earlier RTL. PORT_CAP reset to 128 on each of the four ports, so two ports that held ready low
-took all 256 slots and the ready ports lost every block (bench run `stall`, part `two_stalled`); it now resets
-to 64. A `presetn` that fell in the APB bridge's request cycle could leave its core side waiting for an answer
-that never came, so every later access hung until `core_rst_n` (gate-level run `make reset-race`); each reset
-synchronizer now gives the logic a reset that changes only at a clock edge wherever that reset reaches a flop
-that it does not clear. **No layout of the current RTL is signed off.** Its build from a clean checkout,
-`route-12` (`make signoff` at 12 threads from commit `06912b7`, record `runs/route_twelfth.rst`), fails
-sign-off's electrical check on one slew pin and the own clock-tree check on insertion (see Open). The sign-off
-figures below are therefore those of the earlier RTL.
+**Status.** **No layout of the current RTL is signed off.** The current RTL is that of commit `31bd833`. Its
+first layout, `route-13`, is being built from a clean clone of commit `3a6fc7b` and has no result yet. The last
+finished layout, `route-12` (`make signoff` at 12 threads from commit `06912b7`, the RTL before the slot
+allocator's spare slot; record `runs/route_twelfth.rst`), fails sign-off's electrical check on one slew pin and
+the own clock-tree check on insertion; its misses stand in `signoff/pending` with their figures (see Open). The
+sign-off figures below are those of `route-9`, on the RTL before commit `a65f7c9`.
 
-On the earlier RTL, `route-9`, a restarted build, has SIGNOFF PASS. `route-9` is run `cts-14`'s build
-(synthesis to detailed route with the RTL and flow of commit `066baf3`, post-route ECO of `b9dee30`), restarted
-at the tree ECO of commit `36552dc`, then the threshold swap, fill, final and GDS of commit `052ba3d`. Its
-sign-off with `signoff/pending` empty (commit `d6a6a3d`, run `signoff-9b`) ended **SIGNOFF PASS: 28 passed**
-(not applicable: lock, frozen, antenna, rebuilt, levels, faults), and every own check of `make signoff` passed
-on its final database. `route-11`, the build of that RTL from a clean checkout (`runs/route_eleventh.rst`),
-failed sign-off's electrical check on one pin, `wire11537/A` at 0.376 ns against 0.32 at SS, whose larger
-driver did not route in the threshold swap; main's post-route ECO now grows such a driver in its third round,
-routed in the session that routed the block (commit `06912b7`).
+`route-9` is a restarted build with SIGNOFF PASS: run `cts-14`'s build (synthesis to detailed route with the RTL
+and flow of commit `066baf3`, post-route ECO of `b9dee30`), restarted at the tree ECO of commit `36552dc`, then
+the threshold swap, fill, final and GDS of commit `052ba3d`. Its sign-off with `signoff/pending` empty (commit
+`d6a6a3d`, run `signoff-9b`) ended **SIGNOFF PASS: 28 passed** (not applicable: lock, frozen, antenna, rebuilt,
+levels, faults), and every own check of `make signoff` passed on its final database.
 
 Release 1.0 (tag `v1.0`, run `route-4`) is the hand-off of record; it was not signed off.
 
@@ -75,8 +67,8 @@ database, and the rest are `signoff` 1.6d on that build.
 It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the four-state simulation and its
 self-test, the scan shift simulation's self-test, the gate-level reset race run and its self-test, the flow through global placement with its own constraint
 and floorplan checks, the floorplan check's self-test, and `signoff --early` on the placed database. `.ci/run`
-calls it; the last CI run by hand, on a clean clone of `b164284` with an empty HOME, passed in 1,381 s while
-a 12-thread layout build shared the machine. The flow needs OpenROAD-flow-scripts in
+calls it; the last CI run by hand, on a clean clone of `3a6fc7b` with an empty HOME, passed in 1,112 s while
+a 14-thread layout build shared the machine. The flow needs OpenROAD-flow-scripts in
 `/opt/orfs/flow`, OpenROAD, Yosys, Verilator and Icarus Verilog as installed on the machine. `signoff` (the
 machine's sign-off command, version 1.6d) is required: it is the project's sign-off, and only its SIGNOFF PASS
 counts.
@@ -89,9 +81,10 @@ views), and
 
 ## Status
 
-RTL freeze was declared on the RTL of commit `54cef6c`. It has changed twice since. The second change is the
-pair of mends above (PORT_CAP's reset value and the reset synchronizers' third flop, commits `a65f7c9` and
-`06912b7`). The first was in the egress output stage
+RTL freeze was declared on the RTL of commit `54cef6c`. It has changed three times since. The third change is
+the slot allocator's spare slot (merge commit `31bd833`): a slot returned within its search's two-cycle lag is
+offered to the next header check. The second is PORT_CAP's reset value of 64 and the reset synchronizers' third
+flop (commits `a65f7c9` and `06912b7`). The first was in the egress output stage
 (commits `e69b8ba`, `f16a73e`, `0ce4f62`), for the reason that run `eco-5`'s timing gave: the output registers'
 captures from `out<p>_ready` held their clock late, outside the port-register window (`runs/eco_tree.rst`). Release
 1.0 has the RTL from before that change; `route-6` is the first full build of the new RTL, and `route-9` in the
@@ -137,9 +130,9 @@ Closed:
 - Hand-off views with a read-back in fresh sessions (`make views`, one session a corner), a generated pin table
   (`doc/pin_table.rst`), the skew table and the integration notes.
 
-- The two defects of the reset caps and of `presetn` during an APB request: mended in the RTL with a test each
-  that fails on the earlier RTL (`two_stalled`, `make reset-race` with its self-test), the interface, control
-  and design-review pages made true of the change.
+- PORT_CAP's reset value of 64, the reset synchronizers' third flop and the slot allocator's spare slot, each
+  with a test that fails without it (`two_stalled`, `make reset-race` with its self-test, `full_buffer`), and
+  the interface, control, queue-manager and design-review pages true of them.
 
 Open:
 - No layout of the current RTL is signed off. `route-12`, its first build (`runs/route_twelfth.rst`), ran from
@@ -153,14 +146,6 @@ Open:
   357.8 ps against 350 at SS on one egress output register, and two macros outside 15 ps of the skew table,
   which comes from `route-9`. Commit `3297238` makes the ECO insert a buffer on such a net; it has not run in a
   full build.
-- Blocks are refused with DROP_NO_SLOT while one or two slots are free, when every slot has been taken within
-  the two cycles before a header check: the slot allocator's search does not yet see slots returned since
-  (`runs/full_buffer_probe.rst`). Only a buffer with every port at or near its cap reaches it; no bench run
-  does, but a saturated probe at the reset caps loses blocks for a port under its cap. The change is not on main.
-  It is on branch `allocator-spare` (commit `3ce5385`), and `runs/full_buffer_fix.patch` holds the same change
-  against commit `1b554ba`: the allocator keeps the latest returned slot aside, the model counts the blocks
-  still being decided, and a bench test (`full_buffer`) fails without it. There the bench, coverage, mutants, the
-  four-state run and the reset race pass; it waits for the next layout pass.
 - `same_slot` fails at FIFO depth 6 (built by hand, seeds 1 to 4): its round-robin check on the stalled port 2
   sees the order 2000 163 2000 374 163 2000 374 374 374, on the RTL before and after the reset changes alike.
   Sign-off's bench runs the default depth only, where it passes. The cause is not known yet.
