@@ -1,7 +1,8 @@
 # Threshold-swap ECO on the routed database (5_3_eco.odb): the last hold and
 # slew misses, mended without moving a cell or a wire where a swap serves; a
-# slew pin that no swap mends gets a larger driver and a route of its nets
-# (the last section).
+# slew pin that no swap mends gets a larger driver, the latest register's
+# clock path gets larger clock cells while its arrival stands over the aim, and
+# those cells' nets are routed again (the last section).
 #
 # The kit's cells come in three threshold flavours, _SL, _L and _R, fastest
 # first. In its LEF the three flavours of a cell have the same size, pins and
@@ -166,38 +167,152 @@ puts "swap_eco: slew: [dict size $slew_limits] pins over the limit, $slew_swaps 
 # function and flavour (BUFx2 to BUFx3, BUFx4 and on), the smallest that takes
 # the pin under the limit while no corner's setup or hold falls below the
 # smaller of its value before and the margin. Only the resized cells may move
-# in legalization, and only their nets are routed again. The database of the
-# swaps above is kept if the router stops or ends with violations
-# (5_3_swap_resize.failed says why).
+# in legalization, and only their nets are routed again, together with those
+# of the insertion resizes below. The database of the swaps above is kept if
+# the router stops or ends with violations (5_3_swap_resize.failed says why).
 set still_over [dict create]
 dict for {name limit} $slew_limits {
   set pin [get_pins -quiet $name]
   if {[llength $pin] && [slew_of $pin] > $limit} { dict set still_over $name $limit }
 }
 file delete -force $::env(BUILD_DIR)/5_3_swap_resize.failed
-if {[dict size $still_over]} {
-  write_db $::env(BUILD_DIR)/5_3_swap_flavours.odb
-  proc keep_flavours {reason} {
-    keep_earlier "resize: $reason" 5_3_swap.odb 5_3_swap_flavours.odb 5_3_swap_resize.failed
+write_db $::env(BUILD_DIR)/5_3_swap_flavours.odb
+proc keep_flavours {reason} {
+  keep_earlier "resize: $reason" 5_3_swap.odb 5_3_swap_flavours.odb 5_3_swap_resize.failed
+}
+set pins_before [net_pins]
+set masters_before [masters]
+global_route -start_incremental
+# ---- Insertion: larger clock cells on the latest register's path
+# The late clock arrival in ps at the slow corner of a register clock pin, as
+# scripts/check_targets.tcl reads insertion (rising edge of core_clk, late
+# side, the SDC's derates included).
+proc late_arrival_ps {pin} {
+  set latest ""
+  dict for {key seconds} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+    lassign $key clock corner edge
+    if {$clock ne "core_clk" || $corner ne "slow" || $edge ne "rise"} continue
+    set ps [expr {$seconds * 1e12}]
+    if {$latest eq "" || $ps > $latest} { set latest $ps }
   }
-  set pins_before [net_pins]
-  set masters_before [masters]
-  global_route -start_incremental
+  return $latest
+}
+# The register clock pin with the latest arrival and that arrival, {pin ps};
+# the macros are scheduled groups of their own and are left out.
+proc latest_register {} {
+  sta::worst_slack_cmd max
+  set worst ""
+  set worst_ps -1e9
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[string match fakeram* [[[$pin instance] cell] name]]} continue
+    set late [late_arrival_ps $pin]
+    if {$late ne "" && $late > $worst_ps} {
+      set worst $pin
+      set worst_ps $late
+    }
+  }
+  return [list $worst $worst_ps]
+}
+# The cells of the clock path to a register clock pin, leaf first, up to the
+# clock port.
+proc clock_path_cells {pin} {
+  set cells {}
+  # the timer's name lacks the database's escapes: take the pin itself
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq ""} { set iterm "NULL" }
+  for {set step 0} {$step < 60 && $iterm ne "NULL"} {incr step} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver ""
+    foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver $other } }
+    if {$driver eq ""} break
+    set cell [$driver getInst]
+    lappend cells $cell
+    set iterm "NULL"
+    foreach name {A CLK} {
+      set input [$cell findITerm $name]
+      if {$input ne "NULL"} { set iterm $input; break }
+    }
+  }
+  return $cells
+}
+# Larger clock cells on the latest register's path, one resize at a time,
+# while that arrival stands over aim_ps at the slow corner: each turn tries
+# the next three larger sizes of every cell on the path and keeps the one that
+# lowers that register's arrival most, by 1 ps at least, while no
+# corner's setup or hold falls below the smaller of its value before and the
+# margin. Route-12's latest register, an egress port 3 output register behind
+# hub 11's long trunk and its clock gate (ICGx1 driving a BUFx16f), read
+# 357.8 ps against the target of 350 ps. Returns the number of cells resized;
+# the caller legalizes and routes.
+proc pull_latest {label aim_ps {turns 8}} {
+  set resized 0
+  for {set turn 0} {$turn < $turns} {incr turn} {
+    lassign [latest_register] pin late
+    if {$pin eq ""} {
+      puts "$::eco_tag: $label: no register clock arrival found"
+      return $resized
+    }
+    puts [format "$::eco_tag: %s: latest arrival %.1f ps at %s" $label $late [sta::get_full_name $pin]]
+    if {$late <= $aim_ps} break
+    set best ""
+    set best_late [expr {$late - 1.0}]
+    foreach cell [clock_path_cells $pin] {
+      set tried {}
+      foreach master [lrange [larger_masters $cell] 0 2] {
+        set before [worst_ps]
+        set old [swap $cell $master]
+        if {$old eq ""} continue
+        # keeps_figures updates the timing that the arrival is read from
+        set keeps [keeps_figures $before]
+        set trial [late_arrival_ps $pin]
+        lappend tried [format "%s %.1f%s" [$master getName] $trial [expr {$keeps ? "" : " (figures)"}]]
+        if {$trial ne "" && $trial < $best_late && $keeps} {
+          set best [list $cell $old $master]
+          set best_late $trial
+        }
+        swap $cell $old
+      }
+      puts "$::eco_tag: $label: [$cell getName] [[$cell getMaster] getName]: [join $tried {, }]"
+    }
+    if {$best eq ""} {
+      puts "$::eco_tag: $label: no larger clock cell lowers the latest arrival by 1 ps"
+      break
+    }
+    lassign $best cell old master
+    swap $cell $master
+    puts [format "$::eco_tag: %s: %s %s to %s, this register's arrival %.1f to %.1f ps" $label [$cell getName] \
+      [$old getName] [$master getName] $late $best_late]
+    incr resized
+  }
+  return $resized
+}
+
+# The clock-tree target is an insertion of at most 350 ps at SS (doc/clocking.rst).
+# Route-12's tree moves expected 337.2 ps, and its final database read 357.8 ps
+# on an egress port 3 output register; the aim stands 8 ps inside the target
+# for the route of the resized cells' nets. A turn took about 28 s on
+# route-12's final database, where eight turns took the latest arrival from
+# 357.8 to 353.3 ps, most of them leaf buffers from BUFx8 to BUFx12f.
+set pulled [pull_latest insertion 342.0 60]
+puts "swap_eco: insertion: $pulled clock cells resized"
+set resized 0
+if {[dict size $still_over]} {
   set resized [resize_drivers resize $still_over 0]
   puts "swap_eco: resize: [dict size $still_over] pins over the limit after the swaps, $resized drivers resized"
-  if {$resized > 0} {
-    legalize_new $masters_before
-    set changed [destroy_changed $pins_before]
-    global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_3_swap_congestion.rpt
-    puts "swap_eco: resize: $changed nets routed again"
-    set violations [route_changed_again 5_3_swap_drc.rpt keep_flavours]
-    puts "swap_eco: resize: $violations routing violations"
-    if {$violations > 0} {
-      keep_flavours "the router ended at $violations violations"
-    }
-  } else {
-    global_route -end_incremental
+}
+if {$resized + $pulled > 0} {
+  legalize_new $masters_before
+  set changed [destroy_changed $pins_before]
+  global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_3_swap_congestion.rpt
+  puts "swap_eco: resize: $changed nets routed again"
+  set violations [route_changed_again 5_3_swap_drc.rpt keep_flavours]
+  puts "swap_eco: resize: $violations routing violations"
+  if {$violations > 0} {
+    keep_flavours "the router ended at $violations violations"
   }
+} else {
+  global_route -end_incremental
 }
 
 write_db $::env(BUILD_DIR)/5_3_swap.odb
