@@ -16,6 +16,8 @@
 #   endpoint, the write data into bank 2's lower macro, at -4.4 ps at FF, after
 #   the ECO's second round had repaired it to +5 ps with hold buffers and its
 #   route had moved it again.
+# - Setup: each endpoint under the setup margin at SS has the cells of its
+#   data path taken one flavour faster, in the same way.
 # - Slew: the driver of each pin over the slew limit is taken one flavour
 #   faster, then each load on its net one flavour slower, whose input
 #   capacitance is smaller.
@@ -111,6 +113,71 @@ foreach item $work {
 puts "swap_eco: hold: $endpoints endpoints under $hold_margin_ps ps, $swapped swaps"
 foreach line $unmet {
   puts "swap_eco: hold still under the margin: $line"
+}
+
+# ---- Setup
+# Each endpoint under the setup margin at SS has the cells of its data path
+# (the launching register included, the clock tree and the macros not) taken
+# one flavour faster, one cell at a time from the endpoint back, until it meets
+# the margin, with the same rule for keeping a swap as for hold. In route-13
+# the ECO's second round left setup at -2.2 ps at SS, and its third round
+# repairs only slew and capacitance. A Tcl error here is logged and the stage
+# goes on with the swaps made so far, each of which is whole.
+proc setup_swaps {} {
+  set swapped 0
+  set work {}
+  set paths [find_timing_paths -path_delay max -corner slow \
+    -slack_max [expr {$::setup_margin_ps / $::time_unit_ps}] -group_path_count 200 -endpoint_path_count 1]
+  foreach path $paths {
+    set endpoint_pin [get_property $path endpoint]
+    set endpoint [get_full_name $endpoint_pin]
+    set start_inst [sta::sta_to_db_inst [[get_property $path startpoint] instance]]
+    set insts {}
+    foreach point [lreverse [get_property $path points]] {
+      set pin [get_property $point pin]
+      if {[get_full_name $pin] eq $endpoint} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || $inst eq ""} continue
+      if {![[$inst getMaster] isBlock] && [lsearch -exact $insts $inst] < 0} { lappend insts $inst }
+      if {$inst eq $start_inst} break
+    }
+    lappend work [list $endpoint_pin $endpoint $insts]
+  }
+  set unmet {}
+  foreach item $work {
+    lassign $item endpoint_pin endpoint insts
+    set slack_ps [expr {[get_property [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint_pin] 0] slack] * $::time_unit_ps}]
+    set start_ps $slack_ps
+    foreach inst $insts {
+      while {$slack_ps < $::setup_margin_ps} {
+        set master [flavour_master $inst -1]
+        if {$master eq ""} break
+        set before [worst_ps]
+        set old [swap $inst $master]
+        if {$old eq ""} break
+        set new_ps [expr {[get_property [lindex [find_timing_paths -path_delay max -corner slow -to $endpoint_pin] 0] slack] * $::time_unit_ps}]
+        if {$new_ps <= $slack_ps || ![keeps_figures $before]} {
+          swap $inst $old
+          break
+        }
+        puts [format "swap_eco: setup %s at slow: %s %s to %s, %.1f to %.1f ps" $endpoint \
+          [$inst getName] [$old getName] [$master getName] $slack_ps $new_ps]
+        set slack_ps $new_ps
+        incr swapped
+      }
+      if {$slack_ps >= $::setup_margin_ps} break
+    }
+    if {$slack_ps < $::setup_margin_ps} {
+      lappend unmet [format "%s (%.1f ps, %.1f before)" $endpoint $slack_ps $start_ps]
+    }
+  }
+  puts "swap_eco: setup: [llength $work] endpoints under $::setup_margin_ps ps at slow, $swapped swaps"
+  foreach line $unmet {
+    puts "swap_eco: setup still under the margin: $line"
+  }
+}
+if {[catch {setup_swaps} message]} {
+  puts "swap_eco: setup swaps stopped: $message"
 }
 
 # ---- Slew
