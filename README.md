@@ -12,7 +12,8 @@ own OpenROAD stages. The specification starts at `doc/specification.rst`, and th
 The picture is the final layout of run `route-9` (`runs/route_ninth.rst`), cells coloured by unit.
 
 **Status.** **No layout of the current RTL is signed off.** The current RTL is that of commit `31bd833`. Its
-first layout, `route-13`, is being built from a clean clone of commit `3a6fc7b` and has no result yet. The last
+first layout, `route-13`, is being built from a clean clone of commit `3a6fc7b`, checked out at `313b48a` before
+its threshold-swap stage (`runs/route_thirteenth.rst`); it has no result yet. The last
 finished layout, `route-12` (`make signoff` at 12 threads from commit `06912b7`, the RTL before the slot
 allocator's spare slot; record `runs/route_twelfth.rst`), fails sign-off's electrical check on one slew pin and
 the own clock-tree check on insertion; its misses stand in `signoff/pending` with their figures (see Open). The
