@@ -313,8 +313,8 @@ Skew table
 ----------
 
 Each SRAM clock pin is a scheduled group of its own. The figures below come from the final database of run
-``route-9`` (``runs/route_ninth.rst``): ``cts-14``'s build after the post-route ECO, the tree ECO of commit
-``36552dc`` and the threshold swap, with parasitics extracted from the layout (offsets from ``scripts/check_targets.tcl`` and
+``route-13`` (``runs/route_thirteenth.rst``): a clean build of the RTL of commit ``31bd833`` to the GDS, whose
+threshold-swap stage is that of commit ``313b48a``, with parasitics extracted from the layout (offsets from ``scripts/check_targets.tcl`` and
 slacks from the macro report of the same final database; they were filled by ``scripts/skew_table.py``). The offset is the pin's lead on the registers' mean, from ``scripts/check_targets.tcl`` at SS
 and at FF. The slacks are from the macro report of ``flow/final.tcl`` with the flow's constraints: the read
 data out of the macro, which the offset helps, and the write, address and enable paths into it, which the
@@ -338,85 +338,85 @@ that either lacks.
      - Write setup, SS (ps)
      - Write hold, FF (ps)
    * - ``u_block_buffer/g_bank\[0\].u_lower.u_macro``
-     - 58.7
-     - 44.9
+     - 67.3
+     - 48.0
      - bank 0 read into the egress landing stages
-     - 368.4
-     - 178.7
-     - 166.7
-     - 126.0
+     - 328.7
+     - 179.0
+     - 137.5
+     - 116.5
    * - ``u_block_buffer/g_bank\[0\].u_upper.u_macro``
-     - 78.2
-     - 65.3
+     - 72.1
+     - 57.1
      - bank 0 read into the egress landing stages
-     - 373.4
-     - 140.4
-     - 230.7
-     - 113.3
+     - 383.6
+     - 128.3
+     - 210.7
+     - 96.0
    * - ``u_block_buffer/g_bank\[1\].u_lower.u_macro``
-     - 28.5
-     - 21.1
+     - 40.9
+     - 25.3
      - bank 1 read into the egress landing stages
-     - 473.0
-     - 154.4
-     - 319.6
-     - 60.6
+     - 456.5
+     - 144.5
+     - 198.4
+     - 48.2
    * - ``u_block_buffer/g_bank\[1\].u_upper.u_macro``
-     - 62.0
-     - 49.5
+     - 72.3
+     - 51.2
      - bank 1 read into the egress landing stages
-     - 478.6
-     - 133.4
-     - 297.7
-     - 57.6
+     - 512.4
+     - 119.1
+     - 258.9
+     - 56.0
    * - ``u_block_buffer/g_bank\[2\].u_lower.u_macro``
-     - -17.2
-     - -15.2
+     - 7.6
+     - -1.6
      - bank 2 read into the egress landing stages
-     - 246.0
-     - 243.6
-     - 195.8
-     - 7.5
+     - 296.9
+     - 234.4
+     - 127.2
+     - 19.3
    * - ``u_block_buffer/g_bank\[2\].u_upper.u_macro``
-     - 17.1
-     - 14.5
+     - 30.1
+     - 21.0
      - bank 2 read into the egress landing stages
-     - 268.8
-     - 212.4
-     - 217.5
-     - 11.4
+     - 309.8
+     - 205.9
+     - 147.5
+     - 16.7
    * - ``u_queue_manager/u_dequeue_context.u_macro``
-     - 64.0
-     - 46.4
-     - dequeue context: read into the update cycle, and the write back
-     - 398.3
-     - 139.9
-     - 724.4
-     - 17.2
-   * - ``u_queue_manager/u_enqueue_context.u_macro``
-     - 67.7
-     - 46.4
-     - enqueue context: read into the update cycle, and the write back
-     - 367.0
-     - 150.0
-     - 717.1
-     - 20.5
-   * - ``u_queue_manager/u_rate_context.u_macro``
-     - 45.2
-     - 33.2
-     - rate context: read into the egress rate word, and its count update
-     - 706.1
-     - 144.3
-     - 757.9
-     - 5.1
-   * - ``u_queue_manager/u_slot_links.u_macro``
-     - 78.4
-     - 60.7
-     - links: read into the dequeue's ring update, and the link write
-     - 794.5
-     - 138.2
-     - 706.3
+     - 74.3
      - 53.7
+     - dequeue context: read into the update cycle, and the write back
+     - 445.2
+     - 123.9
+     - 693.9
+     - 39.5
+   * - ``u_queue_manager/u_enqueue_context.u_macro``
+     - 94.5
+     - 66.2
+     - enqueue context: read into the update cycle, and the write back
+     - 413.6
+     - 127.4
+     - 629.6
+     - 51.6
+   * - ``u_queue_manager/u_rate_context.u_macro``
+     - 78.7
+     - 58.7
+     - rate context: read into the egress rate word, and its count update
+     - 747.0
+     - 112.2
+     - 708.2
+     - 24.2
+   * - ``u_queue_manager/u_slot_links.u_macro``
+     - 74.1
+     - 56.3
+     - links: read into the dequeue's ring update, and the link write
+     - 794.8
+     - 135.4
+     - 723.1
+     - 57.0
 
 No loop flop has a scheduled offset. The loops' worst paths run through the context macros, whose read setup
 has 367.0 ps or more at SS and whose write setup has 717.1 ps or more (``route-9``), so no loop flop needs a late

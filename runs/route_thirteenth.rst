@@ -50,11 +50,19 @@ The synthesized netlist has 93,781 cells.
      - hold: 4 endpoints under 2 ps, 4 swaps; one left, the scan input
        ``u_ingress_pipeline/u_ingress_capture.beat_data[171]$_DFF_P_/SI`` at -2.6 ps at FF (-10.7 before).
        Setup: 4 endpoints under 5 ps at SS (``out3_data`` output paths), 7 swaps, -8.4 ps to the margin.
-       Slew: no pin over the limit. Insertion: see below
+       Slew: no pin over the limit. Insertion: the pull-in used all its 60 turns and took the latest register's
+       arrival at SS from 363.7 to 343.3 ps (aim 342), 60 clock cells resized (delay stages in front of region
+       buffers BUFx4 to BUFx6f, leaf buffers BUFx8 to BUFx10 or BUFx12f, clock gates ICGx1 to ICGx3); 103 nets
+       routed again, 0 violations. 6,899 s for the stage, to 20:32 UTC. After it: setup +6.1 ps at SS, hold
+       +11.6 ps at SS and -2.6 ps at FF (the same scan input), 0 electrical violations
+   * - fill, final, GDS
+     - to 20:44 UTC (final 593 s); 6.5 hours from the start
+     - the final report, on its own extraction at each corner: setup +10.0 ps at SS (``out3_data[9]``), hold
+       +15.7 ps at SS and -8.7 ps at FF, the worst on the scan input
+       ``u_egress_switch/g_port[0].u_egress_port.g_landing[0].g_slice[4].stored_slice[63]$_DFF_P_/SI``, with more
+       scan inputs of the egress FIFOs near -7.3 ps
 
-This record is written while the run goes on. The insertion pull-in of the swap stage had, at 19:20 UTC, taken
-the latest register's arrival at SS from 363.7 to 348.0 ps in 28 turns, most of them delay stages in front of
-region buffers (BUFx4 to BUFx6f, 10 to 14 ps each) and leaf buffers. A turn took about 1.5 minutes at 14 threads.
+The pull-in took about 1.5 minutes a turn at 14 threads, 60 turns in all, which is most of the stage's time.
 
 Flow changes after the run's start
 ----------------------------------
@@ -66,3 +74,29 @@ FF to +2.4 ps, with setup unchanged. It did not run in this build.
 
 The setup swaps were tried first in a session on this run's round-2 database, where five swaps took setup at SS
 from -2.2 to +6.3 ps.
+
+Results on the final database
+-----------------------------
+
+The session's time did not allow ``make views``, the whole sign-off run, the scan shift and the four-state
+runs on this build. What ran, side by side after the GDS:
+
+* ``scripts/check_targets.tcl`` (``make check-targets``) with the skew table of ``route-12``'s time: FAIL.
+  Insertion 350.9 ps at SS on ``u_egress_switch/g_port[0].u_egress_port.g_landing[0].g_slice[4].stored_slice[57]``
+  against 350 (393.4 ps before the tree moves); 253.2 ps at FF; skew 63.0 ps at FF; three macros outside 15 ps
+  of the table. Hold buffers 1.72% of cell area, SLVT 15.8% of cells. The skew table was then filled from this
+  database by ``scripts/skew_table.py`` and the check run again (below).
+* The picture ``runs/route_thirteenth.png`` (``flow/picture.py``).
+* ``signoff run --only parasitics,slack,electrical,clocks,routing -j 12`` (below).
+
+What the run shows
+------------------
+
+* The setup swaps served: -8.4 ps at SS after the ECO, +6.1 ps after the swaps, +10.0 ps in the final report.
+* The insertion pull-in took the latest arrival from 363.7 to 343.3 ps on the swap stage's parasitics, and the
+  final extraction read 350.9 ps. It judged each resize on the parasitics of the routes before it, and the
+  reroute of the resized cells' nets moved the figures. The same holds for hold: the pull-in kept the worst
+  hold at FF at -2.6 ps on those parasitics, and the final extraction reads -8.7 ps on a scan input of an egress
+  landing register whose clock the pull-in moved. Both misses come from judging the resizes before their route.
+* The hold-buffer step of commit ``a85aa03`` did not run in this build; the scan-input misses at FF are the
+  kind it is for.

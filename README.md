@@ -12,12 +12,11 @@ own OpenROAD stages. The specification starts at `doc/specification.rst`, and th
 The picture is the final layout of run `route-9` (`runs/route_ninth.rst`), cells coloured by unit.
 
 **Status.** **No layout of the current RTL is signed off.** The current RTL is that of commit `31bd833`. Its
-first layout, `route-13`, is being built from a clean clone of commit `3a6fc7b`, checked out at `313b48a` before
-its threshold-swap stage (`runs/route_thirteenth.rst`); it has no result yet. The last
-finished layout, `route-12` (`make signoff` at 12 threads from commit `06912b7`, the RTL before the slot
-allocator's spare slot; record `runs/route_twelfth.rst`), fails sign-off's electrical check on one slew pin and
-the own clock-tree check on insertion; its misses stand in `signoff/pending` with their figures (see Open). The
-sign-off figures below are those of `route-9`, on the RTL before commit `a65f7c9`.
+first layout, `route-13` (`runs/route_thirteenth.rst`), ran from a clean clone of commit `3a6fc7b`, checked out
+at `313b48a` before its threshold-swap stage, to the GDS in 6.5 hours at 14 threads. Its final report has setup
++10.0 ps at SS and hold -8.7 ps at FF on a scan input, and `scripts/check_targets.tcl` reads insertion 350.9 ps at
+SS against 350; only a part of sign-off ran on it (see Open). Its misses stand in `signoff/pending` with their
+figures. The sign-off figures below are those of `route-9`, on the RTL before commit `a65f7c9`.
 
 `route-9` is a restarted build with SIGNOFF PASS: run `cts-14`'s build (synthesis to detailed route with the RTL
 and flow of commit `066baf3`, post-route ECO of `b9dee30`), restarted at the tree ECO of commit `36552dc`, then
@@ -120,8 +119,8 @@ Closed:
   and no fence (`runs/place_channels.rst`); global routing without overflow and detailed routing without
   violations in one run (`runs/release_1_0.rst`, `runs/cts_clock_routes.rst`).
 - Clock tree: insertion 342.2 ps and skew 63.0 ps at SS in `route-9` (`doc/clocking.rst`: the latency budget,
-  the region tree, the tree moves on the routed extraction), the skew table generated from that database by
-  `scripts/skew_table.py`, and signoff clocks passing with the port-register window.
+  the region tree, the tree moves on the routed extraction), and signoff clocks passing with the port-register
+  window. The skew table is now generated from `route-13`'s final database by `scripts/skew_table.py`.
 - Setup and hold at every corner in both modes, signoff electrical, routing, DRC, LVS, power, IR (VDD 1.28%,
   VSS 1.44%), gate-level simulation, equivalence and the structural checks: all pass in `signoff-9b`.
 - Post-route ECO as a scripted stage (`flow/eco.tcl`): the tree moves, repair and a whole-block reroute along
@@ -136,17 +135,18 @@ Closed:
   the interface, control, queue-manager and design-review pages true of them.
 
 Open:
-- No layout of the current RTL is signed off. `route-12`, its first build (`runs/route_twelfth.rst`), ran from
-  a clean clone of `06912b7` to the GDS in 5.3 hours at 12 threads and leaves one electrical violation:
-  `wire3747/A` at 398.5 ps against 320 at SS, a net of 43.6 fF of wire that no driver size mends and that
-  `repair_design` did not buffer. Setup is +7.8 ps at SS and hold +2.3 ps at FF after the threshold swap, whose
-  resize routed clean this time. Its sign-off (`signoff-12`) ends SIGNOFF FAIL, 27 passed, electrical failed on that
-  pin alone (0.392 ns at SS); slack (setup +7.9 ps SS, hold +2.3 ps FF), equivalence, LVS, DRC, IR (1.62%),
-  crossings, the bench, mutants and record pass. `signoff --release` was not run on it. Of the own checks the floorplan,
-  scan shift and four-state runs and the views' read-back pass, and `scripts/check_targets.tcl` fails: insertion
-  357.8 ps against 350 at SS on one egress output register, and two macros outside 15 ps of the skew table,
-  which comes from `route-9`. Commit `3297238` makes the ECO insert a buffer on such a net; it has not run in a
-  full build.
+- No layout of the current RTL is signed off. `route-13` (`runs/route_thirteenth.rst`) reached the GDS with no
+  routing or electrical violation in the flow's reports, setup +10.0 ps at SS, and hold -8.7 ps at FF on the scan
+  input of an egress landing register (more egress scan inputs near -7.3 ps). `scripts/check_targets.tcl` fails
+  on insertion alone, 350.9 ps at SS against 350, with the skew table filled from this layout (skew 63.9 ps at
+  SS, 63.0 ps at FF). Both misses come from the threshold-swap stage's insertion pull-in, which judged each clock
+  resize on the parasitics from before its route: it expected 343.3 ps and a worst FF hold of -2.6 ps. The
+  hold-buffer step of commit `a85aa03`, tried on this run's swap database (-2.6 to +12.1 ps on its one
+  endpoint), did not run in the build. Views, the whole sign-off run, the scan shift and four-state runs were
+  not run on `route-13` in the session's time; `signoff --release` was not run.
+- `route-12` (`runs/route_twelfth.rst`), the layout of the RTL before the spare slot, failed sign-off's
+  electrical check on `wire3747/A` (0.392 ns at SS); the ECO's `split_net` (commit `3297238`) buffered the same
+  kind of net in `route-13`'s round 3.
 - `same_slot` fails at FIFO depth 6 (built by hand, seeds 1 to 4): its round-robin check on the stalled port 2
   sees the order 2000 163 2000 374 163 2000 374 374 374, on the RTL before and after the reset changes alike.
   Sign-off's bench runs the default depth only, where it passes. The cause is not known yet.
