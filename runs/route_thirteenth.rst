@@ -81,13 +81,20 @@ Results on the final database
 The session's time did not allow ``make views``, the whole sign-off run, the scan shift and the four-state
 runs on this build. What ran, side by side after the GDS:
 
-* ``scripts/check_targets.tcl`` (``make check-targets``) with the skew table of ``route-12``'s time: FAIL.
+* ``scripts/check_targets.tcl`` (``make check-targets``) with the skew table of ``route-9``: FAIL.
   Insertion 350.9 ps at SS on ``u_egress_switch/g_port[0].u_egress_port.g_landing[0].g_slice[4].stored_slice[57]``
   against 350 (393.4 ps before the tree moves); 253.2 ps at FF; skew 63.0 ps at FF; three macros outside 15 ps
   of the table. Hold buffers 1.72% of cell area, SLVT 15.8% of cells. The skew table was then filled from this
-  database by ``scripts/skew_table.py`` and the check run again (below).
+  database by ``scripts/skew_table.py`` and the check run again: FAIL on insertion alone (350.9 ps at SS, skew
+  63.9 ps at SS and 63.0 ps at FF, every macro within 15 ps of the table).
 * The picture ``runs/route_thirteenth.png`` (``flow/picture.py``).
-* ``signoff run --only parasitics,slack,electrical,clocks,routing -j 12`` (below).
+* ``signoff run --only parasitics,slack,electrical,clocks,routing -j 12`` (run ``signoff-13p``), with the rows
+  of ``signoff/pending`` that name sign-off checks left out: electrical PASS (13 of 13 items, no pin over the
+  slew, capacitance or fanout limits at any corner, so ``split_net`` mended the net that failed in ``route-12``);
+  parasitics PASS; slack FAIL, 37 of 39 items pass, every setup item among them, and hold/func/FF and
+  hold/shift/FF fail at -8.7 ps (``g_port[0]`` word FIFO ``stored_slice[13]/QN`` to the landing register's
+  ``stored_slice[63]/SI``; 109 of 40,823 endpoints miss, by 0.367 ns in all). Clocks and routing had not
+  ended when this record was written.
 
 What the run shows
 ------------------
