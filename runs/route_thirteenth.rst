@@ -93,8 +93,8 @@ runs on this build. What ran, side by side after the GDS:
   slew, capacitance or fanout limits at any corner, so ``split_net`` mended the net that failed in ``route-12``);
   parasitics PASS; slack FAIL, 37 of 39 items pass, every setup item among them, and hold/func/FF and
   hold/shift/FF fail at -8.7 ps (``g_port[0]`` word FIFO ``stored_slice[13]/QN`` to the landing register's
-  ``stored_slice[63]/SI``; 109 of 40,823 endpoints miss, by 0.367 ns in all). Clocks and routing had not
-  ended when this record was written.
+  ``stored_slice[63]/SI``; 109 of 40,823 endpoints miss, by 0.367 ns in all); routing PASS (6 of 6 items).
+  Clocks had not ended when this record was written.
 
 What the run shows
 ------------------
