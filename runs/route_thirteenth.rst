@@ -94,7 +94,8 @@ runs on this build. What ran, side by side after the GDS:
   parasitics PASS; slack FAIL, 37 of 39 items pass, every setup item among them, and hold/func/FF and
   hold/shift/FF fail at -8.7 ps (``g_port[0]`` word FIFO ``stored_slice[13]/QN`` to the landing register's
   ``stored_slice[63]/SI``; 109 of 40,823 endpoints miss, by 0.367 ns in all); routing PASS (6 of 6 items).
-  Clocks had not ended when this record was written.
+  Clocks PASS (22 of 22 items, port-register window and clock-pin slew). Verdict of the part: SIGNOFF FAIL, 4
+  passed, failed slack; setup slack +10.5 ps, hold slack -8.7 ps (sign-off's figures).
 
 What the run shows
 ------------------

@@ -102,4 +102,4 @@ signoff-11,route_eleventh.rst,sign-off (full),output stage,0.0131,,0.0022,,0,110
 route-12,route_twelfth.rst,GDS,output stage,0.0078,,0.0023,none,0,,,make signoff from a clean clone of 06912b7 at 12 threads to the GDS (5.3 h): RTL with PORT_CAP reset 64 and the reset synchronizers third flop; ECO round 3 resized no driver; swap resize routed clean (no DRT-1231); 1 electrical violation left (wire3747/A 398.5 ps SS; 43.6 fF of wire); views signoff and own checks by hand side by side
 signoff-12,route_twelfth.rst,sign-off (full),output stage,0.0079,,0.0023,,0,110735,16220,signoff run -j 9 (make signoff command by hand) on route-12 with main bench files: SIGNOFF FAIL (27 passed; failed electrical: wire3747/A 0.392 ns SS); record 17 of 17; IR 1.62%; power 141.67 mW; own check_targets fails insertion 357.8 ps and two skew-table offsets; --release not run
 route-13,route_thirteenth.rst,GDS,spare slot,0.0100,,-0.0087,none,0,,16106,make gds from a clean clone of 3a6fc7b at 14 threads (checked out at 313b48a before the swap stage) to the GDS (6.5 h): setup swaps; insertion pull-in 60 clock cells (343.3 ps expected; 350.9 ps final); own check_targets fails insertion 350.9 ps
-signoff-13p,route_thirteenth.rst,sign-off (part),spare slot,,,-0.0087,,,,,signoff run --only parasitics slack electrical clocks routing -j 12 on route-13: electrical PASS; parasitics PASS; slack FAIL (hold/func/FF and hold/shift/FF -8.7 ps; 109 endpoints); routing PASS; clocks not ended when recorded; views and the rest of sign-off not run
+signoff-13p,route_thirteenth.rst,sign-off (part),spare slot,,,-0.0087,,,,,signoff run --only parasitics slack electrical clocks routing -j 12 on route-13: electrical PASS; parasitics PASS; slack FAIL (hold/func/FF and hold/shift/FF -8.7 ps; 109 endpoints); routing PASS; clocks PASS; setup +10.5 ps; views and the rest of sign-off not run

@@ -145,8 +145,8 @@ Open:
   endpoint), did not run in the build. Views, the whole sign-off run, the scan shift and four-state runs were
   not run on `route-13` in the session's time; `signoff --release` was not run. The part of sign-off that ran
   (`signoff-13p`: parasitics, slack, electrical, clocks, routing) has electrical and parasitics passing and slack
-  failing on hold at FF alone, -8.7 ps in func and shift (109 of 40,823 endpoints, 0.367 ns in all); routing
-  passes; clocks had not ended when this was written.
+  failing on hold at FF alone, -8.7 ps in func and shift (109 of 40,823 endpoints, 0.367 ns in all), setup
+  +10.5 ps; routing and clocks pass.
 - `route-12` (`runs/route_twelfth.rst`), the layout of the RTL before the spare slot, failed sign-off's
   electrical check on `wire3747/A` (0.392 ns at SS); the ECO's `split_net` (commit `3297238`) buffered the same
   kind of net in `route-13`'s round 3.
