@@ -5,7 +5,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 BUILD_DIR ?= build/flow
 NUM_CORES ?= 8
 
-.PHONY: synth floorplan global-place place cts global-route route eco swap-eco final gds views ci-flow check-floorplan check-floorplan-selftest check-targets check-targets-selftest signoff signoff-build clean-flow FORCE
+.PHONY: synth floorplan global-place place cts global-route route eco swap-eco close-eco final gds views ci-flow check-floorplan check-floorplan-selftest check-targets check-targets-selftest signoff signoff-build clean-flow FORCE
 .DELETE_ON_ERROR:
 
 # ---------------------------------------------------------------------------
@@ -62,7 +62,9 @@ ECO_INPUTS = $(BUILD_DIR)/5_2_route.odb flow/setup.tcl flow/names.tcl flow/extra
 # took the database of the tree ECO stage that commit d1a873e took out).
 ECO_DB ?= $(BUILD_DIR)/5_3_eco.odb
 SWAP_ECO_INPUTS = $(ECO_DB) flow/setup.tcl flow/names.tcl flow/extract.tcl flow/eco_open.tcl flow/eco_procs.tcl flow/eco_swap.tcl $(SDC)
-FILL_INPUTS = $(BUILD_DIR)/5_3_swap.odb flow/setup.tcl flow/fill.tcl
+# The closing ECO judges the swap's routed database on a fresh extraction.
+CLOSE_ECO_INPUTS = $(BUILD_DIR)/5_3_swap.odb flow/setup.tcl flow/names.tcl flow/extract.tcl flow/eco_open.tcl flow/eco_procs.tcl flow/eco_close.tcl $(SDC)
+FILL_INPUTS = $(BUILD_DIR)/5_3_close.odb flow/setup.tcl flow/fill.tcl
 FINAL_INPUTS = $(BUILD_DIR)/5_4_fill.odb flow/setup.tcl flow/names.tcl flow/final.tcl $(SDC)
 
 $(BUILD_DIR)/synth.stamp: FORCE
@@ -93,7 +95,11 @@ $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/5_2_route.odb FORCE
 $(BUILD_DIR)/swap_eco.stamp: $(ECO_DB) FORCE
 	@sha256sum $(SWAP_ECO_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(BUILD_DIR)/fill.stamp: $(BUILD_DIR)/5_3_swap.odb FORCE
+$(BUILD_DIR)/close_eco.stamp: $(BUILD_DIR)/5_3_swap.odb FORCE
+	@sha256sum $(CLOSE_ECO_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD_DIR)/fill.stamp: $(BUILD_DIR)/5_3_close.odb FORCE
 	@sha256sum $(FILL_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_4_fill.odb FORCE
@@ -151,6 +157,11 @@ swap-eco: $(BUILD_DIR)/5_3_swap.odb
 $(BUILD_DIR)/5_3_swap.odb: $(BUILD_DIR)/swap_eco.stamp
 	@echo "openroad flow/eco_swap.tcl > $(BUILD_DIR)/5_3_swap.log"
 	@$(STAGE_ENV) ECO_DB=$(notdir $(ECO_DB)) $(OPENROAD) flow/eco_swap.tcl > $(BUILD_DIR)/5_3_swap.log 2>&1
+
+close-eco: $(BUILD_DIR)/5_3_close.odb
+$(BUILD_DIR)/5_3_close.odb: $(BUILD_DIR)/close_eco.stamp
+	@echo "openroad flow/eco_close.tcl > $(BUILD_DIR)/5_3_close.log"
+	@$(STAGE_ENV) $(OPENROAD) flow/eco_close.tcl > $(BUILD_DIR)/5_3_close.log 2>&1
 
 $(BUILD_DIR)/5_4_fill.odb: $(BUILD_DIR)/fill.stamp
 	@echo "openroad flow/fill.tcl > $(BUILD_DIR)/5_4_fill.log"

@@ -54,7 +54,6 @@ proc flavour_master {inst step} {
 set swapped 0
 set endpoints 0
 set unmet {}
-set hold_left {}
 # Each corner's endpoints and their data-path cells are read before any swap:
 # a swap updates the timing, and the path objects found before it are no
 # longer valid (the first run on eco-10's database aborted in the timer when
@@ -109,7 +108,6 @@ foreach item $work {
   }
   if {$slack_ps < $hold_margin_ps} {
     lappend unmet [format "%s at %s (%.1f ps, %.1f before)" $endpoint $corner $slack_ps $start_ps]
-    lappend hold_left [list $corner $endpoint]
   }
 }
 puts "swap_eco: hold: $endpoints endpoints under $hold_margin_ps ps, $swapped swaps"
@@ -365,57 +363,12 @@ proc pull_latest {label aim_ps {turns 8}} {
 # 357.8 to 353.3 ps, most of them leaf buffers from BUFx8 to BUFx12f.
 set pulled [pull_latest insertion 342.0 60]
 puts "swap_eco: insertion: $pulled clock cells resized"
-# ---- Hold: a delay buffer in front of an endpoint that no swap mends
-# In route-13 the hold swaps left a scan input at -2.6 ps at FF
-# (u_ingress_pipeline/u_ingress_capture.beat_data[171]$_DFF_P_/SI, fed
-# straight from its neighbour's output, whose slowest flavour was not enough).
-# Such an endpoint gets a BUFx2_ASAP7_75t_R beside it, driving that pin alone,
-# which stays only if the endpoint gains and no corner's setup or hold falls
-# below the smaller of its value before and the margin; it is routed with the
-# resizes below.
-proc hold_buffers {hold_left} {
-  set block [ord::get_db_block]
-  set inserted 0
-  foreach item $hold_left {
-    lassign $item corner endpoint
-    # brackets in the name are escaped, or get_pins reads them as a pattern
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $endpoint]]
-    if {[llength $pin] != 1} {
-      puts "swap_eco: hold: $endpoint not found"
-      continue
-    }
-    set slack_ps [expr {[get_property [lindex [find_timing_paths -path_delay min -corner $corner -to $pin] 0] slack] * $::time_unit_ps}]
-    if {$slack_ps >= $::hold_margin_ps} continue
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    lassign [$inst getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
-    set before [worst_ps]
-    incr ::hold_buffer_count
-    set name hold_fix_5_3_swap_$::hold_buffer_count
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name $name -net_name ${name}_net
-    set name [[net_driver_inst $pin] getName]
-    set new_ps [expr {[get_property [lindex [find_timing_paths -path_delay min -corner $corner -to $pin] 0] slack] * $::time_unit_ps}]
-    if {$new_ps <= $slack_ps || ![keeps_figures $before]} {
-      remove_buffers [list $name]
-      puts [format "swap_eco: hold: a buffer in front of %s would not serve (%.1f to %.1f ps at %s)" $endpoint $slack_ps $new_ps $corner]
-      continue
-    }
-    puts [format "swap_eco: hold: %s inserted in front of %s, %.1f to %.1f ps at %s" $name $endpoint $slack_ps $new_ps $corner]
-    incr inserted
-  }
-  return $inserted
-}
-set hold_buffer_count 0
-set held [hold_buffers $hold_left]
-puts "swap_eco: hold: $held delay buffers inserted"
-
 set resized 0
 if {[dict size $still_over]} {
   set resized [resize_drivers resize $still_over 0]
   puts "swap_eco: resize: [dict size $still_over] pins over the limit after the swaps, $resized drivers resized"
 }
-if {$resized + $pulled + $held > 0} {
+if {$resized + $pulled > 0} {
   legalize_new $masters_before
   set changed [destroy_changed $pins_before]
   global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_3_swap_congestion.rpt

@@ -1,7 +1,7 @@
 # Filler and decap cells in every threshold-voltage flavour, since the rows
 # take the implant of the cells beside them
 source $::env(FLOW_DIR)/setup.tcl
-read_db $::env(BUILD_DIR)/5_3_swap.odb
+read_db $::env(BUILD_DIR)/5_3_close.odb
 
 set fillers {}
 foreach flavour {L R SL} {
