@@ -267,6 +267,71 @@ proc pull_latest {label aim_ps turns} {
   return $resized
 }
 
+# The master's name without its threshold flavour. The flavours of a cell
+# share its LEF geometry, so a flavour swap moves no pin and keeps every wire:
+# the cells and nets that a pass compares before and after its changes are
+# compared by these names, and a flavour-swapped cell stays locked in
+# legalization and keeps its nets' wires. Compared by the full names, as the
+# other ECO stages do (legalize_new, destroy_changed), the first trial of this
+# stage on route-13's swap database unlocked its 148 hold-swapped cells and
+# routed 457 nets again, and the router stopped at 110 violations.
+proc shape_name {name} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $name {_ASAP7_75t} name
+  return $name
+}
+proc shape_masters {} {
+  set shapes [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set shapes [$inst getName] [shape_name [[$inst getMaster] getName]]
+  }
+  return $shapes
+}
+proc shape_net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set entry {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entry [$inst getName]/[[$iterm getMTerm] getName] {*}[$inst getLocation] [shape_name [[$inst getMaster] getName]]
+    }
+    dict set pins [$net getName] [lsort $entry]
+  }
+  return $pins
+}
+# Only new and resized cells move in legalization.
+proc legalize_resized {shapes_before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $shapes_before $name] && [dict get $shapes_before $name] eq [shape_name [[$inst getMaster] getName]] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+# The nets whose pins changed shape or moved lose their detailed wires.
+# Returns their number.
+proc destroy_rewired {pins_before} {
+  set pins_after [shape_net_pins]
+  set changed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_after $name]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr changed
+  }
+  return $changed
+}
+
 # A pass whose route stops or fails keeps the database that it judged.
 proc keep_pass {reason} {
   keep_earlier "pass $::pass: $reason" 5_3_close.odb $::judged.odb 5_3_close.failed
@@ -291,8 +356,8 @@ for {set pass 1} {1} {incr pass} {
     puts "$::eco_tag: pass $pass: $passes passes made, the figures above stand"
     break
   }
-  set pins_before [net_pins]
-  set masters_before [masters]
+  set pins_before [shape_net_pins]
+  set shapes_before [shape_masters]
   set swaps_before $swaps_made
   global_route -start_incremental
   set pulled 0
@@ -306,8 +371,8 @@ for {set pass 1} {1} {incr pass} {
   puts "$::eco_tag: pass $pass: hold: $held delay buffers inserted"
   path_swaps "pass $pass setup" max -1 $setup_margin_ps [endpoints_under max slow $setup_margin_ps]
   if {$pulled + $held > 0} {
-    legalize_new $masters_before
-    set changed [destroy_changed $pins_before]
+    legalize_resized $shapes_before
+    set changed [destroy_rewired $pins_before]
     global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_3_close_congestion.rpt
     puts "$::eco_tag: pass $pass: $changed nets routed again"
     set violations [route_changed_again 5_3_close_drc.rpt keep_pass]
