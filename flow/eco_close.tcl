@@ -10,9 +10,10 @@
 # an extraction of the database as it stands, and stops the stage when the
 # figures meet their aims; otherwise it mends and routes, and the next pass
 # reads what the route made:
-# - Insertion: while the latest register clock arrival at SS stands over
-#   insertion_judge_ps, larger clock cells on that register's clock path, one
-#   resize a turn, down to insertion_aim_ps (pull_latest).
+# - Insertion, from the second pass on: while the latest register clock
+#   arrival at SS stands over insertion_judge_ps, larger clock cells on that
+#   register's clock path above its leaf buffer, one resize a turn, down to
+#   insertion_aim_ps (pull_latest).
 # - Hold: each endpoint under the hold margin at a corner has the cells of its
 #   data path taken one flavour slower, from the endpoint back; an endpoint
 #   that no swap mends gets a BUFx2_ASAP7_75t_R in front of it.
@@ -25,6 +26,14 @@
 # ends with violations ends the stage with the database that the pass judged,
 # which is routed clean (5_3_close.failed says why). After the last pass that
 # changed anything, one more extraction judges the result.
+#
+# The first pass mends hold and setup alone, so that a later pass whose clock
+# resizes do not route leaves a database with those margins met. The leaf
+# buffers, which drive the register clock pins, are not resized: in the first
+# two trials of this stage on route-13's swap database (close-1, close-2) the
+# pull-in resized 24 leaf buffers from BUFx8 to BUFx12f in the egress rows,
+# and the router stopped at 110 and 112 violations, most of them within 20 um
+# of a resized leaf and on the long signal nets that pass it.
 #
 # The flavour and insertion procedures below are those of the swap stage
 # (flow/eco_swap.tcl), which keeps its own copy inline.
@@ -41,8 +50,9 @@ set flavours {SL L R}
 # judge figure, down to the aim.
 set insertion_judge_ps 348.0
 set insertion_aim_ps 345.0
-set insertion_turns 25
-set passes 3
+set insertion_turns 12
+set insertion_first_pass 2
+set passes 2
 
 # The same cell one flavour slower (step 1) or faster (step -1), or "".
 proc flavour_master {inst step} {
@@ -236,7 +246,8 @@ proc pull_latest {label aim_ps turns} {
     if {$late <= $aim_ps} break
     set best ""
     set best_late [expr {$late - 1.0}]
-    foreach cell [clock_path_cells $pin] {
+    # the leaf buffer, first on the path, stays
+    foreach cell [lrange [clock_path_cells $pin] 1 end] {
       set tried {}
       foreach master [lrange [larger_masters $cell] 0 2] {
         set before [worst_ps]
@@ -361,7 +372,7 @@ for {set pass 1} {1} {incr pass} {
   set swaps_before $swaps_made
   global_route -start_incremental
   set pulled 0
-  if {$latest_ps > $insertion_judge_ps} {
+  if {$latest_ps > $insertion_judge_ps && $pass >= $insertion_first_pass} {
     set pulled [pull_latest "pass $pass insertion" $insertion_aim_ps $insertion_turns]
   }
   puts "$::eco_tag: pass $pass: insertion: $pulled clock cells resized"
@@ -382,7 +393,7 @@ for {set pass 1} {1} {incr pass} {
     }
   } else {
     global_route -end_incremental
-    if {$swaps_made == $swaps_before} {
+    if {$swaps_made == $swaps_before && $pass >= $insertion_first_pass} {
       puts "$::eco_tag: pass $pass: nothing changed, the figures above stand"
       break
     }
