@@ -290,6 +290,40 @@ bank 2's lower macro went from -4.4 ps to +10.8 ps of hold at FF (its ``BUFx2`` 
 On ``tree-9``'s database (run ``swap-2``) the one pin left over the limit, 0.15 ps over with an ``_SL`` driver,
 met it when its load went from ``_SL`` to ``_L`` (320.15 to 319.69 ps).
 
+The swap stage also takes the data-path cells of each endpoint under 5 ps of setup at SS one flavour faster,
+and, while the latest register clock arrival at SS stands over 342 ps, resizes one clock cell a turn on that
+register's clock path (up to 60 turns; ``pull_latest``); the resized cells' nets are then routed again. Those
+resizes are judged on the extraction read before them.
+
+Closing ECO
+-----------
+
+``flow/eco_close.tcl`` runs on the swap stage's routed database and judges the clock insertion and the hold and
+setup margins on a fresh extraction of the database as it stands. Each pass mends what it finds, routes the nets
+whose pins changed, and the next pass starts with a new extraction, so every figure that ends the stage was
+read on the route that made it:
+
+* the first pass mends hold and setup alone: each endpoint under 2 ps of hold at a corner gets the flavour swaps
+  of the threshold swap and, if still under, a ``BUFx2_ASAP7_75t_R`` in front of it; each endpoint under 5 ps of
+  setup at SS gets flavour swaps one step faster;
+* from the second pass on, while the latest register clock arrival at SS stands over 348 ps, one clock-cell
+  resize a turn on that register's clock path, down to 345 ps (at most 12 turns), then the hold and setup mends
+  again.
+
+Each change stays under the swap stage's rule (it must improve its register or endpoint, and no corner's worst
+setup or hold may fall below the smaller of its value before and the margin). Only the new and resized cells move
+in legalization and only the nets whose pins changed are routed again; cells and nets are compared by master
+name without the threshold flavour, since a flavour swap moves no pin. The stage makes at most two passes of
+change; a pass whose route does not end clean ends the stage with the database it judged, so a pull-in that does
+not route leaves the first pass's result.
+
+The stage was added because in ``route-13`` the swap stage's pull-in expected 343.3 ps and a worst hold of
+-2.6 ps at FF, and the final database read 350.9 ps and -8.7 ps (``runs/route_thirteenth.rst``). It has not yet
+routed clean: in its three runs on that run's swap database (``close-1`` to ``close-3``,
+``runs/close_stage.rst``), with 25 clock resizes and without any, the router stopped at 110, 112 and 78
+violations, largely at the same places in the egress rows, and the stage kept its input. The first pass mends
+hold and setup alone since ``close-3``, so that a pull-in whose route fails leaves those margins met.
+
 A step that split clock leaves whose registers lie more than 60 um apart, for the clock-pin slew of
 ``eco-5``'s port 0 landing leaf, was tried once on ``eco-5``'s database (run ``tree-1``) and taken out: each new leaf buffer hung
 on its parent's net, whose wire grew with it, and a leaf of region 11 behind such a parent came 80 ps late at

@@ -12,8 +12,8 @@
 # reads what the route made:
 # - Insertion, from the second pass on: while the latest register clock
 #   arrival at SS stands over insertion_judge_ps, larger clock cells on that
-#   register's clock path above its leaf buffer, one resize a turn, down to
-#   insertion_aim_ps (pull_latest).
+#   register's clock path, one resize a turn, down to insertion_aim_ps
+#   (pull_latest).
 # - Hold: each endpoint under the hold margin at a corner has the cells of its
 #   data path taken one flavour slower, from the endpoint back; an endpoint
 #   that no swap mends gets a BUFx2_ASAP7_75t_R in front of it.
@@ -28,12 +28,10 @@
 # changed anything, one more extraction judges the result.
 #
 # The first pass mends hold and setup alone, so that a later pass whose clock
-# resizes do not route leaves a database with those margins met. The leaf
-# buffers, which drive the register clock pins, are not resized: in the first
-# two trials of this stage on route-13's swap database (close-1, close-2) the
-# pull-in resized 24 leaf buffers from BUFx8 to BUFx12f in the egress rows,
-# and the router stopped at 110 and 112 violations, most of them within 20 um
-# of a resized leaf and on the long signal nets that pass it.
+# resizes do not route leaves a database with those margins met. No run of
+# this stage has yet routed clean: on route-13's swap database the router
+# stopped at 110, 112 and 78 violations (runs close-1 to close-3), with the
+# pull-in and without it, largely at the same places (runs/close_stage.rst).
 #
 # The flavour and insertion procedures below are those of the swap stage
 # (flow/eco_swap.tcl), which keeps its own copy inline.
@@ -246,8 +244,7 @@ proc pull_latest {label aim_ps turns} {
     if {$late <= $aim_ps} break
     set best ""
     set best_late [expr {$late - 1.0}]
-    # the leaf buffer, first on the path, stays
-    foreach cell [lrange [clock_path_cells $pin] 1 end] {
+    foreach cell [clock_path_cells $pin] {
       set tried {}
       foreach master [lrange [larger_masters $cell] 0 2] {
         set before [worst_ps]

@@ -16,7 +16,9 @@ first layout, `route-13` (`runs/route_thirteenth.rst`), ran from a clean clone o
 at `313b48a` before its threshold-swap stage, to the GDS in 6.5 hours at 14 threads. Its final report has setup
 +10.0 ps at SS and hold -8.7 ps at FF on a scan input, and `scripts/check_targets.tcl` reads insertion 350.9 ps at
 SS against 350; only a part of sign-off ran on it (see Open). Its misses stand in `signoff/pending` with their
-figures. The sign-off figures below are those of `route-9`, on the RTL before commit `a65f7c9`.
+figures. The closing ECO stage (`flow/eco_close.tcl`), which judges those figures on a fresh extraction and
+routes its mends, has not yet ended clean: in three runs on `route-13`'s swap database (`close-1` to `close-3`,
+`runs/close_stage.rst`) the router stopped at 110, 112 and 78 violations and the stage kept its input. The sign-off figures below are those of `route-9`, on the RTL before commit `a65f7c9`.
 
 `route-9` is a restarted build with SIGNOFF PASS: run `cts-14`'s build (synthesis to detailed route with the RTL
 and flow of commit `066baf3`, post-route ECO of `b9dee30`), restarted at the tree ECO of commit `36552dc`, then
@@ -126,7 +128,9 @@ Closed:
 - Post-route ECO as a scripted stage (`flow/eco.tcl`): the tree moves, repair and a whole-block reroute along
   the guides in round 1, repair of what that changed in round 2, and a third round for slew and capacitance
   when the second leaves a miss; then the threshold swap (`flow/eco_swap.tcl`), which mends the last hold and
-  slew misses without moving a cell or a wire, and resizes a driver that no swap mends.
+  slew misses without moving a cell or a wire, and resizes a driver that no swap mends; then the closing ECO
+  (`flow/eco_close.tcl`), which judges insertion, hold and setup on a fresh extraction and routes its mends
+  (it has not yet ended clean in a run; see Open).
 - Hand-off views with a read-back in fresh sessions (`make views`, one session a corner), a generated pin table
   (`doc/pin_table.rst`), the skew table and the integration notes.
 
@@ -140,13 +144,17 @@ Open:
   input of an egress landing register (more egress scan inputs near -7.3 ps). `scripts/check_targets.tcl` fails
   on insertion alone, 350.9 ps at SS against 350, with the skew table filled from this layout (skew 63.9 ps at
   SS, 63.0 ps at FF). Both misses come from the threshold-swap stage's insertion pull-in, which judged each clock
-  resize on the parasitics from before its route: it expected 343.3 ps and a worst FF hold of -2.6 ps. The
-  hold-buffer step of commit `a85aa03`, tried on this run's swap database (-2.6 to +12.1 ps on its one
-  endpoint), did not run in the build. Views, the whole sign-off run, the scan shift and four-state runs were
+  resize on the parasitics from before its route: it expected 343.3 ps and a worst FF hold of -2.6 ps. Views, the whole sign-off run, the scan shift and four-state runs were
   not run on `route-13` in the session's time; `signoff --release` was not run. The part of sign-off that ran
   (`signoff-13p`: parasitics, slack, electrical, clocks, routing) has electrical and parasitics passing and slack
   failing on hold at FF alone, -8.7 ps in func and shift (109 of 40,823 endpoints, 0.367 ns in all), setup
   +10.5 ps; routing and clocks pass.
+- The closing ECO does not yet route clean (`runs/close_stage.rst`). On `route-13`'s swap database its first
+  pass finds 167 hold endpoints under 2 ps and mends them on paper (235 flavour swaps and 28 delay buffers in
+  `close-3`; with the pull-in in `close-1` and `close-2`, 25 clock resizes, 148 swaps and 9 buffers), but the
+  router's first attempt stops on DRT-1231 at the same untouched scan input in every run and its second ends at
+  78 to 112 violations, largely at the same places in the egress rows whatever the change set. The cause is not
+  known; `route-13`'s own DRC has not been run.
 - `route-12` (`runs/route_twelfth.rst`), the layout of the RTL before the spare slot, failed sign-off's
   electrical check on `wire3747/A` (0.392 ns at SS); the ECO's `split_net` (commit `3297238`) buffered the same
   kind of net in `route-13`'s round 3.
