@@ -63,4 +63,21 @@ What these runs read and did not read:
   README's open item on DRT-1231 stops in sessions that read the routed database from a file describes the same
   kind of stop.
 
+Probes of the router on the same database
+-----------------------------------------
+
+Two sessions of their own, ``scripts/probe_route_swaps.tcl`` (not a flow stage; its committed form differs from
+the one that ran only in reading its paths from the environment and stopping on a name it cannot find), read
+``route-13``'s swap database with the flow's ECO opening (``flow/eco_open.tcl``), took the wire off one 2-pin net
+near the west edge (``net104``) and routed it with the stages' ``route_changed_again`` at 14 and 7 threads:
+
+* ``probe-1``, with no other change: the router ended with no violation, and with no DRT-1231 stop.
+* ``probe-2``, with ``close-3``'s 235 hold swaps made first (flavour only, no buffer, no resize): the router's
+  first pass counted 500 violations by 40% of the die and 782 by 70%, and the probe was stopped there.
+
+The flavour swaps change no pin or obstruction in the kit's LEF (the three flavours of ``SDFHx1`` differ only
+in the implant layers of their obstructions), so why the router meets violations around them is not known. What
+the probes show is that it does, and that without the swaps one net routes clean on that database. Since commit ``5b38beb`` the stage
+takes every flavour swap back before a route and makes it again after it; ``close-4`` runs that commit.
+
 The layout of record stays ``route-13``, with its misses in ``signoff/pending``.
