@@ -313,7 +313,10 @@ read on the route that made it:
 Each change stays under the swap stage's rule (it must improve its register or endpoint, and no corner's worst
 setup or hold may fall below the smaller of its value before and the margin). Only the new and resized cells move
 in legalization and only the nets whose pins changed are routed again; cells and nets are compared by master
-name without the threshold flavour, since a flavour swap moves no pin. The stage makes at most two passes of
+name without the threshold flavour, since a flavour swap moves no pin. Every flavour swap of the stage is taken
+back before a pass's route and made again after it: on ``route-13``'s swap database the router met 782
+violations by 70% of its first pass on one net after ``close-3``'s 235 hold swaps, and none without them
+(``probe-2`` and ``probe-1``, ``runs/close_stage.rst``). The stage makes at most two passes of
 change; a pass whose route does not end clean ends the stage with the database it judged, so a pull-in that does
 not route leaves the first pass's result.
 
