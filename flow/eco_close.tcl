@@ -125,7 +125,6 @@ proc path_swaps {label delay step margin_ps work} {
         set slack_ps $new_ps
         incr swapped
         incr ::swaps_made
-        lappend ::swap_log [list $inst $old $master]
       }
       if {$slack_ps >= $margin_ps} break
     }
@@ -347,13 +346,6 @@ proc keep_pass {reason} {
 }
 set hold_buffer_count 0
 set swaps_made 0
-# The stage's flavour swaps, {cell old new} in order: they are all taken back
-# before a pass's route and made again after it. In probe-2, a fresh session
-# on route-13's swap database with close-3's 235 hold swaps and one net to
-# route, the router's first pass met 782 violations by 70% of the die, where
-# probe-1, the same without the swaps, ended with none; the swaps change no
-# pin or wire, so the extraction after the route is the same either way.
-set swap_log {}
 file delete -force $::env(BUILD_DIR)/5_3_close.failed
 for {set pass 1} {1} {incr pass} {
   set judged 5_3_close_pass$pass
@@ -387,12 +379,6 @@ for {set pass 1} {1} {incr pass} {
   puts "$::eco_tag: pass $pass: hold: $held delay buffers inserted"
   path_swaps "pass $pass setup" max -1 $setup_margin_ps [endpoints_under max slow $setup_margin_ps]
   if {$pulled + $held > 0} {
-    # every flavour swap of the stage so far, this pass's and the earlier ones
-    set pass_swaps $swap_log
-    foreach item [lreverse $pass_swaps] {
-      lassign $item cell old new
-      swap $cell $old
-    }
     legalize_resized $shapes_before
     set changed [destroy_rewired $pins_before]
     global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_3_close_congestion.rpt
@@ -402,11 +388,6 @@ for {set pass 1} {1} {incr pass} {
     if {$violations > 0} {
       keep_pass "the router ended at $violations violations"
     }
-    foreach item $pass_swaps {
-      lassign $item cell old new
-      swap $cell $new
-    }
-    puts "$::eco_tag: pass $pass: [llength $pass_swaps] flavour swaps made again after the route"
   } else {
     global_route -end_incremental
     if {$swaps_made == $swaps_before && $pass >= $insertion_first_pass} {
