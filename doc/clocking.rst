@@ -313,10 +313,7 @@ read on the route that made it:
 Each change stays under the swap stage's rule (it must improve its register or endpoint, and no corner's worst
 setup or hold may fall below the smaller of its value before and the margin). Only the new and resized cells move
 in legalization and only the nets whose pins changed are routed again; cells and nets are compared by master
-name without the threshold flavour, since a flavour swap moves no pin. Every flavour swap of the stage is taken
-back before a pass's route and made again after it: on ``route-13``'s swap database the router met 782
-violations by 70% of its first pass on one net after ``close-3``'s 235 hold swaps, and none without them
-(``probe-2`` and ``probe-1``, ``runs/close_stage.rst``). The stage makes at most two passes of
+name without the threshold flavour, since a flavour swap moves no pin. The stage makes at most two passes of
 change; a pass whose route does not end clean ends the stage with the database it judged, so a pull-in that does
 not route leaves the first pass's result.
 
@@ -324,7 +321,9 @@ The stage was added because in ``route-13`` the swap stage's pull-in expected 34
 -2.6 ps at FF, and the final database read 350.9 ps and -8.7 ps (``runs/route_thirteenth.rst``). It has not yet
 routed clean: in its three runs on that run's swap database (``close-1`` to ``close-3``,
 ``runs/close_stage.rst``), with 25 clock resizes and without any, the router stopped at 110, 112 and 78
-violations, largely at the same places in the egress rows, and the stage kept its input. The first pass mends
+violations, largely at the same places in the egress rows, and the stage kept its input. In each run the
+router's first attempt stopped on DRT-1231 at the same untouched scan input in its third pass, and the second
+attempt never came down as the swap stage's route did (1,387, 85, 22, 0 violations in ``route-13``). The first pass mends
 hold and setup alone since ``close-3``, so that a pull-in whose route fails leaves those margins met.
 
 A step that split clock leaves whose registers lie more than 60 um apart, for the clock-pin slew of

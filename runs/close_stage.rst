@@ -40,6 +40,12 @@ input database.
      - 56 nets; attempt 1: 1,827 then 142 violations, then DRT-1231 at the same pin; attempt 2 ended at 78
        violations, 41 of them at the same places as in ``close-2``
      - 67 min
+   * - ``close-4``
+     - ``5b38beb``
+     - as ``close-3``, with every flavour swap taken back before the route and made again after it
+     - 56 nets; the router's first pass counted 526, 803 and 1,827 violations at the same points as ``close-3``;
+       the run was still routing when this record was written
+     -
 
 Violations at the end (the router's report): ``close-1`` 47 Recheck, 16 Short, 16 Lef58EolKeepOut, 14 Metal
 Spacing, 14 Lef58CutSpacingTable, 3 Lef58SpacingEndOfLine; ``close-2`` nearly the same; ``close-3`` 43 Recheck, 17
@@ -76,8 +82,13 @@ near the west edge (``net104``) and routed it with the stages' ``route_changed_a
   first pass counted 500 violations by 40% of the die and 782 by 70%, and the probe was stopped there.
 
 The flavour swaps change no pin or obstruction in the kit's LEF (the three flavours of ``SDFHx1`` differ only
-in the implant layers of their obstructions), so why the router meets violations around them is not known. What
-the probes show is that it does, and that without the swaps one net routes clean on that database. Since commit ``5b38beb`` the stage
-takes every flavour swap back before a route and makes it again after it; ``close-4`` runs that commit.
+in the implant layers of their obstructions). ``close-4`` (commit ``5b38beb``) took every swap back before the
+route and made it again after it: its router counted 526, 803 and 1,827 violations at the same points of its
+first pass as ``close-3``, which kept the swaps, so the swaps are not what the router met in these runs, and
+``probe-2`` shows only that swapped cells draw the router's work, with a first-pass count of the size that every
+ECO route here starts with (``route-13``'s swap stage: 1,387, then 85, 22 and 0). Commit ``53bc6a3`` takes the
+take-back out again. What the clean route of the swap stage and the stuck routes of this stage differ in is the
+DRT-1231 stop in the first attempt's third pass, after which the second attempt starts from the first one's
+partial routes and does not come down; that is the lead, not a finding.
 
 The layout of record stays ``route-13``, with its misses in ``signoff/pending``.

@@ -18,8 +18,7 @@ at `313b48a` before its threshold-swap stage, to the GDS in 6.5 hours at 14 thre
 SS against 350; only a part of sign-off ran on it (see Open). Its misses stand in `signoff/pending` with their
 figures. The closing ECO stage (`flow/eco_close.tcl`), which judges those figures on a fresh extraction and
 routes its mends, has not yet ended clean: in three runs on `route-13`'s swap database (`close-1` to `close-3`,
-`runs/close_stage.rst`) the router stopped at 110, 112 and 78 violations and the stage kept its input; a probe
-ties that to the stage's flavour swaps, which it now takes back for its routes (not yet run to its end). The sign-off figures below are those of `route-9`, on the RTL before commit `a65f7c9`.
+`runs/close_stage.rst`) the router stopped at 110, 112 and 78 violations and the stage kept its input. The sign-off figures below are those of `route-9`, on the RTL before commit `a65f7c9`.
 
 `route-9` is a restarted build with SIGNOFF PASS: run `cts-14`'s build (synthesis to detailed route with the RTL
 and flow of commit `066baf3`, post-route ECO of `b9dee30`), restarted at the tree ECO of commit `36552dc`, then
@@ -154,11 +153,10 @@ Open:
   pass finds 167 hold endpoints under 2 ps and mends them on paper (235 flavour swaps and 28 delay buffers in
   `close-3`; with the pull-in in `close-1` and `close-2`, 25 clock resizes, 148 swaps and 9 buffers), but the
   router's first attempt stops on DRT-1231 at the same untouched scan input in every run and its second ends at
-  78 to 112 violations, largely at the same places in the egress rows whatever the change set. Two probes on
-  the same database (`scripts/probe_route_swaps.tcl`) point at the flavour swaps: one net routed alone ended
-  clean, and the same after `close-3`'s 235 hold swaps met 782 violations by 70% of the router's first pass,
-  although a swap changes no pin. Why the router reacts so is not known. Since commit `5b38beb` the stage takes
-  its swaps back before each route and makes them again after it; that has not yet been run to its end.
+  78 to 112 violations, largely at the same places in the egress rows whatever the change set. The swap stage's
+  own route in `route-13` went 1,387, 85, 22, 0; what differs is that DRT-1231 stop, after which the second
+  attempt does not come down. The flavour swaps are not the cause: `close-4`, which took them back for the
+  route, counted the same violations as `close-3` through the router's first pass. The cause is not known.
   `route-13`'s own DRC has not been run.
 - `route-12` (`runs/route_twelfth.rst`), the layout of the RTL before the spare slot, failed sign-off's
   electrical check on `wire3747/A` (0.392 ns at SS); the ECO's `split_net` (commit `3297238`) buffered the same
