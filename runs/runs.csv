@@ -103,3 +103,9 @@ route-12,route_twelfth.rst,GDS,output stage,0.0078,,0.0023,none,0,,,make signoff
 signoff-12,route_twelfth.rst,sign-off (full),output stage,0.0079,,0.0023,,0,110735,16220,signoff run -j 9 (make signoff command by hand) on route-12 with main bench files: SIGNOFF FAIL (27 passed; failed electrical: wire3747/A 0.392 ns SS); record 17 of 17; IR 1.62%; power 141.67 mW; own check_targets fails insertion 357.8 ps and two skew-table offsets; --release not run
 route-13,route_thirteenth.rst,GDS,spare slot,0.0100,,-0.0087,none,0,,16106,make gds from a clean clone of 3a6fc7b at 14 threads (checked out at 313b48a before the swap stage) to the GDS (6.5 h): setup swaps; insertion pull-in 60 clock cells (343.3 ps expected; 350.9 ps final); own check_targets fails insertion 350.9 ps
 signoff-13p,route_thirteenth.rst,sign-off (part),spare slot,,,-0.0087,,,,,signoff run --only parasitics slack electrical clocks routing -j 12 on route-13: electrical PASS; parasitics PASS; slack FAIL (hold/func/FF and hold/shift/FF -8.7 ps; 109 endpoints); routing PASS; clocks PASS; setup +10.5 ps; views and the rest of sign-off not run
+close-1,close_stage.rst,closing ECO,spare slot,0.0100,,-0.0087,,110,,,make gds NUM_CORES=14 in route-13's build at eb4d5c4 (closing ECO only): pass 1 pull-in 25 clock resizes + 148 hold swaps + 9 buffers; 457 nets routed; DRT-1231 then 110 violations; stage kept its input
+close-2,close_stage.rst,closing ECO,spare slot,0.0100,,-0.0087,,112,,,as close-1 at 320e10f with cells and nets compared without the flavour: 54 nets routed; DRT-1231 then 112 violations (108 at close-1's places); stage kept its input
+close-3,close_stage.rst,closing ECO,spare slot,0.0100,,-0.0087,,78,,,at 4df8fb3: pass 1 hold and setup alone (235 swaps + 28 buffers; 56 nets); DRT-1231 then 78 violations (41 at close-2's places); stage kept its input
+probe-1,close_stage.rst,router probe,spare slot,,,,,0,,,scripts/probe_route_swaps.tcl on route-13's swap database: one 2-pin net (net104) routed alone at 14 threads: 0 violations and no DRT-1231
+probe-2,close_stage.rst,router probe,spare slot,,,,,,,,as probe-1 after close-3's 235 hold swaps at 7 threads: 782 violations by 70% of the router's first pass; stopped there
+close-4,close_stage.rst,closing ECO,spare slot,0.0100,,-0.0087,,,,,at 5b38beb (swaps taken back for the route): router's first pass counted the same violations as close-3 (1827); still routing when recorded
