@@ -43,9 +43,10 @@ input database.
    * - ``close-4``
      - ``5b38beb``
      - as ``close-3``, with every flavour swap taken back before the route and made again after it
-     - 56 nets; the router's first pass counted 526, 803 and 1,827 violations at the same points as ``close-3``;
-       the run was still routing when this record was written
-     -
+     - 56 nets; the router counted 526, 803 and 1,827 violations at the same points of its first pass as
+       ``close-3``, then 142 after the second, and attempt 1 stopped on DRT-1231 at the same pin; the run was
+       stopped by hand there
+     - 40 min
 
 Violations at the end (the router's report): ``close-1`` 47 Recheck, 16 Short, 16 Lef58EolKeepOut, 14 Metal
 Spacing, 14 Lef58CutSpacingTable, 3 Lef58SpacingEndOfLine; ``close-2`` nearly the same; ``close-3`` 43 Recheck, 17
@@ -84,7 +85,8 @@ near the west edge (``net104``) and routed it with the stages' ``route_changed_a
 The flavour swaps change no pin or obstruction in the kit's LEF (the three flavours of ``SDFHx1`` differ only
 in the implant layers of their obstructions). ``close-4`` (commit ``5b38beb``) took every swap back before the
 route and made it again after it: its router counted 526, 803 and 1,827 violations at the same points of its
-first pass as ``close-3``, which kept the swaps, so the swaps are not what the router met in these runs, and
+first pass as ``close-3``, which kept the swaps, 142 after the second, and stopped on DRT-1231 at the same pin,
+so the swaps are not what the router met in these runs, nor the cause of that stop, and
 ``probe-2`` shows only that swapped cells draw the router's work, with a first-pass count of the size that every
 ECO route here starts with (``route-13``'s swap stage: 1,387, then 85, 22 and 0). Commit ``53bc6a3`` takes the
 take-back out again. What the clean route of the swap stage and the stuck routes of this stage differ in is the

@@ -108,4 +108,4 @@ close-2,close_stage.rst,closing ECO,spare slot,0.0100,,-0.0087,,112,,,as close-1
 close-3,close_stage.rst,closing ECO,spare slot,0.0100,,-0.0087,,78,,,at 4df8fb3: pass 1 hold and setup alone (235 swaps + 28 buffers; 56 nets); DRT-1231 then 78 violations (41 at close-2's places); stage kept its input
 probe-1,close_stage.rst,router probe,spare slot,,,,,0,,,scripts/probe_route_swaps.tcl on route-13's swap database: one 2-pin net (net104) routed alone at 14 threads: 0 violations and no DRT-1231
 probe-2,close_stage.rst,router probe,spare slot,,,,,,,,as probe-1 after close-3's 235 hold swaps at 7 threads: 782 violations by 70% of the router's first pass; stopped there
-close-4,close_stage.rst,closing ECO,spare slot,0.0100,,-0.0087,,,,,at 5b38beb (swaps taken back for the route): router's first pass counted the same violations as close-3 (1827); still routing when recorded
+close-4,close_stage.rst,closing ECO,spare slot,0.0100,,-0.0087,,,,,at 5b38beb (swaps taken back for the route): router counted the same violations as close-3 (1827 then 142) and stopped on DRT-1231 at the same pin; stopped by hand there

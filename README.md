@@ -156,7 +156,8 @@ Open:
   78 to 112 violations, largely at the same places in the egress rows whatever the change set. The swap stage's
   own route in `route-13` went 1,387, 85, 22, 0; what differs is that DRT-1231 stop, after which the second
   attempt does not come down. The flavour swaps are not the cause: `close-4`, which took them back for the
-  route, counted the same violations as `close-3` through the router's first pass. The cause is not known.
+  route, counted the same violations as `close-3` and stopped on DRT-1231 at the same pin. The cause is not
+  known.
   `route-13`'s own DRC has not been run.
 - `route-12` (`runs/route_twelfth.rst`), the layout of the RTL before the spare slot, failed sign-off's
   electrical check on `wire3747/A` (0.392 ns at SS); the ECO's `split_net` (commit `3297238`) buffered the same
