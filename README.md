@@ -69,7 +69,7 @@ database, and the rest are `signoff` 1.6d on that build.
 It runs `signoff` on the sources (lock, design, bench, coverage, mutants), the four-state simulation and its
 self-test, the scan shift simulation's self-test, the gate-level reset race run and its self-test, the flow through global placement with its own constraint
 and floorplan checks, the floorplan check's self-test, and `signoff --early` on the placed database. `.ci/run`
-calls it; the last CI run by hand, on a clean clone of `3d29ad4` with an empty HOME, passed in 1,209 s while
+calls it; the last CI run by hand, on a clean clone of `5084ad5` with an empty HOME, passed in 1,243 s while
 a closing-ECO run shared the machine. The flow needs OpenROAD-flow-scripts in
 `/opt/orfs/flow`, OpenROAD, Yosys, Verilator and Icarus Verilog as installed on the machine. `signoff` (the
 machine's sign-off command, version 1.6d) is required: it is the project's sign-off, and only its SIGNOFF PASS
